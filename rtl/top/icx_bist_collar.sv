@@ -1,0 +1,68 @@
+// BIST collar for one SRAM
+
+module icx_bist_collar #(
+  parameter int WIDTH = 128
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // march broadcast
+  input  logic             bist_active,
+  input  logic             bist_enable,
+  input  logic             bist_write,
+  input  logic [7:0]       bist_address,
+  input  logic             bist_data,
+  input  logic             bist_clear,
+  output logic             bist_fail,
+
+  // functional side
+  input  logic             func_enable,
+  input  logic             func_write,
+  input  logic [7:0]       func_address,
+  input  logic [WIDTH-1:0] func_write_data,
+
+  // SRAM pins
+  output logic             sram_enable,
+  output logic             sram_write,
+  output logic [7:0]       sram_address,
+  output logic [WIDTH-1:0] sram_write_data,
+  input  logic [WIDTH-1:0] sram_read_data
+);
+
+  logic check_q;
+  logic expect_q;
+  logic mismatch;
+
+  // Take the SRAM pins while BIST runs
+  assign sram_enable = bist_active ? bist_enable : func_enable;
+  assign sram_write = bist_active ? bist_write : func_write;
+  assign sram_address = bist_active ? bist_address : func_address;
+  assign sram_write_data = bist_active ? {WIDTH{bist_data}} : func_write_data;
+
+  // Track the read in the SRAM
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_q <= 1'b0;
+    end else begin
+      check_q <= bist_active & bist_enable & ~bist_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expect_q <= bist_data;
+  end
+
+  // Compare the read word with the background
+  assign mismatch = sram_read_data != {WIDTH{expect_q}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (check_q & mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
