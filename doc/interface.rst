@@ -335,8 +335,14 @@ SLVERR and changes nothing. Every other access gets OKAY.
      - never; it does nothing when the sequencer is stopped
 
 A write to ``CTRL`` with more than one command bit set is refused. A refused
-``CTRL`` command also sets ``IRQ_STATUS.CMD_ERROR``. Byte strobes select the
-bytes written in RW registers.
+``CTRL`` command also sets ``IRQ_STATUS.CMD_ERROR``. ``CTRL`` and
+``IRQ_STATUS`` act only when ``s_axi_wstrb[0]`` is set, and a ``CTRL`` write
+with no command bit set gets OKAY and does nothing. Byte strobes select the
+bytes written in the other RW registers. Address bits [1:0] are ignored. A
+read that gets SLVERR or DECERR returns zero data.
+
+``STATUS.HOLDING`` is high in a cycle in which the sequencer inserts a hold.
+``BIST_START`` clears ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_RESULT``.
 
 Any microcode write sets ``UCODE_LOADED``. A BIST run and ``rst_n`` clear it,
 because the march overwrites the SRAM and a core reset can interrupt a load.
@@ -352,7 +358,9 @@ Requests that meet
    * - Case
      - Outcome
    * - AXI read and write valid in the same cycle
-     - the port serves one access at a time, the write first
+     - the port serves one access at a time, the write first; once
+       ``AWVALID`` is seen the port waits for ``WVALID`` and leaves
+       ``ARVALID`` waiting
    * - a second access while one is in progress
      - waits; ``AWREADY`` and ``ARREADY`` stay low until the response of the
        first has been accepted

@@ -112,17 +112,39 @@ Receive FIFO, spill store and hold
 
 A word that reaches edge n+3 goes to the first free place in this order:
 
-1. the port register, if the FIFO, the store and the read pipe are empty and
-   the port register is empty or its word is taken at this edge;
-2. the FIFO, if the store and the read pipe are empty and the FIFO has room;
+1. the port register, if the FIFO holds no entry (filled or reserved), the
+   store is empty, and the port register is empty or its word is taken at
+   this edge;
+2. the FIFO tail, if the store is empty and the FIFO count before this edge
+   is below ``FIFO_DEPTH``;
 3. the spill store, as a write at the tile's write pointer.
 
-The FIFO (``FIFO_DEPTH`` entries, 12) refills the port register when its word
-is taken. While the store holds words, every arrival is written to it, so
-arrival order is kept. In a cycle without an arrival the tile may issue one
-read at its read pointer, if the store holds a word and the FIFO has room for
-every read in flight. A read response is written to the FIFO. The store is a
-single-port SRAM, so a write and a read never share a cycle.
+The FIFO count is judged before the edge, without that edge's pop, so that
+``clu_recv_ready`` stays off the spill request path. The port register loads
+from the FIFO head whenever it is empty or its word is taken and the head
+entry is filled.
+
+While the store holds words, every arrival is written to it, so arrival
+order is kept. In a cycle without an arrival the tile issues one refill read
+at its read pointer if the store holds a word and the FIFO count is below
+``FIFO_DEPTH``. The read reserves the FIFO tail entry when it is issued, and
+its response fills that entry. A word that arrives once the store is empty
+joins the FIFO behind the reserved entries, even while reads are in flight.
+Without the reservation such a word would go to the store, and under sparse
+traffic one word could stay in the read loop for good (Protocol models,
+Findings). The store is a single-port SRAM, so a write and a read never share
+a cycle, and a store address is free again once its read is issued.
+
+FIFO depth
+----------
+
+``FIFO_DEPTH`` is 14. The first synthesis of the tile gave 8,517 cells at a
+depth of 12 and 8,735 at 14, so the depth that comes nearest the planned
+20,000 cells per tile within the allowed 8 to 14 is 14. The tile is
+therefore about 8,700 cells, not 20,000. The difference lies in the plan's
+estimate, which the design does not pad. A deeper FIFO also keeps the FIFO
+deeper than the spill read latency, which the receive model needs for the
+backlog to drain while the cluster stays ready.
 
 Spill read latency
 ------------------
@@ -136,37 +158,100 @@ response.
 Hold request
 ------------
 
-The backlog B is the number of words in the FIFO, the store and the read
-pipe. The port register holding a word that the cluster takes every cycle is
-normal flow and is not counted. Each hold cycle that reaches the tile while
-the cluster is ready removes one word from the backlog.
+The backlog B is the number of FIFO entries, filled or reserved, plus the
+store count. The port register holding a word that the cluster takes every
+cycle is normal flow and is not counted. Each hold cycle that reaches the
+tile while the cluster is ready removes one word from the backlog.
 
-``ctl_hold`` is computed every cycle and registered:
+The loop delay K is 6 cycles. A sequencer decision at edge d reaches the
+tile's control input registers at d+3 (a per-tile stage and an output
+register at the top). A ``ctl_hold`` value registered by the tile at edge h
+passes a collection register and a maximum register and is used by the
+decision at h+3.
 
-* 511 when the store count plus every word that can still arrive after the
-  request is seen (2L + 4 words, from the loop below) reaches 256;
+``ctl_hold`` is computed every cycle from the state after the previous edge
+and registered:
+
+* 511 when the store count plus ``HOLD_MARGIN`` reaches 256. After the
+  request is registered, at most L + K more words can reach the store: the L
+  steps already in the tile's own stages and the K steps decided before the
+  sequencer sees the request. ``HOLD_MARGIN`` is L + K + 2, so 12 at L = 4
+  and 13 at L = 5, which leaves two entries spare;
 * otherwise, when ``clu_recv_ready`` was high at the last edge, B less the
-  hold cycles already in the tile's control pipeline, and not below zero;
+  not-ready steps already in the tile's L control stages, and not below zero;
 * otherwise 0.
 
 The sequencer takes the largest request of the eight tiles. It inserts a hold
-cycle whenever that request exceeds the number of hold cycles that it issued
-within the loop delay, the cycles from its decision to the tile's control
-registers plus those from the tile's hold register to its decision. A stall
-of s cycles with the cluster ready afterwards therefore costs about s cycles
-of exchange. A request that is too large costs throughput only, never order
-or data.
+cycle whenever that request exceeds the number of not-ready cycles that it
+issued within the last K decisions (holds, idle steps and stopped cycles all
+count). A stall of s cycles with the cluster ready afterwards therefore costs
+about s cycles of exchange. A request that is too large costs throughput
+only, never order or data.
+
+Sequencer timing
+----------------
+
+A ``CTRL.START`` write that the ``clk`` side takes at edge w gives the first
+send edge at w+8 when no tile holds. ``ctl_en`` leads the first step by at
+least two cycles and stays high for L cycles after the last decision.
+``ctl_step_mode`` and ``ctl_step_src`` are zero whenever ``ctl_step_valid``
+is low. ``CTRL.STOP`` taken at edge w means no decision at w+1, and steps
+decided up to w still apply. ``RUNNING`` falls and ``PROG_DONE`` is set on a
+stop as well as at the natural end. ``TILE_EMPTY[k]`` is the tile's
+registered ``ctl_empty`` AND no step for it in the top's control pipeline, so
+``BIST_START`` cannot start while a step is still in flight.
 
 Resets
 ------
 
-``rst_n`` is registered where it enters the top and reaches each tile, the
-sequencer, the spill slices and BIST through a register pipeline. Handshake
-registers (``clu_send_ready``, ``clu_recv_valid``, the SRF valids, and the
-request to the register port's ``clk`` side) take the reset one stage before
-the logic behind them and are released no earlier than it. The sequencer
-leaves reset no earlier than the tiles. ``aresetn`` is registered where it
-enters and clears only the ``aclk`` side of the register port.
+``rst_n`` is registered once where it enters the top, and that register
+feeds the tiles directly. Each tile has a port-reset register, loaded with
+the incoming reset or the first stage, and a logic-reset register one stage
+later. Its handshake registers (``clu_send_ready``, ``clu_recv_valid`` and
+the SRF valids) use the port reset, so they clear one edge before the logic
+behind them and are released at the same edge. At the top the ``clk`` side
+of the register port clears at the third edge after ``rst_n`` is sampled low,
+and the sequencer, registers, BIST and spill slices at the fourth.
+
+Counting from edge r, the first edge that samples ``rst_n`` low, and edge q,
+the first that samples it high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Clears at
+     - Released at
+   * - tile handshake registers
+     - r+2
+     - q+3
+   * - tile logic
+     - r+3
+     - q+3
+   * - top ``clk`` side of the register port
+     - r+3
+     - q+4
+   * - sequencer, registers, BIST, spill slices
+     - r+4
+     - q+4
+
+The sequencer therefore leaves reset no earlier than the tiles. The register
+port sees the core in reset from r+1 until q+4. A reset of one cycle would
+clear every stage, so the minimum length of 16 ``clk`` cycles leaves a wide
+margin over the eight-stage pipeline behind the AXI crossing and the
+spill-slice pipes. ``aresetn`` is registered once where it enters and clears
+only the ``aclk`` side of the register port. One ``aclk`` cycle clears it;
+the minimum of four leaves margin for the master's own reset.
+
+SRAM models
+-----------
+
+The platform's SRAM models OR each write into the old word. The project's
+own models of ``fakeram_256x128`` and ``fakeram7_256x32``, with the macros'
+pin names, are used in every simulation. A write replaces the word, and
+``rd_out`` returns the old word in a write cycle (read before write).
+``rd_out`` is unknown after an edge with ``ce_in`` low. The sequencer keeps
+the microcode SRAM enabled while it runs.
 
 Register port crossing
 ----------------------
@@ -175,19 +260,24 @@ The AXI4-Lite state machine runs on ``aclk`` and is reset by ``aresetn``
 alone. Registers and the microcode SRAM are on ``clk``. An access is passed
 to the ``clk`` side as a request level with its address and data held, and
 answered by an acknowledge level (a four-phase handshake). The paths between
-the two clocks are timed as synchronous paths, never synchronized. If the
-``clk`` side is in reset when a request is pending, the ``aclk`` side answers
-SLVERR. While the core is in reset it does not accept new accesses.
+the two clocks are timed as synchronous paths, never synchronized, because
+every rising edge of ``aclk`` coincides with a rising edge of ``clk``.
+
+If the ``aclk`` side sees the core in reset before the acknowledge, it
+answers SLVERR, and the access had no effect. If it sees the acknowledge
+first, it gives the normal response. While the core is in reset it holds
+``AWREADY`` and ``ARREADY`` low.
 
 BIST
 ----
 
 BIST runs March C- at speed on all nine SRAMs together: w0 up; r0 w1 up; r1 w0
-up; r0 w1 down; r1 w0 down; r0 down, with data backgrounds of all zeros and all
-ones. A collar in each spill slice and at the microcode SRAM takes the SRAM's
-pins while BIST is busy and compares each read. A run takes about 10 x 256
-cycles. It starts only with the sequencer stopped and every tile empty, and
-it clears ``UCODE_LOADED``.
+up; r0 w1 down; r1 w0 down; r0 down. A collar in each spill slice and at the
+microcode SRAM takes the SRAM's pins while BIST is busy and compares each
+read. A run takes 2,564 cycles. It starts only with the sequencer stopped and
+every tile empty. ``BIST_START`` clears ``BIST_DONE``, ``BIST_FAIL`` and
+``BIST_RESULT``, and one edge later ``UCODE_LOADED``. ``BIST_FAIL`` is the OR
+of ``BIST_RESULT``. The march leaves every SRAM all zeros.
 
 Clock gating
 ------------
@@ -200,4 +290,7 @@ register, the receive register, each FIFO entry, the port register and the
 spill request data. The SRF data registers hang from a gate ahead of the
 root gate, enabled by the incoming valid. Valid bits, pointers and counts are
 on the ungated clock. The top gates its spill slices and BIST the same way.
+A spill slice's request registers sit behind a leaf gate enabled directly by
+the tile's ``spill_req_valid``, because the slice's root gate would need a
+cycle of warning that the tile does not give.
 Every gate's test enable is ``scan_en``.

@@ -3,14 +3,16 @@
 module icx_tile
   import icx_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 12,
+  parameter int FIFO_DEPTH = 14,
   parameter int SPINE_STAGES = 0
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                           scan_mode,
   input  logic [TILE_SCAN_CHAINS-1:0]    scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [TILE_SCAN_CHAINS-1:0]    scan_out,
   input  logic [2:0]                     tile_id,
 

@@ -3,7 +3,7 @@
 module icx_tile_recv
   import icx_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 12,
+  parameter int FIFO_DEPTH = 14,
   parameter int LATENCY = 4
 ) (
   input  logic                   clk,
@@ -36,13 +36,17 @@ module icx_tile_recv
   localparam int ADDRESS_BITS = $clog2(SPILL_DEPTH);
   localparam int STORE_BITS = $clog2(SPILL_DEPTH + 1);
   localparam int READ_LATENCY = 4;
-  localparam int READ_BITS = $clog2(READ_LATENCY + 1);
   localparam int IDLE_BITS = $clog2(LATENCY + 1);
 
-  // The store can still receive LATENCY words from the tile's own stages and
-  // TOP_LOOP_CYCLES more steps that the sequencer issues before it sees the
-  // request, so the hold goes to its maximum that far below full.
-  localparam int TOP_LOOP_CYCLES = 4;
+  // Near full must leave room for every word placed before a hold reaches
+  // this tile. That is LATENCY steps in its own stages, plus the steps that
+  // the sequencer decides before it sees the request, which takes
+  // TOP_DOWN_EDGES from its decision to the control input registers and
+  // TOP_UP_EDGES from ctl_hold back to the decision. Two words are kept
+  // spare, so the margin is L + 8, or 12 at L = 4.
+  localparam int TOP_DOWN_EDGES = 3;
+  localparam int TOP_UP_EDGES = 3;
+  localparam int TOP_LOOP_CYCLES = TOP_DOWN_EDGES + TOP_UP_EDGES + 2;
   localparam int HOLD_MARGIN = LATENCY + TOP_LOOP_CYCLES;
   localparam int HOLD_THRESHOLD = SPILL_DEPTH - HOLD_MARGIN;
 
@@ -52,17 +56,18 @@ module icx_tile_recv
 
   logic [COUNT_BITS-1:0]   fifo_count_q;
   logic                    fifo_empty_q;
-  logic [INDEX_BITS-1:0]   fifo_write_index_q;
+  logic [INDEX_BITS-1:0]   fifo_tail_q;
   logic [FIFO_DEPTH-1:0]   fifo_read_select_q;
+  logic [FIFO_DEPTH-1:0]   fifo_filled_q;
   logic [WORD_BITS-1:0]    fifo_head;
-  logic [WORD_BITS-1:0]    fifo_write_data;
-  logic                    fifo_write_strobe;
+  logic [FIFO_DEPTH-1:0]   fifo_write_select;
+  logic [FIFO_DEPTH-1:0]   fifo_fill_select;
 
   logic [STORE_BITS-1:0]   store_count_q;
   logic [ADDRESS_BITS-1:0] store_write_address_q;
   logic [ADDRESS_BITS-1:0] store_read_address_q;
   logic [READ_LATENCY-1:0] read_pipe_q;
-  logic [READ_BITS-1:0]    reads_q;
+  logic [READ_LATENCY-1:0][INDEX_BITS-1:0] read_entry_q;
 
   logic                    spill_valid_q;
   logic                    spill_write_q;
@@ -73,37 +78,42 @@ module icx_tile_recv
   logic                    ready_q;
   logic [HOLD_BITS-1:0]    hold_q;
 
-  // Decode occupancy. The FIFO's empty flag has its own register because it
-  // selects every bit of the port register.
-  logic fifo_empty;
-  logic fifo_full;
-  logic store_empty;
-  logic reads_empty;
+  // Decode occupancy. The FIFO count includes entries reserved by reads in
+  // flight, and its empty flag has its own register because it selects
+  // every bit of the port register.
+  logic                  fifo_empty;
+  logic                  fifo_full;
+  logic                  store_empty;
+  logic                  head_filled;
+  logic [FIFO_DEPTH-1:0] tail_select;
 
   assign fifo_empty = fifo_empty_q;
   assign fifo_full = fifo_count_q == COUNT_BITS'(FIFO_DEPTH);
   assign store_empty = store_count_q == '0;
-  assign reads_empty = reads_q == '0;
+  assign head_filled = |(fifo_filled_q & fifo_read_select_q);
+  assign tail_select = FIFO_DEPTH'(1) << fifo_tail_q;
 
-  // Place the arriving word
-  logic response_due;
-  logic response_push;
+  // Place the arriving word. FIFO room is judged before this edge's pop,
+  // which keeps the cluster's ready out of the spill request path.
   logic queue_open;
   logic to_queue;
   logic to_store;
   logic bypass;
   logic has_source;
 
-  assign response_due = read_pipe_q[READ_LATENCY-1];
-  assign response_push = response_due && spill_rsp_valid;
-
-  // Judge FIFO room before this edge's pop, which keeps the cluster's ready
-  // out of the spill request path.
-  assign queue_open = store_empty && reads_empty && !fifo_full;
+  assign queue_open = store_empty && !fifo_full;
   assign to_queue = recv_valid && queue_open;
   assign to_store = recv_valid && !queue_open;
   assign bypass = to_queue && fifo_empty;
-  assign has_source = !fifo_empty || bypass;
+  assign has_source = head_filled || bypass;
+
+  // Issue a refill read in a cycle without an arrival. The read reserves
+  // the tail entry now and its response fills that entry later.
+  logic read_issue;
+  logic response_fill;
+
+  assign read_issue = !recv_valid && !store_empty && !fifo_full;
+  assign response_fill = read_pipe_q[READ_LATENCY-1] && spill_rsp_valid;
 
   // Precompute both outcomes of the cluster's ready, which arrives late and
   // only selects between them.
@@ -111,56 +121,66 @@ module icx_tile_recv
   logic                  pop_if_kept;
   logic                  push_if_taken;
   logic                  push_if_kept;
+  logic                  advance_if_taken;
+  logic                  advance_if_kept;
   logic [COUNT_BITS-1:0] count_if_taken;
   logic [COUNT_BITS-1:0] count_if_kept;
-  logic [INDEX_BITS-1:0] write_index_next;
+  logic [INDEX_BITS-1:0] tail_next;
   logic                  pop;
   logic                  push;
+  logic                  advance;
   logic                  port_load;
 
-  assign pop_if_taken = !fifo_empty;
-  assign pop_if_kept = !fifo_empty && !port_valid_q;
-  assign push_if_taken = response_push || (to_queue && !fifo_empty);
-  assign push_if_kept = response_push || (to_queue && (!fifo_empty || port_valid_q));
-  assign count_if_taken = fifo_count_q + COUNT_BITS'(push_if_taken) - COUNT_BITS'(pop_if_taken);
-  assign count_if_kept = fifo_count_q + COUNT_BITS'(push_if_kept) - COUNT_BITS'(pop_if_kept);
-  assign write_index_next = (fifo_write_index_q == INDEX_BITS'(FIFO_DEPTH - 1)) ? '0 : fifo_write_index_q + 1'b1;
+  assign pop_if_taken = head_filled;
+  assign pop_if_kept = head_filled && !port_valid_q;
+  assign push_if_taken = to_queue && !fifo_empty;
+  assign push_if_kept = to_queue && (!fifo_empty || port_valid_q);
+  assign advance_if_taken = push_if_taken || read_issue;
+  assign advance_if_kept = push_if_kept || read_issue;
+  assign count_if_taken = fifo_count_q + COUNT_BITS'(advance_if_taken) - COUNT_BITS'(pop_if_taken);
+  assign count_if_kept = fifo_count_q + COUNT_BITS'(advance_if_kept) - COUNT_BITS'(pop_if_kept);
+  assign tail_next = (fifo_tail_q == INDEX_BITS'(FIFO_DEPTH - 1)) ? '0 : fifo_tail_q + 1'b1;
 
   assign pop = clu_recv_ready ? pop_if_taken : pop_if_kept;
   assign push = clu_recv_ready ? push_if_taken : push_if_kept;
+  assign advance = clu_recv_ready ? advance_if_taken : advance_if_kept;
   assign port_load = has_source && (clu_recv_ready || !port_valid_q);
 
-  // Update the FIFO pointers
+  // Update the FIFO pointers and filled bits
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       fifo_count_q <= '0;
       fifo_empty_q <= 1'b1;
-      fifo_write_index_q <= '0;
+      fifo_tail_q <= '0;
       fifo_read_select_q <= FIFO_DEPTH'(1);
+      fifo_filled_q <= '0;
     end else begin
       fifo_count_q <= clu_recv_ready ? count_if_taken : count_if_kept;
       fifo_empty_q <= clu_recv_ready ? count_if_taken == '0 : count_if_kept == '0;
-      if (push) begin
-        fifo_write_index_q <= write_index_next;
+      if (advance) begin
+        fifo_tail_q <= tail_next;
       end
       if (pop) begin
         fifo_read_select_q <= {fifo_read_select_q[FIFO_DEPTH-2:0], fifo_read_select_q[FIFO_DEPTH-1]};
       end
+      fifo_filled_q <= (fifo_filled_q & ~(pop ? fifo_read_select_q : '0)) | (push ? tail_select : '0) | fifo_fill_select;
     end
   end
 
-  // Write an entry
-  assign fifo_write_strobe = response_due || (to_queue && (!fifo_empty || port_valid_q));
-  assign fifo_write_data = response_due ? spill_rsp_data : recv_data;
+  // Write the entries. The tail is written whenever the arrival might be
+  // pushed, which is harmless because the tail entry is free.
+  assign fifo_write_select = push_if_kept ? tail_select : '0;
+  assign fifo_fill_select = response_fill ? FIFO_DEPTH'(1) << read_entry_q[READ_LATENCY-1] : '0;
 
   icx_tile_fifo #(
     .FIFO_DEPTH (FIFO_DEPTH)
   ) u_fifo (
     .root_clk     (root_clk),
     .scan_en      (scan_en),
-    .write_strobe (fifo_write_strobe),
-    .write_index  (fifo_write_index_q),
-    .write_data   (fifo_write_data),
+    .write_select (fifo_write_select),
+    .write_data   (recv_data),
+    .fill_select  (fifo_fill_select),
+    .fill_data    (spill_rsp_data),
     .read_select  (fifo_read_select_q),
     .head_data    (fifo_head)
   );
@@ -188,13 +208,6 @@ module icx_tile_recv
   assign clu_recv_valid = port_valid_q;
   assign clu_recv_data = port_data_q;
 
-  // Issue a refill read in a cycle without an arrival
-  logic read_room;
-  logic read_issue;
-
-  assign read_room = ({1'b0, fifo_count_q} + (COUNT_BITS + 1)'(reads_q)) < (COUNT_BITS + 1)'(FIFO_DEPTH);
-  assign read_issue = !recv_valid && !store_empty && read_room;
-
   // Update the store pointers and the read pipe
   always_ff @(posedge clk) begin
     if (logic_reset) begin
@@ -202,7 +215,7 @@ module icx_tile_recv
       store_write_address_q <= '0;
       store_read_address_q <= '0;
       read_pipe_q <= '0;
-      reads_q <= '0;
+      read_entry_q <= '0;
     end else begin
       store_count_q <= store_count_q + STORE_BITS'(to_store) - STORE_BITS'(read_issue);
       if (to_store) begin
@@ -212,7 +225,7 @@ module icx_tile_recv
         store_read_address_q <= store_read_address_q + 1'b1;
       end
       read_pipe_q <= {read_pipe_q[READ_LATENCY-2:0], read_issue};
-      reads_q <= reads_q + READ_BITS'(read_issue) - READ_BITS'(response_due);
+      read_entry_q <= {read_entry_q[READ_LATENCY-2:0], fifo_tail_q};
     end
   end
 
@@ -251,7 +264,7 @@ module icx_tile_recv
   logic                 near_full;
   logic [HOLD_BITS-1:0] hold_next;
 
-  assign backlog = HOLD_BITS'(fifo_count_q) + HOLD_BITS'(store_count_q) + HOLD_BITS'(reads_q);
+  assign backlog = HOLD_BITS'(fifo_count_q) + HOLD_BITS'(store_count_q);
   assign near_full = store_count_q >= STORE_BITS'(HOLD_THRESHOLD);
 
   always_comb begin
@@ -283,6 +296,6 @@ module icx_tile_recv
 
   assign ctl_hold = hold_q;
 
-  assign receive_busy = recv_valid || !fifo_empty || !store_empty || !reads_empty || port_valid_q || spill_valid_q;
+  assign receive_busy = recv_valid || !fifo_empty || !store_empty || port_valid_q || spill_valid_q;
 
 endmodule

@@ -53,6 +53,7 @@ module icx_axi_port
   } state_t;
 
   logic   reset_n_q;
+  logic   port_reset;
   state_t state_q;
   logic   accept;
 
@@ -61,12 +62,17 @@ module icx_axi_port
     reset_n_q <= aresetn;
   end
 
+  // Clear the handshake outputs at the first edge that samples the reset,
+  // because AXI wants VALID low during reset, and release them with the
+  // registered copy.
+  assign port_reset = !aresetn || !reset_n_q;
+
   // Take a new access only with the core out of reset and the last acknowledge gone
   assign accept = !core_in_reset && !reg_ack;
 
   // Access state machine
   always_ff @(posedge aclk) begin
-    if (!reset_n_q) begin
+    if (port_reset) begin
       state_q <= IDLE;
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
@@ -139,7 +145,7 @@ module icx_axi_port
 
   // Response, SLVERR when the core was reset before it answered
   always_ff @(posedge aclk) begin
-    if (!reset_n_q) begin
+    if (port_reset) begin
       s_axi_bresp <= RESP_OKAY;
       s_axi_rresp <= RESP_OKAY;
       s_axi_rdata <= 32'h0000_0000;
@@ -156,7 +162,7 @@ module icx_axi_port
 
   // Interrupt
   always_ff @(posedge aclk) begin
-    if (!reset_n_q) begin
+    if (port_reset) begin
       irq <= 1'b0;
     end else begin
       irq <= irq_level;
