@@ -4,7 +4,7 @@ package icx_ref_pkg;
 
   localparam int TILES = 8;
   localparam int LATENCY = 4;
-  localparam int FIFO_DEPTH = 12;
+  localparam int FIFO_DEPTH = 14;
   localparam int UCODE_DEPTH = 256;
 
   localparam logic [1:0] MODE_IDLE = 2'd0;

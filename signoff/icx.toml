@@ -1,0 +1,21 @@
+include = "signoff/icx.limits.toml"
+design = "design.json"
+
+# Platform SRAMs, simulated with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["model/sram/fakeram7_256x32.sv"]
+
+# Full-load window of the workload run
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -1,0 +1,79 @@
+include = "signoff/icx_tile.limits.toml"
+design = "designs/icx_tile.json"
+
+# Tile 0 in the top's full-load window
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# Modes, each with its own SDC
+[[mode]]
+name = "func"
+sdc = ["constraints/icx_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icx_tile_shift.sdc"]
+
+# Port budgets from the plan's budget table, derived from the top's
+[[timing.port]]
+name = ["spine_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.715]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["spine_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.680]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clu_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["srf_rd_in_*", "srf_wr_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["srf_rd_out_*", "srf_wr_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan is added in the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
