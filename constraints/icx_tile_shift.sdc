@@ -1,0 +1,34 @@
+# Exchange tile, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Shift clock
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 24 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls
+# Shift holds scan enable and test mode high for the whole mode.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Boundary
+set data_inputs [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+
+# Every port, half the shift period
+set outside [at_mean_arrival clk]
+set half_period [expr {$period / 2}]
+set_input_delay {*}$outside -max $half_period $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max $half_period [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,62 @@
+# Exchange tile flow
+
+TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)
+COMMON_FLOW_DIR := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = icx_tile
+export DESIGN_NICKNAME = icx_tile
+export PLATFORM = asap7
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/icx_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/lib/icx_clock_gate.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
+# The RTL sets the FIFO depth. A depth given on the command line overrides
+# it for a trial synthesis.
+ifdef FIFO_DEPTH
+export VERILOG_TOP_PARAMS = FIFO_DEPTH $(FIFO_DEPTH)
+endif
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 813.8
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/icx_tile_flow.sdc
+export ICX_SDC_FILE = $(SDC_FILE)
+export ICX_CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/set_rc.tcl
+
+# Floorplan
+# The outline is a 2:1 rectangle sized for 52% utilization of the scanned
+# cell area. The core is inset by two rows so that the edge pins stay clear
+# of the grid.
+export TILE_WIDTH = 95.58
+export TILE_HEIGHT = 47.79
+export TILE_MARGIN = 0.54
+export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN) \
+                   $(shell echo "$(TILE_WIDTH) - $(TILE_MARGIN)" | bc) \
+                   $(shell echo "$(TILE_HEIGHT) - $(TILE_MARGIN)" | bc)
+export PRE_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_datapath.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/post_global_place.tcl
+export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
