@@ -140,11 +140,15 @@ FIFO depth
 
 ``FIFO_DEPTH`` is 14. The first synthesis of the tile gave 8,517 cells at a
 depth of 12 and 8,735 at 14, so the depth that comes nearest the planned
-20,000 cells per tile within the allowed 8 to 14 is 14. The tile is
-therefore about 8,700 cells, not 20,000. The difference lies in the plan's
-estimate, which the design does not pad. A deeper FIFO also keeps the FIFO
-deeper than the spill read latency, which the receive model needs for the
-backlog to drain while the cluster stays ready.
+20,000 cells per tile within the allowed 8 to 14 is 14. The reserved FIFO
+entries then added a second write source to every entry, and the tile as
+built is 12,751 cells at a depth of 14 (run ``tile-synth-7aea36b`` in the
+runs table). The plan's estimate of 20,000 cells per tile, and of about
+174,000 for the unit, is therefore corrected to about 12,800 per tile and
+about 116,000 for the unit with the top's own logic. The design is not
+padded to reach the estimate. A depth of 14 also keeps the FIFO deeper than
+the spill read latency, which the receive model needs for the backlog to
+drain while the cluster stays ready.
 
 Spill read latency
 ------------------

@@ -19,3 +19,19 @@ model = ["model/sram/fakeram7_256x32.sv"]
 workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Modes, each with its own SDC
+[[mode]]
+name = "func"
+sdc = ["constraints/icx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icx_shift.sdc"]
+
+# Scan is added in the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"

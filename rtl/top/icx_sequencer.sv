@@ -78,8 +78,9 @@ module icx_sequencer
 
   // hold collection
   logic [HOLD_BITS-1:0] hold_in_q [TILES];
-  logic [HOLD_BITS-1:0] hold_max_q;
-  logic [HOLD_BITS-1:0] hold_max;
+  logic [TILES-1:0]     hold_high_q;
+  logic [COUNT_BITS-1:0] hold_low_q [TILES];
+  logic [TILES-1:0]     hold_over;
   logic [HOLD_WINDOW-1:0] not_ready_q;
   logic [COUNT_BITS-1:0] not_ready_count;
 
@@ -103,26 +104,23 @@ module icx_sequencer
   logic                 last_fetch;
 
   // Collect the hold requests
-  always_comb begin
-    hold_max = '0;
-    for (int k = 0; k < TILES; k++) begin
-      if (hold_in_q[k] > hold_max) begin
-        hold_max = hold_in_q[k];
-      end
-    end
-  end
-
+  // The largest request exceeds the count exactly when some request does, so
+  // each request is compared alone and no maximum is formed. The count is at
+  // most HOLD_WINDOW, so a request is split into its bits above the count's
+  // width, kept as one flag, and its low bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < TILES; k++) begin
         hold_in_q[k] <= '0;
+        hold_low_q[k] <= '0;
       end
-      hold_max_q <= '0;
+      hold_high_q <= '0;
     end else begin
       for (int k = 0; k < TILES; k++) begin
         hold_in_q[k] <= ctl_hold[HOLD_BITS*k +: HOLD_BITS];
+        hold_high_q[k] <= |hold_in_q[k][HOLD_BITS-1:COUNT_BITS];
+        hold_low_q[k] <= hold_in_q[k][COUNT_BITS-1:0];
       end
-      hold_max_q <= hold_max;
     end
   end
 
@@ -134,7 +132,13 @@ module icx_sequencer
     end
   end
 
-  assign hold_needed = hold_max_q > HOLD_BITS'(not_ready_count);
+  always_comb begin
+    for (int k = 0; k < TILES; k++) begin
+      hold_over[k] = hold_high_q[k] | (hold_low_q[k] > not_ready_count);
+    end
+  end
+
+  assign hold_needed = |hold_over;
 
   // Decide the step
   assign go = run_q & step_valid_q & ~hold_needed & ~stop;

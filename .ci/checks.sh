@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+start=$(date +%s)
+
+# Start the bench and mutants at both levels and the tile flow side by side
+echo "checks: bench and mutants at both levels, tile flow to global placement"
+signoff run signoff/icx.toml --only lock,design,bench,mutants -j 4 \
+  --out build/signoff/ci_icx > $log/icx.log 2>&1 &
+icx_job=$!
+signoff run signoff/icx_tile.toml --only lock,design,bench,mutants -j 4 \
+  --out build/signoff/ci_tile > $log/tile.log 2>&1 &
+tile_job=$!
+ORFS_CPUS=8-13 bash scripts/ci_tile_place.sh > $log/tile_place.log 2>&1 &
+place_job=$!
+
+passed=0
+failed=0
+report() {
+  local name=$1 job=$2 file=$3
+  if wait "$job"; then
+    echo "checks: pass  $name"
+    passed=$((passed + 1))
+  else
+    echo "checks: FAIL  $name (see $file)"
+    failed=$((failed + 1))
+  fi
+  tail -n 12 "$file" | sed "s/^/  $name| /"
+}
+report "tile flow to global placement" $place_job $log/tile_place.log
+
+# Synthesize the top on the placed tile's abstract
+tile_odb=build/flow/icx_tile/results/asap7/icx_tile/ci/3_3_place_gp.odb
+echo "checks: tile abstract and top synthesis"
+( bash scripts/tile_abstract.sh $tile_odb build/flow/icx_tile/abstract &&
+  ORFS_CPUS=8-13 bash flow/common/orfs.sh flow/top/config.mk build/flow/icx FLOW_VARIANT=ci synth ) \
+  > $log/top_synth.log 2>&1 &
+synth_job=$!
+report "tile abstract and top synthesis" $synth_job $log/top_synth.log
+
+# Judge each level's constraints before routing
+echo "checks: signoff --early at both levels"
+top_netlist=build/flow/icx/results/asap7/icx/ci/1_2_yosys.v
+signoff run signoff/icx_tile.toml --early $tile_odb -j 6 \
+  --out build/signoff/ci_tile_early > $log/tile_early.log 2>&1 &
+tile_early_job=$!
+signoff run signoff/icx.toml --early $top_netlist -j 6 \
+  --out build/signoff/ci_icx_early > $log/icx_early.log 2>&1 &
+icx_early_job=$!
+report "icx_tile early" $tile_early_job $log/tile_early.log
+report "icx early" $icx_early_job $log/icx_early.log
+report "icx bench and mutants" $icx_job $log/icx.log
+report "icx_tile bench and mutants" $tile_job $log/tile.log
+
+elapsed=$(( $(date +%s) - start ))
+echo "checks: finished in $elapsed s"
+echo "checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# Tile abstract from a tile database, one corner a session
+#
+# Usage: scripts/tile_abstract.sh TILE.odb [ABSTRACT_DIR]
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+odb=$(realpath "$1")
+dir=$(realpath -m "${2:-$root/build/flow/icx_tile/abstract}")
+mkdir -p "$dir"
+
+# Write each corner's view in a session of its own
+for corner in slow fast; do
+  echo "tile_abstract: $corner view from $odb"
+  if ! PROJECT_ROOT="$root" ODB="$odb" SDC="$root/constraints/icx_tile_func.sdc" CORNER=$corner \
+      ICX_CONSTRAINTS_DIR="$root/constraints" ABSTRACT_DIR="$dir" \
+      openroad -exit -no_init -no_splash -threads 4 "$root/flow/tile/abstract.tcl" \
+      > "$dir/abstract_$corner.log" 2>&1; then
+    tail -20 "$dir/abstract_$corner.log"
+    echo "tile_abstract: FAIL $corner"
+    exit 1
+  fi
+done
+for file in icx_tile.lef icx_tile_slow.lib icx_tile_fast.lib; do
+  if [ ! -s "$dir/$file" ]; then
+    echo "tile_abstract: FAIL $file missing"
+    exit 1
+  fi
+done
+echo "tile_abstract: wrote $dir"
