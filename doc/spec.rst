@@ -146,9 +146,9 @@ built is 12,751 cells at a depth of 14 (run ``tile-synth-7aea36b`` in the
 runs table). The plan's estimate of 20,000 cells per tile, and of about
 174,000 for the unit, is therefore corrected to about 12,800 per tile and
 about 116,000 for the unit with the top's own logic. The design is not
-padded to reach the estimate. A depth of 14 also keeps the FIFO deeper than
-the spill read latency, which the receive model needs for the backlog to
-drain while the cluster stays ready.
+padded to reach the estimate. A depth of 14 also keeps the FIFO at least as
+deep as the spill read latency, which the receive model needs for the
+backlog to drain while the cluster stays ready.
 
 Spill read latency
 ------------------
@@ -182,7 +182,9 @@ and registered:
   sequencer sees the request. ``HOLD_MARGIN`` is L + K + 2, so 12 at L = 4
   and 13 at L = 5, which leaves two entries spare;
 * otherwise, when ``clu_recv_ready`` was high at the last edge, B less the
-  not-ready steps already in the tile's L control stages, and not below zero;
+  steps already on their way that bring the tile no word, and not below zero.
+  These are the not-ready steps in the control stages ahead of the receive
+  register, and the receive register itself when it holds no word;
 * otherwise 0.
 
 The sequencer takes the largest request of the eight tiles. It inserts a hold

@@ -21,7 +21,7 @@ mkdir -p "$work"
 passed=0
 failed=0
 
-# Build and run one variant, expecting "pass" or "fail"
+# Build and run one variant, expecting "pass" or the text of the planted error
 run() {
   local name=$1 source=$2 expect=$3
   shift 3
@@ -57,12 +57,17 @@ run() {
   elif [ "$expect" = pass ] && [ "$status" -eq 0 ] && grep -q 'No error found' "$log"; then
     echo "run_models: PASS $name, ${states:-no state count}, $((SECONDS - start))s"
     passed=$((passed + 1))
-  elif [ "$expect" = fail ] && [ "$status" -ne 0 ] && grep -Eq '[0-9]+ error\(s\) found' "$log"; then
+  elif [ "$expect" != pass ] && [ "$status" -ne 0 ] && grep -Eq '[0-9]+ error\(s\) found' "$log"; then
     local reason
     reason=$(grep -A2 'error trace for' "$log" | sed -n 3p | sed 's/^[[:space:]]*//; s/^[^ ]*: //')
     [ -n "$reason" ] || reason=$(grep -Eo 'liveness property "[^"]*" violated' "$log" | head -1)
-    echo "run_models: PASS $name fails as planted: $reason"
-    passed=$((passed + 1))
+    if [ "$reason" = "$expect" ]; then
+      echo "run_models: PASS $name fails as planted: $reason, ${states:-no state count}, $((SECONDS - start))s"
+      passed=$((passed + 1))
+    else
+      echo "run_models: FAIL $name fails with '$reason', expected '$expect', see $log"
+      failed=$((failed + 1))
+    fi
   else
     echo "run_models: FAIL $name (exit $status, expected $expect), see $log"
     failed=$((failed + 1))
@@ -74,10 +79,17 @@ run spill "$models/spill.m" pass
 run receive_l4 "$models/receive.m" pass LATENCY=4
 run receive_l5 "$models/receive.m" pass LATENCY=5
 
+# drain bound with a FIFO deeper than the read latency
+run receive_drain_l4 "$models/receive.m" pass LATENCY=4 FIFO_DEPTH=5 DRAIN_CHECK=true DRAIN_BOUND=25
+run receive_drain_l5 "$models/receive.m" pass LATENCY=5 FIFO_DEPTH=5 DRAIN_CHECK=true DRAIN_BOUND=21
+
 # planted faults must be found
-run spill_stale_empty "$models/spill.m" fail DEFECT=1
-run spill_refill_on_take "$models/spill.m" fail DEFECT=2
-run receive_shared_store "$models/receive.m" fail DEFECT=1
+run spill_stale_empty "$models/spill.m" "word arrives while BIST runs" DEFECT=1
+run spill_refill_on_take "$models/spill.m" 'liveness property "every word is delivered" violated' DEFECT=2
+run spill_fill_newest "$models/spill.m" 'invariant "every read in flight holds one reserved entry" failed' DEFECT=3
+run receive_shared_store "$models/receive.m" "arrival and refill read share the store in one cycle" DEFECT=1
+run receive_no_spare "$models/receive.m" 'invariant "near full leaves two store entries spare" failed' DEFECT=2
+run receive_drain_short "$models/receive.m" 'invariant "backlog delivered while the cluster stays ready" failed' LATENCY=4 FIFO_DEPTH=5 DRAIN_CHECK=true DRAIN_BOUND=24
 
 echo "models: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

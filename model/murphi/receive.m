@@ -5,21 +5,27 @@ const
   FIFO_DEPTH: 2;
   DOWN_STAGES: 1;
   UP_STAGES: 1;
-  STORE_MARGIN: 2;
+  NEAR_FULL_AT: 2;
   STALL_MAX: 3;
   READ_LATENCY: 4;
-  DRAIN_BOUND: 30;
+  DRAIN_BOUND: 25;
 
   -- Require the backlog to clear within DRAIN_BOUND ready cycles. This
-  -- fails at a FIFO shallower than the read latency, so it is off.
+  -- needs a FIFO at least as deep as the read latency, so it is off at the
+  -- depth of 2 and switched on by the runs at a depth of 5.
   DRAIN_CHECK: false;
 
-  -- 0 is the design, 1 lets a refill read share the store with an arrival
+  -- 0 is the design, 1 lets a refill read share the store with an arrival,
+  -- 2 leaves the two spare entries out of the hold margin
   DEFECT: 0;
 
+  -- Keep the near-full threshold small so that the model reaches it. The
+  -- store is that threshold plus the hold margin L + K + 2.
   LOOP_DELAY: DOWN_STAGES + UP_STAGES;
-  IN_FLIGHT: LOOP_DELAY + LATENCY;
-  STORE_SIZE: IN_FLIGHT + STORE_MARGIN;
+  IN_FLIGHT: LATENCY + LOOP_DELAY;
+  SPARE: (DEFECT = 2 ? 0 : 2);
+  HOLD_MARGIN: IN_FLIGHT + SPARE;
+  STORE_SIZE: NEAR_FULL_AT + HOLD_MARGIN;
   PIPE_STAGES: DOWN_STAGES + LATENCY;
   TILE_STAGE: DOWN_STAGES;
   WINDOW: LOOP_DELAY;
@@ -126,7 +132,7 @@ var b: 0..MAX_BACKLOG;
 begin
   b := backlog();
   h := holds_in_tile();
-  if store_count + IN_FLIGHT >= STORE_SIZE then
+  if store_count + HOLD_MARGIN >= STORE_SIZE then
     return NEAR_FULL;
   end;
   if ready_last & b > h then
@@ -272,7 +278,6 @@ var
   old_fifo_count: fifo_count_t;
   old_head_filled: boolean;
   old_store_count: store_count_t;
-  old_reads: 0..READ_LATENCY;
   old_ready_run: run_t;
 begin
   -- sample the old state
@@ -283,7 +288,6 @@ begin
   old_fifo_count := fifo_count;
   old_head_filled := fifo_count > 0 & fifo[0].filled;
   old_store_count := store_count;
-  old_reads := reads_in_flight();
   old_ready_run := ready_run;
   accesses := 0;
 
@@ -326,7 +330,7 @@ begin
 
   -- place the arriving word
   if arrival.kind = WORD_STEP then
-    if old_fifo_count = 0 & old_store_count = 0 & old_reads = 0 & (take | !old_port_valid) then
+    if old_fifo_count = 0 & old_store_count = 0 & (take | !old_port_valid) then
       port.valid := true;
       port.seq := arrival.seq;
     else
@@ -402,6 +406,9 @@ invariant "every read in flight has a FIFO entry"
 
 invariant "store pointers agree with the count"
   (read_pointer + store_count) % STORE_SIZE = write_pointer;
+
+invariant "near full leaves two store entries spare"
+  store_count + 2 <= STORE_SIZE;
 
 invariant "backlog delivered while the cluster stays ready"
   DRAIN_CHECK & ready_run = DRAIN_BOUND -> backlog() = 0;

@@ -4,10 +4,12 @@ const
   STORE_SIZE: 4;
   FIFO_DEPTH: 2;
   STEP_STAGES: 2;
+  READ_LATENCY: 4;
   BIST_CYCLES: STORE_SIZE;
 
-  -- 0 is the design, 1 starts BIST on a stale empty flag, 2 refills
-  -- the port register only when its word is taken
+  -- 0 is the design, 1 starts BIST on a stale empty flag, 2 refills the
+  -- port register only when its word is taken, 3 fills the newest FIFO
+  -- entry with a read response instead of the entry that its read reserved
   DEFECT: 0;
 
   MAX_SEQ: 1 + FIFO_DEPTH + STORE_SIZE + STEP_STAGES;
@@ -16,6 +18,7 @@ const
 type
   address_t: 0..STORE_SIZE - 1;
   store_count_t: 0..STORE_SIZE;
+  entry_index_t: 0..FIFO_DEPTH - 1;
   fifo_count_t: 0..FIFO_DEPTH;
   step_index_t: 0..STEP_STAGES - 1;
   seq_t: 0..MAX_SEQ;
@@ -27,6 +30,16 @@ type
   word_t: record
     valid: boolean;
     seq: seq_t;
+  end;
+
+  entry_t: record
+    filled: boolean;
+    seq: seq_t;
+  end;
+
+  read_t: record
+    valid: boolean;
+    entry: entry_index_t;
   end;
 
   request_t: record
@@ -50,12 +63,13 @@ var
 
   -- tile receive path
   port: word_t;
-  fifo: array [0..FIFO_DEPTH - 1] of seq_t;
+  fifo: array [entry_index_t] of entry_t;
+  fifo_head: entry_index_t;
   fifo_count: fifo_count_t;
   write_pointer: address_t;
   read_pointer: address_t;
   store_count: store_count_t;
-  reads: fifo_count_t;
+  read_pipe: array [0..READ_LATENCY - 1] of read_t;
   tile_request: request_t;
   empty_register: boolean;
 
@@ -79,6 +93,11 @@ begin
   r.valid := false;
 end;
 
+function entry_at(offset: 0..FIFO_DEPTH): entry_index_t;
+begin
+  return (fifo_head + offset) % FIFO_DEPTH;
+end;
+
 -- Shift every sequence number down by one after a take
 procedure rebase_data(var d: data_t);
 begin
@@ -100,10 +119,12 @@ begin
   end;
   for i: 0..FIFO_DEPTH - 1 do
     if i < fifo_count then
-      if fifo[i] = 0 then
-        error "an older word is still in the FIFO after a take";
+      if fifo[entry_at(i)].filled then
+        if fifo[entry_at(i)].seq = 0 then
+          error "an older word is still in the FIFO after a take";
+        end;
+        fifo[entry_at(i)].seq := fifo[entry_at(i)].seq - 1;
       end;
-      fifo[i] := fifo[i] - 1;
     end;
   end;
   for a: address_t do
@@ -136,9 +157,36 @@ begin
   return n;
 end;
 
+function reads_in_flight(): 0..READ_LATENCY;
+var n: 0..READ_LATENCY;
+begin
+  n := 0;
+  for i: 0..READ_LATENCY - 1 do
+    if read_pipe[i].valid then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function reserved_entries(): fifo_count_t;
+var n: fifo_count_t;
+begin
+  n := 0;
+  for i: 0..FIFO_DEPTH - 1 do
+    if i < fifo_count then
+      if !fifo[entry_at(i)].filled then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- Reads in flight hold reserved entries, so the FIFO count covers them
 function tile_empty(): boolean;
 begin
-  return steps_in_flight() = 0 & !port.valid & fifo_count = 0 & store_count = 0 & reads = 0;
+  return steps_in_flight() = 0 & !port.valid & fifo_count = 0 & store_count = 0;
 end;
 
 procedure fifo_push(s: seq_t);
@@ -146,21 +194,31 @@ begin
   if fifo_count = FIFO_DEPTH then
     error "FIFO overflow";
   end;
-  fifo[fifo_count] := s;
+  fifo[entry_at(fifo_count)].filled := true;
+  fifo[entry_at(fifo_count)].seq := s;
   fifo_count := fifo_count + 1;
+end;
+
+function fifo_reserve(): entry_index_t;
+var e: entry_index_t;
+begin
+  if fifo_count = FIFO_DEPTH then
+    error "FIFO overflow";
+  end;
+  e := entry_at(fifo_count);
+  fifo[e].filled := false;
+  undefine fifo[e].seq;
+  fifo_count := fifo_count + 1;
+  return e;
 end;
 
 function fifo_pop(): seq_t;
 var s: seq_t;
 begin
-  s := fifo[0];
-  for i: 0..FIFO_DEPTH - 2 do
-    if i + 1 < fifo_count then
-      fifo[i] := fifo[i + 1];
-    end;
-  end;
+  s := fifo[fifo_head].seq;
+  undefine fifo[fifo_head];
+  fifo_head := entry_at(1);
   fifo_count := fifo_count - 1;
-  undefine fifo[fifo_count];
   return s;
 end;
 
@@ -173,15 +231,19 @@ begin
   undefine fifo;
   undefine port;
   undefine sram;
+  undefine read_pipe;
   running := false;
   settled := true;
   next_seq := 0;
   port.valid := false;
+  fifo_head := 0;
   fifo_count := 0;
   write_pointer := 0;
   read_pointer := 0;
   store_count := 0;
-  reads := 0;
+  for i: 0..READ_LATENCY - 1 do
+    read_pipe[i].valid := false;
+  end;
   empty_register := true;
   clear_request(tile_request);
   clear_request(slice_request);
@@ -202,26 +264,29 @@ var
   arrival_seq: seq_t;
   take: boolean;
   response: response_t;
+  returning: read_t;
+  target: entry_index_t;
   old_request: request_t;
   old_empty: boolean;
   old_bist_busy: boolean;
   old_port_valid: boolean;
+  old_head_filled: boolean;
   old_settled: boolean;
   old_fifo_count: fifo_count_t;
   old_store_count: store_count_t;
-  old_reads: fifo_count_t;
 begin
   -- sample the old state
   arrival := step[STEP_STAGES - 1];
   take := ready & port.valid;
   response := slice_response;
+  returning := read_pipe[READ_LATENCY - 1];
   old_request := tile_request;
   old_empty := empty_register;
   old_bist_busy := bist_busy;
   old_port_valid := port.valid;
+  old_head_filled := fifo_count > 0 & fifo[fifo_head].filled;
   old_fifo_count := fifo_count;
   old_store_count := store_count;
-  old_reads := reads;
   empty_register := tile_empty();
 
   -- check the cluster's word
@@ -274,18 +339,27 @@ begin
     port.valid := false;
     undefine port.seq;
   end;
-  if old_fifo_count > 0 & (take | !old_port_valid & DEFECT != 2) then
+  if old_head_filled & (take | !old_port_valid & DEFECT != 2) then
     port.valid := true;
     port.seq := fifo_pop();
   end;
 
-  -- read response into the FIFO
+  -- fill the entry that the read reserved
+  for i: 0..READ_LATENCY - 2 do
+    read_pipe[READ_LATENCY - 1 - i] := read_pipe[READ_LATENCY - 2 - i];
+  end;
+  undefine read_pipe[0];
+  read_pipe[0].valid := false;
+  if response.valid != returning.valid then
+    error "read response out of step with the tile's read pipe";
+  end;
   if response.valid then
-    if old_reads = 0 then
-      error "read response with no read outstanding";
+    target := returning.entry;
+    if DEFECT = 3 & fifo_count > 0 then
+      target := entry_at(fifo_count - 1);
     end;
-    reads := reads - 1;
-    fifo_push(response.data);
+    fifo[target].filled := true;
+    fifo[target].seq := response.data;
   end;
 
   -- place the arriving word
@@ -295,10 +369,10 @@ begin
     end;
     arrival_seq := next_seq;
     next_seq := next_seq + 1;
-    if old_fifo_count = 0 & old_store_count = 0 & old_reads = 0 & (take | !old_port_valid) then
+    if old_fifo_count = 0 & old_store_count = 0 & (take | !old_port_valid) then
       port.valid := true;
       port.seq := arrival_seq;
-    elsif old_store_count = 0 & old_reads = 0 & old_fifo_count < FIFO_DEPTH then
+    elsif old_store_count = 0 & old_fifo_count < FIFO_DEPTH then
       fifo_push(arrival_seq);
     else
       if old_store_count = STORE_SIZE then
@@ -314,13 +388,14 @@ begin
   end;
 
   -- refill read in a cycle without an arrival
-  if !arrival & old_store_count > 0 & old_fifo_count + old_reads < FIFO_DEPTH then
+  if !arrival & old_store_count > 0 & old_fifo_count < FIFO_DEPTH then
     tile_request.valid := true;
     tile_request.write := false;
     tile_request.addr := read_pointer;
     read_pointer := (read_pointer + 1) % STORE_SIZE;
     store_count := store_count - 1;
-    reads := reads + 1;
+    read_pipe[0].valid := true;
+    read_pipe[0].entry := fifo_reserve();
   end;
 
   -- advance the steps
@@ -356,8 +431,8 @@ begin
 end;
 end;
 
-invariant "FIFO room covers the reads in flight"
-  fifo_count + reads <= FIFO_DEPTH;
+invariant "every read in flight holds one reserved entry"
+  reserved_entries() = reads_in_flight();
 
 invariant "store pointers agree with the count"
   (read_pointer + store_count) % STORE_SIZE = write_pointer;
@@ -366,4 +441,4 @@ invariant "no tile traffic while BIST runs"
   bist_busy -> !running & !tile_request.valid;
 
 liveness "every word is delivered"
-  !port.valid & fifo_count = 0 & store_count = 0 & reads = 0 & steps_in_flight() = 0;
+  !port.valid & fifo_count = 0 & store_count = 0 & steps_in_flight() = 0;

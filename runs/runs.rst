@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+at the slow corner (SS) for setup and the fast corner (FF) for hold, from
+placement parasitics unless the stage says otherwise. An empty cell means the stage
+does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - ``tile-synth-first``
+     - tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,562.74
+     - tile-synth
+   * - ``tile-synth-7aea36b``
+     - tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,996.28
+     - tile-synth
+   * - ``tile-place-7aea36b``
+     - tile
+     - detailed placement
+     - -16.9
+     - -866.7
+     - -0.43
+     - 
+     - 
+     - 4,414 core
+     - tile-place-7aea36b
+   * - ``top-place-7aea36b``
+     - top
+     - detailed placement
+     - -840.1
+     - -13,400
+     - 
+     - 
+     - 
+     - 158,300 die
+     - top-place-7aea36b
+   * - ``bench-0baa30c``
+     - top and tile
+     - RTL bench, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-0baa30c

@@ -1,0 +1,114 @@
+# texada-comm: inter-cluster exchange unit
+
+`icx` lets the eight SIMD clusters of one stream processor trade one 128-bit
+word each per cycle at 1228.8 MHz in ASAP7. Each cluster sends one word and
+receives one word per cycle, under a permutation, broadcast or conditional
+pattern that a sequencer reads from a 256x32 microcode SRAM. Eight identical
+hardened tiles (`icx_tile`) sit in one row under a 1,024-bit spine. Each tile
+holds the send register, the 8:1 receive selector, and a receive FIFO that
+spills to its own 256x128 SRAM at the top when its cluster stalls. Each tile
+also passes its cluster's SRF lane, 256 bits each way, through one register.
+The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
+controller and an AXI4-Lite register port.
+
+![Tile after placement, cells coloured by unit](runs/img/icx_tile_placed.png)
+
+The tile after placement (run `tile-place-7aea36b`): spine capture (blue)
+under the north edge, the receive FIFO (green) in the middle, SRF lanes
+(purple) and port registers towards the south edge, control (brown) by the
+west pins.
+
+The design is not signed off. It has been taken through placement at both
+levels. The clock tree, routing, GDS and the sign-off runs come next.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, tile | 813.8 ps, placed within about -41 ps | WNS -16.9 ps, TNS -866.7 ps | `tile-place-7aea36b` |
+| Core clock at SS, top | 813.8 ps, placed within about -41 ps | WNS -840.1 ps, TNS -13,400 ps (open) | `top-place-7aea36b` |
+| Spine wire, tile 0 to tile 7 | 560 ps share of the cycle | 790.2 ps worst (open) | `top-place-7aea36b` |
+| Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `bench-0baa30c` |
+| Exchange latency without spill | fixed, at most 6 cycles | 4 cycles, asserted on every word that finds its path empty | `bench-0baa30c` |
+| Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `bench-0baa30c` |
+| SRF lane | exactly one cycle per tile | asserted in every bench run | `bench-0baa30c` |
+| Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,751 cells at FIFO 14 (plan corrected) | `tile-synth-7aea36b` |
+| Top's own logic | planned 14,000 cells | 7,415 cells | `top-place-7aea36b` |
+| Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 51.9% at floorplan | `tile-place-7aea36b` |
+| Channels between tiles | at most 12 um | 11.988 um | `top-place-7aea36b` |
+| SLVT share | at most 28% per level | tile 7.4%, top 0% (LVT and RVT only) | `tile-place-7aea36b`, `top-place-7aea36b` |
+| Flops behind clock gates | at least 92% | not measured on a netlist yet | |
+| Idle and partial-load power | at most 15% and 40% of full load | not measured yet | |
+| Static IR drop at 1.25 x full load | at most 3% per rail | not measured yet | |
+| Hold at FF, scan shift, both modes closed | met | not measured yet | |
+
+The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
+Figures that rest on the SRAMs' single typical Liberty view are estimates.
+The full-load workload is read as the plan reads it: a random permutation
+every cycle with the SRF lanes streaming both ways while four clusters are
+stalled, so four spill SRAMs are written every cycle, over a window that ends
+before they fill (spill-write duty 0.495).
+
+## Tools
+
+You need these on the machine, as installed:
+
+| Tool | Used for |
+|---|---|
+| `signoff` | the project's sign-off; only SIGNOFF PASS is signed off |
+| OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys | synthesis, floorplan, placement |
+| Verilator | the testbench, through `signoff` |
+| KLayout's Python module (`$PYTHON_EXE`) | layout pictures |
+| `rumur` (Debian package) | the Murphi models, `make model` |
+
+## Use
+
+The test command, which CI runs, is:
+
+```
+make ci
+```
+
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+tile flow from synthesis to global placement with its own checks
+(constraints in each mode, supplies, macros, and the floorplan and scan
+targets), the tile abstract, the top's synthesis, and `signoff run --early`
+at both levels. It takes about 15 minutes on 15 cores.
+
+| Target | What it does |
+|---|---|
+| `make bench`, `make bench-tile` | the testbench on the RTL at each level |
+| `make mutants`, `make mutants-tile` | the testbench with mutants |
+| `make model` | the two Murphi models |
+| `make tile-synth`, `make tile-place` | the tile flow to synthesis or placement |
+| `make top-synth`, `make top-place` | the top flow, on the tile abstract in `build/flow/icx_tile/abstract` |
+| `scripts/tile_abstract.sh ODB` | writes the tile's LEF and one Liberty view per corner |
+
+Make `build/` a link to a folder outside the checkout (for example under
+`/var/cache`) before you run long flows.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/interface.rst` | ports, registers, microcode word, resets, and the outcome wherever requests meet |
+| `doc/spec.rst` | pipeline, tile control ports, FIFO, spill and hold rules, resets, BIST, clock gating |
+| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `doc/models.rst` | the Murphi models of the spill protocol and the receive pipeline |
+
+## Open items
+
+- The top's placed timing misses the target. The sequencer's hold maximum,
+  the worst group, has been removed from the RTL (commit 0baa30c); the
+  microcode SRAM address path and the spine remain.
+- The spine's wire delay (790 ps with the placer's repeaters, 645 ps in a
+  repair trial) is over its 560 ps share. The reserved centre register,
+  which would make the latency five cycles, is not taken yet; a planned
+  repeater step on the spine is the next attempt.
+- The tile's worst path is `spill_rsp_valid` into the write select of every
+  FIFO entry (-16.9 ps).
+- Scan is swapped in at the tile only; chains are not stitched at either
+  level.
+- The tile abstract comes from the placed tile with ideal clocks.
+- No clock tree, routing, GDS, power, IR, coverage or gate-level run has been
+  made. RTL freeze is not declared.
