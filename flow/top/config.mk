@@ -1,0 +1,62 @@
+# Exchange unit top flow
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+COMMON_FLOW_DIR := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = icx
+export DESIGN_NICKNAME = icx
+export PLATFORM = asap7
+
+# Hardened tile and SRAMs
+# The tile flow writes its abstract here. TILE_ABSTRACT can point at another
+# folder of the same four files.
+export TILE_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/icx_tile/abstract
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/icx_tile.lef $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/icx_tile_slow.lib $(SRAM_LIBS)
+
+# Synthesis
+# The tile's RTL is left out. Its Liberty cell makes it a black box, and with
+# the RTL read as well the slang frontend passes the tile's local parameters
+# to that cell, which stops elaboration.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/icx_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 813.8
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/icx_tile_slow.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/icx_tile_fast.lib $(SRAM_LIBS)
+export ICX_FUNC_SDC = $(PROJECT_ROOT)/constraints/icx_func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/icx_flow.sdc
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/set_rc.tcl
+
+# Floorplan
+# The outline, the tile row, the SRAMs and the ports are placed by script from
+# the tile abstract and the SRAM views.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Placement
+# Routability mode is off: every spine net joins pins on one line along the
+# tile row, so the placer's wire density estimate piles all 1,040 nets into a
+# strip a few tracks tall. It then inflated the cells elevenfold and diverged.
+# The spine strip is sized for those nets instead.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl

@@ -1,0 +1,186 @@
+# Spine repeaters
+
+# Every spine net is rebuilt as a trunk in the spine strip with a buffer at
+# each tile pitch. The pitch is within 1% of the best repeater spacing for a
+# BUFx12f on either trunk layer, so the chain is not resized later.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_cell BUFx12f_ASAP7_75t_L
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 401 "repeater cell $buffer_cell not found"
+}
+set buffer_in [$buffer_master findMTerm A]
+set buffer_out [$buffer_master findMTerm Y]
+
+# Find the tiles and the strip between their north edge and the SRAM band
+set tile_box {}
+array set tile_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "icx_tile"} continue
+  if {![regexp {u_tile(\d+)$} [$inst getName] -> index]} continue
+  set tile_x($index) [[$inst getBBox] xMin]
+  set tile_top [[$inst getBBox] yMax]
+}
+if {[array size tile_x] != 8} {
+  utl::error FLW 402 "expected 8 tiles, found [array size tile_x]"
+}
+set spacing [expr {$tile_x(1) - $tile_x(0)}]
+set strip_bottom $tile_top
+set strip_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set bottom [[$inst getBBox] yMin]
+  if {$strip_top eq "" || $bottom < $strip_top} {
+    set strip_top $bottom
+  }
+}
+if {$strip_top eq "" || $strip_top <= $strip_bottom} {
+  utl::error FLW 403 "no spine strip above the tile row"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Collect the spine nets from the tile outputs
+set drivers {}
+foreach index [lsort -integer [array names tile_x]] {
+  foreach iterm [[$block findInst u_tile$index] getITerms] {
+    if {![string match spine_out* [[$iterm getMTerm] getName]]} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    lappend drivers $iterm
+  }
+}
+if {[llength $drivers] != 1040} {
+  utl::error FLW 404 "expected 1040 spine nets, found [llength $drivers]"
+}
+utl::info FLW 405 "spine: [llength $drivers] nets, repeater $buffer_cell every [expr {double($spacing) / $dbu}] um"
+
+proc spine_centre {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Strip the placer's buffers from a spine net and return its sinks
+# Buffers added during global placement are removed, so that each net is
+# back to one driver and its tile inputs before the chain is built.
+proc spine_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  set first 1
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq "icx_tile"} {
+        lappend sinks $iterm
+        continue
+      }
+      if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+        utl::error FLW 406 "spine net [$net getName] feeds [$inst getName] ([$master getName])"
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+      lappend ::spine_removed $inst
+    }
+    if {!$first} {
+      lappend ::spine_dead_nets $current
+    }
+    set first 0
+  }
+  return $sinks
+}
+
+proc spine_buffer {name net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+  [$inst findITerm A] connect $net
+  set out_net [odb::dbNet_create [ord::get_db_block] ${name}_y]
+  [$inst findITerm Y] connect $out_net
+  set width [$::buffer_master getWidth]
+  $inst setLocation [expr {$x - $width / 2}] $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  lappend ::spine_buffers $inst
+  return $out_net
+}
+
+# Rebuild each net as an east and a west chain from the tile pin
+# Trunks are given rows of the strip in turn, in the order of the drivers.
+set ::spine_buffers {}
+set rows_in_strip [expr {($strip_top - $strip_bottom) / $row_height}]
+set trunk 0
+foreach driver $drivers {
+  set net [$driver getNet]
+  set ::spine_removed {}
+  set ::spine_dead_nets {}
+  set sinks [spine_sinks $net]
+  if {[llength $sinks] != 8} {
+    utl::error FLW 407 "spine net [$net getName] reaches [llength $sinks] tile inputs, not 8"
+  }
+  foreach inst $::spine_removed {
+    odb::dbInst_destroy $inst
+  }
+  foreach dead $::spine_dead_nets {
+    odb::dbNet_destroy $dead
+  }
+  foreach sink $sinks {
+    if {[$sink getNet] ne "NULL"} {
+      $sink disconnect
+    }
+  }
+
+  set source [spine_centre $driver]
+  set row [expr {$trunk % $rows_in_strip}]
+  set y [expr {$strip_bottom + $row * $row_height}]
+  set tile [regsub {^u_tile} [[$driver getInst] getName] ""]
+  set bit [regsub -all {[\[\]\\]} [[$driver getMTerm] getName] "_"]
+  set bit [string trimright $bit _]
+
+  # Sort the sinks into segments of one spacing each
+  array unset segment
+  set east_last -1
+  set west_last -1
+  foreach sink $sinks {
+    set offset [expr {[spine_centre $sink] - $source}]
+    if {$offset >= 0} {
+      set step [expr {$offset / $spacing}]
+      lappend segment(east,$step) $sink
+      if {$step > $east_last} { set east_last $step }
+    } else {
+      set step [expr {(-$offset) / $spacing}]
+      lappend segment(west,$step) $sink
+      if {$step > $west_last} { set west_last $step }
+    }
+  }
+
+  # Place a buffer at the tile pin and at each spacing along the trunk
+  foreach side {east west} sign {1 -1} {
+    set last [set ${side}_last]
+    set feed $net
+    for {set step 0} {$step <= $last} {incr step} {
+      set x [expr {$source + $sign * $step * $spacing}]
+      set feed [spine_buffer spine_t${tile}_${bit}_${side}$step $feed $x $y]
+      if {[info exists segment($side,$step)]} {
+        foreach sink $segment($side,$step) {
+          $sink connect $feed
+        }
+      }
+    }
+  }
+  $net setDoNotTouch 1
+  incr trunk
+}
+
+# Keep repair off the chains
+foreach inst $::spine_buffers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+utl::info FLW 408 "spine: [llength $::spine_buffers] repeaters in rows [expr {double($strip_bottom) / $dbu}] to [expr {double($strip_top) / $dbu}] um"
