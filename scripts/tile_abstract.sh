@@ -9,7 +9,7 @@ dir=$(realpath -m "${2:-$root/build/flow/icx_tile/abstract}")
 mkdir -p "$dir"
 
 # Write each corner's view in a session of its own
-for corner in slow fast; do
+for corner in slow typical fast; do
   echo "tile_abstract: $corner view from $odb"
   if ! PROJECT_ROOT="$root" ODB="$odb" SDC="$root/constraints/icx_tile_func.sdc" CORNER=$corner \
       ICX_CONSTRAINTS_DIR="$root/constraints" ABSTRACT_DIR="$dir" \
@@ -20,7 +20,7 @@ for corner in slow fast; do
     exit 1
   fi
 done
-for file in icx_tile.lef icx_tile_slow.lib icx_tile_fast.lib; do
+for file in icx_tile.lef icx_tile_slow.lib icx_tile_typical.lib icx_tile_fast.lib; do
   if [ ! -s "$dir/$file" ]; then
     echo "tile_abstract: FAIL $file missing"
     exit 1

@@ -35,3 +35,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
+
+# The hardened tile, from the tile flow's abstract (scripts/tile_abstract.sh)
+[[macro]]
+name = "icx_tile"
+lef = "build/flow/icx_tile/abstract/icx_tile.lef"
+lib = { slow = "build/flow/icx_tile/abstract/icx_tile_slow.lib", typical = "build/flow/icx_tile/abstract/icx_tile_typical.lib", fast = "build/flow/icx_tile/abstract/icx_tile_fast.lib" }

@@ -4,7 +4,7 @@
 # (slow or fast) and optionally SPEF in the environment. Only the corner's
 # own Liberty is loaded, as sign-off does.
 set corner $::env(CORNER)
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Read the corner's cells, every threshold voltage, in the platform's
