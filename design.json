@@ -75,7 +75,8 @@
   "model": "model/icx_ref_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "icx_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -231,7 +231,8 @@ Sequencer
 steps ``PROG_START`` to ``PROG_END`` in order, wrapping from 255 to 0, and
 then starts again at ``PROG_START`` until it has made ``PROG_LOOPS`` passes.
 ``PROG_LOOPS`` = 0 repeats until ``CTRL.STOP``. At most one step is applied at
-each edge. While a tile asks for a hold the sequencer inserts hold cycles, in
+each edge, and without a hold the sequencer consumes one step, idle or not,
+at every edge while it runs. While a tile asks for a hold the sequencer inserts hold cycles, in
 which ``clu_send_ready`` is low and no step is consumed. An idle step is
 consumed with ``clu_send_ready`` low. The j-th edge at which
 ``clu_send_ready`` is high therefore applies the j-th non-idle step of the
@@ -404,7 +405,9 @@ alone or together.
      - 4 ``aclk`` cycles
      - Clears the AXI4-Lite port and ``irq``. An access in progress is
        abandoned without a response, as AXI requires of a reset master and
-       slave. The exchange, SRF lanes, sequencer and registers behind the
+       slave. While ``aresetn`` is low, and until the next access is
+       answered, ``s_axi_bresp`` and ``s_axi_rresp`` read OKAY and
+       ``s_axi_rdata`` reads zero. The exchange, SRF lanes, sequencer and registers behind the
        port are not affected.
 
 The first access after either reset ends may be issued in the first ``aclk``

@@ -59,6 +59,16 @@ does not give the figure.
      - 
      - 158,300 die
      - top-place-7aea36b
+   * - ``top-place-0835201``
+     - top
+     - detailed placement
+     - -85.3
+     - -228.9
+     - 
+     - 
+     - 
+     - 52,952 design
+     - top-place-spine
    * - ``bench-0baa30c``
      - top and tile
      - RTL bench, mutants

@@ -9,6 +9,8 @@ module icx_tb;
 
   localparam int AXI_TIMEOUT = 1500;
   localparam int STOP_SLACK = 2;
+  localparam int SPARSE_PERIOD = 7;
+  localparam int SPARSE_READS = 48;
 
   // ports
   logic clk;
@@ -273,6 +275,9 @@ module icx_tb;
   longint words_accepted;
   longint ready_low_run;
   longint ready_low_run_max;
+  longint last_send_edge;
+  int gap_limit;
+  longint gap_edges[$];
   bit window_on;
   longint window_edges;
   longint window_words;
@@ -298,6 +303,8 @@ module icx_tb;
     words_accepted = 0;
     ready_low_run = 0;
     ready_low_run_max = 0;
+    last_send_edge = -1000;
+    gap_limit = 0;
     window_on = 0;
     window_edges = 0;
     window_words = 0;
@@ -388,8 +395,10 @@ module icx_tb;
       if (clu_send_ready[0]) begin
         ready_edges++;
         ready_low_run = 0;
+        last_send_edge = e;
       end
       else begin
+        if (gap_limit > 0 && e - last_send_edge >= gap_limit) gap_edges.push_back(e);
         ready_low_edges++;
         ready_low_run++;
         if (ready_low_run > ready_low_run_max) ready_low_run_max = ready_low_run;
@@ -1261,6 +1270,33 @@ module icx_tb;
     stop_and_drain();
   endtask
 
+  // Judge STATUS reads taken while a step was always in flight
+  // A step is in flight from its decision, four edges before its send edge, until its word enters the port
+  // register three edges after it. Send edges at most SPARSE_PERIOD apart leave no cycle without a step, and a
+  // read near a wider gap is not judged.
+  task automatic check_sparse_reads(input longint starts[$], input longint ends[$], input logic [31:0] statuses[$]);
+    int judged;
+    bit near_gap;
+    judged = 0;
+    foreach (statuses[i]) begin
+      near_gap = 0;
+      foreach (gap_edges[g]) begin
+        if (gap_edges[g] >= starts[i] - 12 && gap_edges[g] <= ends[i] + SPARSE_PERIOD + 2) near_gap = 1;
+      end
+      if (!near_gap) begin
+        judged++;
+        if (statuses[i][15:8] != 8'h00 || statuses[i][STATUS_ALL_EMPTY] || !statuses[i][STATUS_RUNNING]) begin
+          fail($sformatf("STATUS %h read between edges %0d and %0d, with a step in flight in every cycle", statuses[i],
+                         starts[i], ends[i]));
+        end
+      end
+    end
+    $display("[%0d] %s: %0d of %0d STATUS reads judged, %0d send gaps over %0d cycles", edge_count, test_name, judged,
+             statuses.size(), gap_edges.size(), SPARSE_PERIOD);
+    if (judged < statuses.size() * 3 / 4) fail($sformatf("only %0d of %0d STATUS reads fell between steps %0d cycles apart",
+                                                        judged, statuses.size(), SPARSE_PERIOD));
+  endtask
+
   // Registers, responses, interrupts and programs
   task automatic run_regs();
     logic [31:0] steps[$];
@@ -1270,6 +1306,9 @@ module icx_tb;
     longint edges_mark;
     longint expected;
     logic [11:0] bad_offsets[6];
+    longint sparse_start[$];
+    longint sparse_end[$];
+    logic [31:0] sparse_status[$];
 
     reset_all();
 
@@ -1458,6 +1497,30 @@ module icx_tb;
       ticks($urandom_range(3, 0));
     end
     stop_and_drain();
+
+    // a step every seven cycles, always one in flight and never two in a tile
+    report_progress("one step in seven, no word sent");
+    steps.delete();
+    for (int i = 0; i < 4; i++) begin
+      steps.push_back(random_perm_step());
+      repeat (SPARSE_PERIOD - 1) steps.push_back(32'h0);
+    end
+    load_program(steps, 200, 0);
+    start_program();
+    ticks(40);
+    gap_edges.delete();
+    gap_limit = SPARSE_PERIOD;
+    for (int i = 0; i < SPARSE_READS; i++) begin
+      sparse_start.push_back(edge_count);
+      read_status(data);
+      sparse_status.push_back(data);
+      sparse_end.push_back(edge_count);
+      ticks($urandom_range(6, 0));
+    end
+    ticks(SPARSE_PERIOD + 4);
+    gap_limit = 0;
+    stop_and_drain();
+    check_sparse_reads(sparse_start, sparse_end, sparse_status);
     stream_all();
 
     // write and read in the same cycle

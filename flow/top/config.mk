@@ -59,4 +59,6 @@ export MACRO_ROWS_HALO_Y = 0.54
 # The spine strip is sized for those nets instead.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+# Spine repeaters are planned after global placement and kept from repair.
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/spine_repeaters.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl

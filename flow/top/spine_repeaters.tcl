@@ -1,20 +1,17 @@
 # Spine repeaters
 
 # Every spine net is rebuilt as a trunk in the spine strip with a buffer at
-# each tile pitch. The pitch is within 1% of the best repeater spacing for a
+# each tile pitch. The pitch is within about 1% of the best spacing for a
 # BUFx12f on either trunk layer, so the chain is not resized later.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_cell BUFx12f_ASAP7_75t_L
-set buffer_master [[ord::get_db] findMaster $buffer_cell]
-if {$buffer_master eq "NULL"} {
+set ::spine_master [[ord::get_db] findMaster $buffer_cell]
+if {$::spine_master eq "NULL"} {
   utl::error FLW 401 "repeater cell $buffer_cell not found"
 }
-set buffer_in [$buffer_master findMTerm A]
-set buffer_out [$buffer_master findMTerm Y]
 
 # Find the tiles and the strip between their north edge and the SRAM band
-set tile_box {}
 array set tile_x {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "icx_tile"} continue
@@ -40,9 +37,9 @@ if {$strip_top eq "" || $strip_top <= $strip_bottom} {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Collect the spine nets from the tile outputs
+# Collect the spine nets from the tile outputs, longest spans first
 set drivers {}
-foreach index [lsort -integer [array names tile_x]] {
+foreach index {0 7 1 6 2 5 3 4} {
   foreach iterm [[$block findInst u_tile$index] getITerms] {
     if {![string match spine_out* [[$iterm getMTerm] getName]]} continue
     if {[$iterm getNet] eq "NULL"} continue
@@ -96,11 +93,11 @@ proc spine_sinks {net} {
 }
 
 proc spine_buffer {name net x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $::spine_master $name]
   [$inst findITerm A] connect $net
   set out_net [odb::dbNet_create [ord::get_db_block] ${name}_y]
   [$inst findITerm Y] connect $out_net
-  set width [$::buffer_master getWidth]
+  set width [$::spine_master getWidth]
   $inst setLocation [expr {$x - $width / 2}] $y
   $inst setPlacementStatus PLACED
   $inst setDoNotTouch 1
@@ -109,7 +106,8 @@ proc spine_buffer {name net x y} {
 }
 
 # Rebuild each net as an east and a west chain from the tile pin
-# Trunks are given rows of the strip in turn, in the order of the drivers.
+# Trunks fill the strip from the tile edge up in the order of the drivers,
+# so the longest spans get the shortest taps.
 set ::spine_buffers {}
 set rows_in_strip [expr {($strip_top - $strip_bottom) / $row_height}]
 set trunk 0
@@ -134,7 +132,7 @@ foreach driver $drivers {
   }
 
   set source [spine_centre $driver]
-  set row [expr {$trunk % $rows_in_strip}]
+  set row [expr {$trunk * $rows_in_strip / [llength $drivers]}]
   set y [expr {$strip_bottom + $row * $row_height}]
   set tile [regsub {^u_tile} [[$driver getInst] getName] ""]
   set bit [regsub -all {[\[\]\\]} [[$driver getMTerm] getName] "_"]

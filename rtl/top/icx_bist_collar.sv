@@ -31,6 +31,8 @@ module icx_bist_collar #(
 
   logic check_q;
   logic expect_q;
+  logic any_one;
+  logic all_one;
   logic mismatch;
 
   // Take the SRAM pins while BIST runs
@@ -53,7 +55,13 @@ module icx_bist_collar #(
   end
 
   // Compare the read word with the background
-  assign mismatch = sram_read_data != {WIDTH{expect_q}};
+  // The word is reduced at the SRAM before the background selects the
+  // result. Synthesis merges the equal expect registers of all nine collars
+  // into one, and a full compare would then fan that one register out to
+  // every read bit across the die.
+  assign any_one = |sram_read_data;
+  assign all_one = &sram_read_data;
+  assign mismatch = expect_q ? ~all_one : any_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

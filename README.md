@@ -26,8 +26,8 @@ levels. The clock tree, routing, GDS and the sign-off runs come next.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 813.8 ps, placed within about -41 ps | WNS -16.9 ps, TNS -866.7 ps | `tile-place-7aea36b` |
-| Core clock at SS, top | 813.8 ps, placed within about -41 ps | WNS -840.1 ps, TNS -13,400 ps (open) | `top-place-7aea36b` |
-| Spine wire, tile 0 to tile 7 | 560 ps share of the cycle | 790.2 ps worst (open) | `top-place-7aea36b` |
+| Core clock at SS, top | 813.8 ps, placed within about -41 ps | WNS -85.3 ps, TNS -228.9 ps, all at the BIST collars' fail flags (open; RTL fix made, placement not yet rerun) | `top-place-0835201` |
+| Spine wire, tile 0 to tile 7 | 560 ps share of the cycle | 556.5 ps worst with planned repeaters, on the flow's average wire estimate; centre register not taken | `top-place-0835201` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `bench-0baa30c` |
 | Exchange latency without spill | fixed, at most 6 cycles | 4 cycles, asserted on every word that finds its path empty | `bench-0baa30c` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `bench-0baa30c` |
@@ -98,17 +98,26 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 ## Open items
 
-- The top's placed timing misses the target. The sequencer's hold maximum,
-  the worst group, has been removed from the RTL (commit 0baa30c); the
-  microcode SRAM address path and the spine remain.
-- The spine's wire delay (790 ps with the placer's repeaters, 645 ps in a
-  repair trial) is over its 560 ps share. The reserved centre register,
-  which would make the latency five cycles, is not taken yet; a planned
-  repeater step on the spine is the next attempt.
+- The top's placed timing misses the target of about -41 ps: -85.3 ps, all
+  at the BIST collars' fail flags, where synthesis merged the nine collars'
+  expect registers into one at the centre. The collar now reduces the read
+  word at the SRAM first; the placement has not been rerun on that RTL.
+- The spine meets its 560 ps share by only 3.5 ps on the flow's average wire
+  estimate (97 ps on M4). The trunks are not yet bound to M4 and M6 in
+  global routing, so the reserved centre register is decided on routed
+  parasitics.
 - The tile's worst path is `spill_rsp_valid` into the write select of every
   FIFO entry (-16.9 ps).
 - Scan is swapped in at the tile only; chains are not stitched at either
   level.
 - The tile abstract comes from the placed tile with ideal clocks.
+- Mutant survivors that no test kills, each reviewed from the RTL, not
+  proved: 96 and 23 (a spill request valid that misses its reset is dropped
+  by the slice's own reset), 103, 12 and 95 (clock-gate enables, power
+  only), 106 (the send register loads at edges where no step applies), 5
+  (the program counter advances while stopped and is reloaded by START), 93
+  (a stale hold request in the first edge after reset, before any program
+  can run), 107 (needs a failing SRAM) and 2 (the write response during
+  `aresetn`, now stated in the interface document but not yet tested).
 - No clock tree, routing, GDS, power, IR, coverage or gate-level run has been
   made. RTL freeze is not declared.
