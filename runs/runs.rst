@@ -69,6 +69,16 @@ does not give the figure.
      - 
      - 52,952 design
      - top-place-spine
+   * - ``top-place-4e8ac1d``
+     - top
+     - detailed placement
+     - -58.8
+     - -4,644
+     - 
+     - 
+     - 
+     - 
+     - top-place-spine
    * - ``bench-0baa30c``
      - top and tile
      - RTL bench, mutants

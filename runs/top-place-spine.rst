@@ -52,8 +52,25 @@ All the remaining violators end at the BIST collars' fail flags in the spill
 slices farthest from the centre (-85.3, -66.1, -40.5 and -37.0 ps). Synthesis
 merges the nine collars' equal expect registers into one at the centre, which
 then fed every read bit's compare across the die. The collar now reduces the
-read word at the SRAM and lets the expect bit select the result (commit after
-0835201), so that only one select per collar hangs on the shared register.
+read word at the SRAM and lets the expect bit select the result (commit
+4e8ac1d), so that only one select per collar hangs on the shared register.
+
+The third placement (``top-place-4e8ac1d``) on that RTL cleared the fail
+flags. The spine read 556.3 ps worst and 531.0 ps median. Twenty endpoints
+remain, all write-data pins of spill SRAMs 5 and 7:
+
+.. code-block:: text
+
+   g_slice[7].u_slice.u_sram.u_sram/wd_in[9] (fakeram_256x128)  739.80  769.56  -29.76 (VIOLATED)
+   worst slack max -58.77
+   tns max -4644.25
+
+Under BIST each collar selects the one background bit for all 128 write-data
+pins, and that bit comes from a single register at the centre, the same
+merging as above. Loading the background through each slice's own request
+data register, whose other input is the tile's word, keeps synthesis from
+merging it; the collar's enable, write and address must then be delayed one
+cycle to match. That change is not made yet.
 
 The estimate uses the platform's average signal wire, which is slower than
 either trunk layer, so the reserved centre register is not taken: the spine

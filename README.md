@@ -13,10 +13,15 @@ controller and an AXI4-Lite register port.
 
 ![Tile after placement, cells coloured by unit](runs/img/icx_tile_placed.png)
 
+![Top after placement](runs/img/icx_placed.png)
+
 The tile after placement (run `tile-place-7aea36b`): spine capture (blue)
 under the north edge, the receive FIFO (green) in the middle, SRF lanes
 (purple) and port registers towards the south edge, control (brown) by the
-west pins.
+west pins. Below it, the top (run `top-place-4e8ac1d`): the eight tiles in
+a row, each spill SRAM over its tile's west end, the microcode SRAM at the
+centre, and the planned spine repeaters rising through the strip above the
+tiles, under the M8 and M9 grid.
 
 The design is not signed off. It has been taken through placement at both
 levels. The clock tree, routing, GDS and the sign-off runs come next.
@@ -26,8 +31,8 @@ levels. The clock tree, routing, GDS and the sign-off runs come next.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 813.8 ps, placed within about -41 ps | WNS -16.9 ps, TNS -866.7 ps | `tile-place-7aea36b` |
-| Core clock at SS, top | 813.8 ps, placed within about -41 ps | WNS -85.3 ps, TNS -228.9 ps, all at the BIST collars' fail flags (open; RTL fix made, placement not yet rerun) | `top-place-0835201` |
-| Spine wire, tile 0 to tile 7 | 560 ps share of the cycle | 556.5 ps worst with planned repeaters, on the flow's average wire estimate; centre register not taken | `top-place-0835201` |
+| Core clock at SS, top | 813.8 ps, placed within about -41 ps | WNS -58.8 ps, TNS -4,644 ps, all at far spill SRAMs' write data under BIST (open) | `top-place-4e8ac1d` |
+| Spine wire, tile 0 to tile 7 | 560 ps share of the cycle | 556.3 ps worst with planned repeaters, on the flow's average wire estimate; centre register not taken | `top-place-4e8ac1d` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `bench-0baa30c` |
 | Exchange latency without spill | fixed, at most 6 cycles | 4 cycles, asserted on every word that finds its path empty | `bench-0baa30c` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `bench-0baa30c` |
@@ -98,10 +103,14 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 ## Open items
 
-- The top's placed timing misses the target of about -41 ps: -85.3 ps, all
-  at the BIST collars' fail flags, where synthesis merged the nine collars'
-  expect registers into one at the centre. The collar now reduces the read
-  word at the SRAM first; the placement has not been rerun on that RTL.
+- The top's placed timing misses the target of about -41 ps: -58.8 ps
+  before any repair (run `top-place-4e8ac1d`). Every violator is a write-data
+  pin of spill SRAM 5 or 7, fed under BIST by the one background register at
+  the centre through each collar's 128-bit select. The next fix is to load
+  the BIST background through each slice's own request data register, which
+  synthesis cannot merge, with the collar's other march signals delayed to
+  match. The collar fail flags (-85.3 ps in `top-place-0835201`) were cured
+  by reducing the read word at each SRAM.
 - The spine meets its 560 ps share by only 3.5 ps on the flow's average wire
   estimate (97 ps on M4). The trunks are not yet bound to M4 and M6 in
   global routing, so the reserved centre register is decided on routed
