@@ -50,7 +50,7 @@ set ucode_x [expr {(($tile_x(3) + $tile_width - $ucode_width) / $site_width) * $
 set ucode_y [expr {(($band_top - $ucode_height) / $sram_y_grid) * $sram_y_grid}]
 icx_place $ucode_sram $ucode_x $ucode_y
 
-# Track helpers
+# Track arithmetic
 proc icx_track_index {layer x} {
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set origin [lindex [$grid getGridPatternX 0] 0]
