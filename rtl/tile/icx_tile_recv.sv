@@ -110,10 +110,12 @@ module icx_tile_recv
   // Issue a refill read in a cycle without an arrival. The read reserves
   // the tail entry now and its response fills that entry later.
   logic read_issue;
+  logic response_due;
   logic response_fill;
 
   assign read_issue = !recv_valid && !store_empty && !fifo_full;
-  assign response_fill = read_pipe_q[READ_LATENCY-1] && spill_rsp_valid;
+  assign response_due = read_pipe_q[READ_LATENCY-1];
+  assign response_fill = response_due && spill_rsp_valid;
 
   // Precompute both outcomes of the cluster's ready, which arrives late and
   // only selects between them.
@@ -163,14 +165,17 @@ module icx_tile_recv
       if (pop) begin
         fifo_read_select_q <= {fifo_read_select_q[FIFO_DEPTH-2:0], fifo_read_select_q[FIFO_DEPTH-1]};
       end
-      fifo_filled_q <= (fifo_filled_q & ~(pop ? fifo_read_select_q : '0)) | (push ? tail_select : '0) | fifo_fill_select;
+      fifo_filled_q <= (fifo_filled_q & ~(pop ? fifo_read_select_q : '0)) | (push ? tail_select : '0) | (response_fill ? fifo_fill_select : '0);
     end
   end
 
   // Write the entries. The tail is written whenever the arrival might be
   // pushed, which is harmless because the tail entry is free.
+  // The reserved entry is written in the cycle its response is due, from the
+  // read pipe alone, because the response valid arrives half a cycle late
+  // for a clock-gate enable. Only a response that came marks the entry filled.
   assign fifo_write_select = push_if_kept ? tail_select : '0;
-  assign fifo_fill_select = response_fill ? FIFO_DEPTH'(1) << read_entry_q[READ_LATENCY-1] : '0;
+  assign fifo_fill_select = response_due ? FIFO_DEPTH'(1) << read_entry_q[READ_LATENCY-1] : '0;
 
   icx_tile_fifo #(
     .FIFO_DEPTH (FIFO_DEPTH)
