@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Tile abstract from a tile database, one corner a session
 #
-# Usage: scripts/tile_abstract.sh TILE.odb [ABSTRACT_DIR]
+# Usage: scripts/tile_abstract.sh TILE.odb [ABSTRACT_DIR] [SPEF_PATTERN]
+# SPEF_PATTERN names the routed tile's parasitics with CORNER in place of
+# the corner (slow, typical or fast); the views then have a propagated clock.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 odb=$(realpath "$1")
@@ -11,7 +13,18 @@ mkdir -p "$dir"
 # Write each corner's view in a session of its own
 for corner in slow typical fast; do
   echo "tile_abstract: $corner view from $odb"
+  spef=""
+  built=0
+  if [ -n "${3:-}" ]; then
+    spef=$(realpath "${3//CORNER/$corner}")
+    built=1
+    if [ ! -s "$spef" ]; then
+      echo "tile_abstract: FAIL no parasitics $spef"
+      exit 1
+    fi
+  fi
   if ! PROJECT_ROOT="$root" ODB="$odb" SDC="$root/constraints/icx_tile_func.sdc" CORNER=$corner \
+      SPEF="$spef" CLOCK_TREE_BUILT=$built \
       ICX_CONSTRAINTS_DIR="$root/constraints" ABSTRACT_DIR="$dir" \
       openroad -exit -no_init -no_splash -threads 4 "$root/flow/tile/abstract.tcl" \
       > "$dir/abstract_$corner.log" 2>&1; then

@@ -1,6 +1,12 @@
 include = "signoff/icx_tile.limits.toml"
 design = "designs/icx_tile.json"
 
+# Layout flow results (make tile)
+[files]
+synth = "build/flow/icx_tile/results/asap7/icx_tile/base/1_2_yosys.v"
+odb = "build/flow/icx_tile/results/asap7/icx_tile/base/6_final.odb"
+gds = "build/flow/icx_tile/results/asap7/icx_tile/base/6_final.gds"
+
 # Tile 0 in the top's full-load window
 [power]
 workload = "test=workload,seed=1"
@@ -20,7 +26,7 @@ sdc = ["constraints/icx_tile_shift.sdc"]
 [[timing.port]]
 name = ["spine_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.715]
+input_ns = [0.060, 0.715]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,11 +1,15 @@
 # Tile abstract for one corner
 
 # Usage: openroad -exit flow/tile/abstract.tcl with ODB, SDC, CORNER and
-# ABSTRACT_DIR in the environment. Run it once a corner, because a session
+# ABSTRACT_DIR in the environment, and SPEF and CLOCK_TREE_BUILT=1 for a
+# routed tile. Run it once a corner, because a session
 # with several corners writes the slow clock-to-output into the fast view.
 # The clock port's driving cell is left out of the views, so that the top
 # does not count it twice.
 set ::icx_tile_abstract 1
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 source $::env(PROJECT_ROOT)/flow/common/timing_session.tcl
 
 # Write the timing view

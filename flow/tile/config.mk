@@ -53,10 +53,13 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_datapath.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk:0,1,2,3
 export PLACE_DENSITY = 0.62
 export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
 # Clock tree
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0

@@ -13,3 +13,6 @@ utl::info FLW 925 "Released $released datapath registers"
 
 # Connect the supplies of the port buffers
 global_connect
+
+# Stitch the scan chains
+source $::env(SCAN_STITCH_TCL)
