@@ -278,10 +278,15 @@ BIST
 ----
 
 BIST runs March C- at speed on all nine SRAMs together: w0 up; r0 w1 up; r1 w0
-up; r0 w1 down; r1 w0 down; r0 down. A collar in each spill slice and at the
-microcode SRAM takes the SRAM's pins while BIST is busy and compares each
-read. A run takes 2,564 cycles. It starts only with the sequencer stopped and
-every tile empty. ``BIST_START`` clears ``BIST_DONE``, ``BIST_FAIL`` and
+up; r0 w1 down; r1 w0 down; r0 down. A collar at each SRAM compares each read
+with the background. The microcode SRAM's collar takes the SRAM's pins while
+BIST is busy. A spill slice instead loads each march operation into its own
+request registers, whose leaf gate also opens for it, so the spill SRAM sees
+the operation one cycle after the controller and its write data comes from a
+register beside the macro. A run takes 2,565 cycles, one more than the march
+needs at the microcode SRAM, because the controller waits for the compare of
+the last read in the spill slices. It starts only with the sequencer stopped
+and every tile empty. ``BIST_START`` clears ``BIST_DONE``, ``BIST_FAIL`` and
 ``BIST_RESULT``, and one edge later ``UCODE_LOADED``. ``BIST_FAIL`` is the OR
 of ``BIST_RESULT``. The march leaves every SRAM all zeros.
 
@@ -297,6 +302,139 @@ spill request data. The SRF data registers hang from a gate ahead of the
 root gate, enabled by the incoming valid. Valid bits, pointers and counts are
 on the ungated clock. The top gates its spill slices and BIST the same way.
 A spill slice's request registers sit behind a leaf gate enabled directly by
-the tile's ``spill_req_valid``, because the slice's root gate would need a
-cycle of warning that the tile does not give.
+the tile's ``spill_req_valid`` (or, under BIST, by the march enable),
+because the slice's root gate would need a cycle of warning that the tile
+does not give.
 Every gate's test enable is ``scan_en``.
+
+Floorplan and clocking
+----------------------
+
+Clocks
+~~~~~~
+
+``clk`` runs at 1228.8 MHz (813.8 ps). ``aclk`` is ``clk`` divided by two
+(1,627.6 ps) with aligned rising edges, so paths between them are timed as
+synchronous. In ``shift`` both run at 100 MHz with aligned edges. Every
+timing figure below is at the slow corner with 5% on-chip variation on cells
+and wires, 24 ps of setup and 8 ps of hold uncertainty.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the registers of the level
+that is timed. The top keeps the difference between its own budget and the
+tile's for its port buffer and wire. Minimum delays are zero, because the
+shortest outside path (a tile's own spine slice, or a port buffer) is only a
+few picoseconds at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Level
+     - Maximum delay
+     - Minimum delay
+   * - ``clu_*``
+     - top
+     - 330 ps in and out
+     - 0
+   * - ``srf_*``
+     - top
+     - 370 ps in and out
+     - 0
+   * - ``s_axi_*``, ``irq``
+     - top
+     - 810 ps of ``aclk``
+     - 0
+   * - other functional ports, every port in ``shift``
+     - both
+     - half the period
+     - 0
+   * - ``clu_*``
+     - tile
+     - 400 ps
+     - 0
+   * - ``srf_*`` north (``srf_rd_in``, ``srf_wr_out``)
+     - tile
+     - 520 ps
+     - 0
+   * - ``srf_*`` south (``srf_rd_out``, ``srf_wr_in``)
+     - tile
+     - 440 ps
+     - 0
+   * - ``spine_out_*``
+     - tile
+     - 680 ps output delay
+     - 0
+   * - ``spine_in_*``
+     - tile
+     - 715 ps input delay
+     - 0
+
+The spine takes the cycle from one tile's send register to every tile's
+capture register. Of the 813.8 ps, 24 ps go to uncertainty, about 110 ps to
+the launch inside the source tile, about 75 ps to the capture inside the
+destination tile, and the rest (about 560 ps after clock variation) to the
+repeated wire across the top. The capture registers must sit at the
+``spine_in`` pins and be clocked near the mean arrival, because the window
+between the setup and hold budgets of these pins is about 75 ps wide.
+
+Tile
+~~~~
+
+The tile is a 2:1 rectangle of 95.58 x 47.79 um, sized at 52% utilization of
+the synthesized cells with scan flops. Its core is inset 0.54 um (two rows).
+Pins are placed by bit slice: ``spine_in``, ``spine_out`` and the north SRF
+pins on the north edge on M3 and M5, the cluster and south SRF pins on the
+south edge, and the spill, control, clock, reset and scan pins on the west
+edge on M4. Signals use M2 to M6. The grid has M1 and M2 rails and M5 and M6
+stripes at a 5.4 um pitch, and the M6 stripes are the tile's supply pins.
+
+Top
+~~~
+
+The top's sizes are derived by ``flow/top/outline.tcl`` from the tile and
+SRAM views:
+
+* the core is inset four rows from the die, and the tile row starts 12 um
+  inside the core with at most 12 um between tiles, on the tile pins'
+  track grid;
+* a strip of at least 5 um of rows lies below the tile row for the south
+  port buffers, and another above the band for the north ports;
+* the spine strip above the tile row holds one trunk per spine net at 80%
+  of the M4 and M6 tracks;
+* the band above it is as tall as a spill SRAM, with each spill SRAM at the
+  band's north edge over the west end of its tile, in R0, and the microcode
+  SRAM and control logic at the centre.
+
+This gives a die of 875.07 x 180.90 um. Signals use M2 to M7, and M8 and M9
+carry only power. The package bumps sit on a 50 um grid, 25 um in from the die
+corner, VDD and VSS alternating, and each bump row and column has a VDD and a
+VSS strap on M8 and M9 under its 16 um pad.
+
+Clock trees
+~~~~~~~~~~~
+
+In the tile, the exchange root gate sits at the clock pin with the register
+that drives its enable, and the tree is built below it. The SRF lane gates
+are enabled straight from their valid inputs and stay with their registers.
+At the top, the tree builder leads each tile clock pin by the tile's own
+insertion delay, which it reads from the tile's timing view, so that the
+registers of both levels share one mean arrival.
+
+Scan
+~~~~
+
+Each tile has four chains and the top has four of its own, stitched by
+location after global placement. ``scan_in[4k+i]`` and ``scan_out[4k+i]``
+are chain i of tile k. Bits 32 to 34 are the top's chains on ``clk`` and bit
+35 its chain on ``aclk``. The ASAP7 scan flop has only an inverted output, so
+a chain inverts the data once per flop. No chain ends on a reset entry
+register, which takes an outside input.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 3% of the supply at 1.25 times full-load power, which is 2.4% at
+full-load power. The top takes 2.0% and the tile 0.4%.

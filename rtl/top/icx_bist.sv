@@ -28,7 +28,9 @@ module icx_bist (
     DRAIN
   } state_t;
 
-  localparam int DRAIN_CYCLES = 3;
+  // The spill slices apply each march operation one cycle after the
+  // broadcast, so the drain waits one cycle longer for their last compare.
+  localparam int DRAIN_CYCLES = 4;
 
   logic       gated_clk;
   logic       gate_enable_q;

@@ -1,17 +1,20 @@
 // BIST collar for one SRAM
 
 module icx_bist_collar #(
-  parameter int WIDTH = 128
+  parameter int WIDTH = 128,
+  parameter bit TAKE_PINS = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
 
   // march broadcast
   input  logic             bist_active,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             bist_enable,
   input  logic             bist_write,
   input  logic [7:0]       bist_address,
   input  logic             bist_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             bist_clear,
   output logic             bist_fail,
 
@@ -36,29 +39,37 @@ module icx_bist_collar #(
   logic mismatch;
 
   // Take the SRAM pins while BIST runs
-  assign sram_enable = bist_active ? bist_enable : func_enable;
-  assign sram_write = bist_active ? bist_write : func_write;
-  assign sram_address = bist_active ? bist_address : func_address;
-  assign sram_write_data = bist_active ? {WIDTH{bist_data}} : func_write_data;
+  // Without TAKE_PINS the owner loads the march into its own request
+  // registers, one cycle after the broadcast, and the collar only checks.
+  if (TAKE_PINS) begin : g_take
+    assign sram_enable = bist_active ? bist_enable : func_enable;
+    assign sram_write = bist_active ? bist_write : func_write;
+    assign sram_address = bist_active ? bist_address : func_address;
+    assign sram_write_data = bist_active ? {WIDTH{bist_data}} : func_write_data;
+  end else begin : g_pass
+    assign sram_enable = func_enable;
+    assign sram_write = func_write;
+    assign sram_address = func_address;
+    assign sram_write_data = func_write_data;
+  end
 
-  // Track the read in the SRAM
+  // Track the read at the SRAM pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_q <= 1'b0;
     end else begin
-      check_q <= bist_active & bist_enable & ~bist_write;
+      check_q <= bist_active & sram_enable & ~sram_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    expect_q <= bist_data;
+    expect_q <= sram_write_data[0];
   end
 
   // Compare the read word with the background
-  // The word is reduced at the SRAM before the background selects the
-  // result. Synthesis merges the equal expect registers of all nine collars
-  // into one, and a full compare would then fan that one register out to
-  // every read bit across the die.
+  // The word is reduced at the SRAM before the expect bit selects the
+  // result, so the expect register drives one select instead of a compare
+  // on every read bit.
   assign any_one = |sram_read_data;
   assign all_one = &sram_read_data;
   assign mismatch = expect_q ? ~all_one : any_one;

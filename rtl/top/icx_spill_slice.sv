@@ -25,6 +25,7 @@ module icx_spill_slice
   output logic                 bist_fail
 );
 
+  logic                 request_load;
   logic                 request_clk;
   logic                 root_clk;
   logic                 response_clk;
@@ -42,24 +43,34 @@ module icx_spill_slice
 
   // Request registers
   // The request gate hangs ahead of the root gate, because the tile's request gives no cycle of warning.
+  // Under BIST the same registers load the march request, so the SRAM pins
+  // come from registers beside the macro and not from the BIST controller.
+  assign request_load = spill_req_valid | bist_enable;
+
   icx_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (spill_req_valid),
+    .enable      (request_load),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    request_write_q <= spill_req_write;
-    request_address_q <= spill_req_addr;
-    request_data_q <= spill_req_data;
+    if (bist_active) begin
+      request_write_q <= bist_write;
+      request_address_q <= bist_address;
+      request_data_q <= {WORD_BITS{bist_data}};
+    end else begin
+      request_write_q <= spill_req_write;
+      request_address_q <= spill_req_addr;
+      request_data_q <= spill_req_data;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid_q <= 1'b0;
     end else begin
-      request_valid_q <= spill_req_valid;
+      request_valid_q <= request_load;
     end
   end
 
@@ -81,16 +92,18 @@ module icx_spill_slice
   );
 
   // SRAM behind its collar
+  // The collar leaves the pins to the request registers and checks the reads.
   icx_bist_collar #(
-    .WIDTH (WORD_BITS)
+    .WIDTH     (WORD_BITS),
+    .TAKE_PINS (1'b0)
   ) u_collar (
     .clk             (clk),
     .rst_n           (rst_n),
     .bist_active     (bist_active),
-    .bist_enable     (bist_enable),
-    .bist_write      (bist_write),
-    .bist_address    (bist_address),
-    .bist_data       (bist_data),
+    .bist_enable     (1'b0),
+    .bist_write      (1'b0),
+    .bist_address    (8'd0),
+    .bist_data       (1'b0),
     .bist_clear      (bist_clear),
     .bist_fail       (bist_fail),
     .func_enable     (request_valid_q),
