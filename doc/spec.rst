@@ -324,9 +324,10 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the registers of the level
 that is timed. The top keeps the difference between its own budget and the
-tile's for its port buffer and wire. Minimum delays are zero, because the
-shortest outside path (a tile's own spine slice, or a port buffer) is only a
-few picoseconds at the fast corner.
+tile's for its port buffer and wire. Minimum delays are zero except on the
+spine. Every ``spine_in`` bit is launched by some tile's ``spine_out``, and
+each tile must hold ``spine_out`` for at least 60 ps after the mean arrival,
+so no ``spine_in`` pin changes earlier than that.
 
 .. list-table::
    :header-rows: 1
@@ -366,19 +367,20 @@ few picoseconds at the fast corner.
    * - ``spine_out_*``
      - tile
      - 680 ps output delay
-     - 0
+     - -60 ps output delay (held 60 ps)
    * - ``spine_in_*``
      - tile
      - 715 ps input delay
-     - 0
+     - 60 ps
 
 The spine takes the cycle from one tile's send register to every tile's
 capture register. Of the 813.8 ps, 24 ps go to uncertainty, about 110 ps to
 the launch inside the source tile, about 75 ps to the capture inside the
 destination tile, and the rest (about 560 ps after clock variation) to the
 repeated wire across the top. The capture registers must sit at the
-``spine_in`` pins and be clocked near the mean arrival, because the window
-between the setup and hold budgets of these pins is about 75 ps wide.
+``spine_in`` pins and be clocked near the mean arrival, because the setup
+budget leaves them about 75 ps, of which 5% clock variation on each side of
+a tree of about 300 ps takes some 30 ps.
 
 Tile
 ~~~~
