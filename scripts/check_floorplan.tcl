@@ -275,6 +275,61 @@ foreach inst [$block getInsts] {
 check "scan flops" {[llength $plain] == 0 && $flops > 0} "$flops flops, [llength $plain] without scan[expr {[llength $plain] ? ", first: [lindex $plain 0]" : ""}]"
 check "scan enables" {[llength $loose] == 0 && $gates > 0} "$flops flops and $gates clock gates on scan_en[expr {[llength $loose] ? ", first miss: [lindex $loose 0]" : ""}]"
 
+# Walk each chain from its scan input to its scan output
+# From a net, the next link is a scan input or the chain's scan output,
+# reached directly or through buffers (hold or port buffers).
+proc next_link {net out_name} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set buffered {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $out_name} {
+          return [list out {}]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [[$inst findITerm QN] getNet]]
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend buffered $output
+          }
+        }
+      }
+    }
+    set frontier $buffered
+  }
+  return [list none {}]
+}
+set chain_count 0
+set chained 0
+set broken {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
+  incr chain_count
+  set net [$bterm getNet]
+  set length 0
+  set seen [dict create]
+  while {$net ne "NULL"} {
+    lassign [next_link $net "scan_out\[$bit\]"] kind next
+    if {$kind eq "out"} break
+    if {$kind eq "none" || [dict exists $seen $next]} {
+      lappend broken "scan_in\[$bit\] after $length flops"
+      set length 0
+      break
+    }
+    dict set seen $next 1
+    incr length
+    set net $next
+  }
+  incr chained $length
+}
+check "scan chains" {$chain_count > 0 && [llength $broken] == 0 && $chained == $flops} "$chain_count chains hold $chained of $flops flops[expr {[llength $broken] ? ", broken: [lindex $broken 0]" : ""}]"
+
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1

@@ -44,7 +44,7 @@ done
 
 # Require the project's own steps to have reported
 for pattern in "FLW-0905] Scan swap" "FLW-0913] north edge" "FLW-0914] west edge" \
-    "FLW-0922] spine capture" "FLW-0925] Released"; do
+    "FLW-0925] Released" "FLW-0938] Scan stitch"; do
   if ! grep -q "$pattern" "$logs"/2_1_floorplan.log "$logs"/3_3_place_gp.log 2>/dev/null; then
     echo "ci_tile_place: FAIL no '$pattern' line in the flow logs"
     failed=1

@@ -45,6 +45,14 @@ proc scan_port_location {bterm} {
   utl::error FLW 931 "scan port [$bterm getName] is not placed"
 }
 
+proc scan_inside {block x y} {
+  set core [$block getCoreArea]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x [expr {int(min(max($x, [$core xMin] + $margin), [$core xMax] - $margin))}]
+  set y [expr {int(min(max($y, [$core yMin] + $margin), [$core yMax] - $margin))}]
+  return [list $x $y]
+}
+
 proc scan_new_net {block name} {
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
@@ -222,7 +230,7 @@ foreach group $::env(SCAN_CHAINS) {
     }
     set head_net [scan_new_net $block "scan_chain${bit}_head"]
     set buffer [odb::dbInst_create $block $buffer_master "scan_chain${bit}_in_buffer"]
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setLocation {*}[scan_inside $block $pin_x $pin_y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $head_net
@@ -246,7 +254,7 @@ foreach group $::env(SCAN_CHAINS) {
     $bterm_out connect $output_net
     lassign [scan_port_location $bterm_out] out_x out_y
     set buffer [odb::dbInst_create $block $buffer_master "scan_chain${bit}_out_buffer"]
-    $buffer setLocation [expr {int($out_x)}] [expr {int($out_y)}]
+    $buffer setLocation {*}[scan_inside $block $out_x $out_y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $output_net

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 # Count what is left
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
     utl::warn FLW 904 "[$inst getName] ([$master getName]) is not a scan flop"
     incr kept
   }

@@ -37,8 +37,8 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/set_rc.tcl
 # The outline is a 2:1 rectangle sized for 52% utilization of the scanned
 # cell area. The core is inset by two rows so that the edge pins stay clear
 # of the grid.
-export TILE_WIDTH = 95.58
-export TILE_HEIGHT = 47.79
+export TILE_WIDTH ?= 95.58
+export TILE_HEIGHT ?= 47.79
 export TILE_MARGIN = 0.54
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN) \
@@ -51,15 +51,20 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_datapath.tcl
+# The datapath is left to the placer. Held in bit-slice bands, the FIFO and
+# the spine capture stacked each bit's registers in a column 0.74 um wide,
+# and global routing overflowed on M3 and M5 over both bands.
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/post_global_place.tcl
 export SCAN_STITCH_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:0,1,2,3
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
+# Each FIFO entry and capture slice has its own gated tree across the tile,
+# so the clock nets get no double-spacing rule.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0
