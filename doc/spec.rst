@@ -283,9 +283,11 @@ with the background. The microcode SRAM's collar takes the SRAM's pins while
 BIST is busy. A spill slice instead loads each march operation into its own
 request registers, whose leaf gate also opens for it, so the spill SRAM sees
 the operation one cycle after the controller and its write data comes from a
-register beside the macro. A run takes 2,565 cycles, one more than the march
-needs at the microcode SRAM, because the controller waits for the compare of
-the last read in the spill slices. It starts only with the sequencer stopped
+register beside the macro. Each collar reduces the read word in groups of
+16 bits and registers the group results before they set its fail flag. A
+run takes 2,566 cycles, two more than the march needs at the microcode SRAM,
+because the controller waits for the registered compare of the last read in
+the spill slices. It starts only with the sequencer stopped
 and every tile empty. ``BIST_START`` clears ``BIST_DONE``, ``BIST_FAIL`` and
 ``BIST_RESULT``, and one edge later ``UCODE_LOADED``. ``BIST_FAIL`` is the OR
 of ``BIST_RESULT``. The march leaves every SRAM all zeros.

@@ -165,22 +165,29 @@ foreach group $::env(SCAN_CHAINS) {
       set lane [expr {int(([lindex $flop $lane_index] - $low) / $lane_width)}]
       dict lappend lanes $lane $flop
     }
+    # Lanes turn at the far end, so both chain ends lie on the pins' side
+    set bterm_in [$block findBTerm "scan_in\[$bit\]"]
+    lassign [scan_port_location $bterm_in] pin_x pin_y
+    set pin_cut [expr {$cut_index == 1 ? $pin_x : $pin_y}]
+    set run_low [lindex $members 0 $cut_index]
+    set run_high [lindex $members end $cut_index]
+    set from_high [expr {$pin_cut > ($run_low + $run_high) / 2}]
     set order {}
+    set lane_number 0
     for {set lane 0} {$lane < $lane_count} {incr lane} {
       if {![dict exists $lanes $lane]} {
         continue
       }
       set sorted [lsort -integer -index $cut_index [dict get $lanes $lane]]
-      if {$lane % 2} {
+      if {($lane_number % 2) != $from_high} {
         set sorted [lreverse $sorted]
       }
       lappend order {*}$sorted
+      incr lane_number
     }
 
     # Start at the end nearer the scan input
-    set bterm_in [$block findBTerm "scan_in\[$bit\]"]
     set bterm_out [$block findBTerm "scan_out\[$bit\]"]
-    lassign [scan_port_location $bterm_in] pin_x pin_y
     set head [lindex $order 0]
     set tail [lindex $order end]
     set head_distance [expr {abs([lindex $head 1] - $pin_x) + abs([lindex $head 2] - $pin_y)}]

@@ -29,8 +29,9 @@ module icx_bist (
   } state_t;
 
   // The spill slices apply each march operation one cycle after the
-  // broadcast, so the drain waits one cycle longer for their last compare.
-  localparam int DRAIN_CYCLES = 4;
+  // broadcast, and every collar registers its group compares, so the drain
+  // waits two cycles longer for the last compare.
+  localparam int DRAIN_CYCLES = 5;
 
   logic       gated_clk;
   logic       gate_enable_q;
@@ -38,7 +39,7 @@ module icx_bist (
   logic [2:0] element_q;
   logic       second_q;
   logic [7:0] address_q;
-  logic [1:0] drain_q;
+  logic [2:0] drain_q;
   logic       finish;
   logic       element_down;
   logic       element_double;
@@ -64,7 +65,7 @@ module icx_bist (
   );
 
   // Busy flag and results on the free clock
-  assign finish = state_q == DRAIN && drain_q == 2'd0;
+  assign finish = state_q == DRAIN && drain_q == 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +106,7 @@ module icx_bist (
       element_q <= 3'd0;
       second_q <= 1'b0;
       address_q <= 8'd0;
-      drain_q <= 2'd0;
+      drain_q <= 3'd0;
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
       bist_clear <= 1'b0;
@@ -133,7 +134,7 @@ module icx_bist (
               address_q <= element_down ? address_q - 8'd1 : address_q + 8'd1;
             end else if (element_q == 3'd5) begin
               state_q <= DRAIN;
-              drain_q <= 2'(DRAIN_CYCLES - 1);
+              drain_q <= 3'(DRAIN_CYCLES - 1);
             end else begin
               element_q <= element_q + 3'd1;
               address_q <= element_q >= 3'd2 ? 8'hFF : 8'd0;
@@ -143,8 +144,8 @@ module icx_bist (
         DRAIN: begin
           bist_enable <= 1'b0;
           bist_write <= 1'b0;
-          if (drain_q != 2'd0) begin
-            drain_q <= drain_q - 2'd1;
+          if (drain_q != 3'd0) begin
+            drain_q <= drain_q - 3'd1;
           end else begin
             state_q <= IDLE;
           end

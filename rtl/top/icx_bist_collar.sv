@@ -32,11 +32,12 @@ module icx_bist_collar #(
   input  logic [WIDTH-1:0] sram_read_data
 );
 
-  logic check_q;
-  logic expect_q;
-  logic any_one;
-  logic all_one;
-  logic mismatch;
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS = WIDTH / GROUP_BITS;
+
+  logic              check_q;
+  logic              expect_q;
+  logic [GROUPS-1:0] group_mismatch_q;
 
   // Take the SRAM pins while BIST runs
   // Without TAKE_PINS the owner loads the march into its own request
@@ -66,20 +67,32 @@ module icx_bist_collar #(
     expect_q <= sram_write_data[0];
   end
 
-  // Compare the read word with the background
-  // The word is reduced at the SRAM before the expect bit selects the
-  // result, so the expect register drives one select instead of a compare
-  // on every read bit.
-  assign any_one = |sram_read_data;
-  assign all_one = &sram_read_data;
-  assign mismatch = expect_q ? ~all_one : any_one;
+  // Compare the read word with the background in groups of 16 bits
+  // The word is reduced at the SRAM and the group results are registered,
+  // because the SRAM's read and a 128-bit reduction together take most of
+  // the cycle.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [GROUP_BITS-1:0] group_data;
+
+    assign group_data = sram_read_data[g*GROUP_BITS +: GROUP_BITS];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_mismatch_q[g] <= 1'b0;
+      end else if (bist_clear) begin
+        group_mismatch_q[g] <= 1'b0;
+      end else begin
+        group_mismatch_q[g] <= check_q & (expect_q ? ~&group_data : |group_data);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (check_q & mismatch) begin
+    end else if (|group_mismatch_q) begin
       bist_fail <= 1'b1;
     end
   end
