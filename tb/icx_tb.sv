@@ -461,6 +461,7 @@ module icx_tb;
   longint axi_reset_edge;
   longint axi_release_edge;
   bit axi_in_reset;
+  bit response_cleared;
   int writes_open;
   int reads_open;
   longint b_accept_edge;
@@ -480,6 +481,7 @@ module icx_tb;
     axi_reset_edge = -100;
     axi_release_edge = -100;
     axi_in_reset = 0;
+    response_cleared = 0;
     writes_open = 0;
     reads_open = 0;
     b_accept_edge = -1;
@@ -496,6 +498,7 @@ module icx_tb;
       if (!aresetn && !axi_in_reset) begin
         axi_in_reset = 1;
         axi_reset_edge = a;
+        response_cleared = 1;
       end
       if (aresetn && axi_in_reset) begin
         axi_in_reset = 0;
@@ -512,11 +515,23 @@ module icx_tb;
       seen_rresp = s_axi_rresp;
       seen_rdata = s_axi_rdata;
 
+      // response outputs read OKAY and zero from aresetn until the next response
+      if (response_cleared && a > axi_reset_edge) begin
+        if (s_axi_bvalid || s_axi_rvalid) begin
+          response_cleared = 0;
+        end
+        else if (s_axi_bresp != RESP_OKAY || s_axi_rresp != RESP_OKAY || s_axi_rdata != 32'h0) begin
+          fail($sformatf("aclk edge %0d: BRESP %s, RRESP %s, RDATA %h after aresetn, before the next response", a,
+                         resp_name(s_axi_bresp), resp_name(s_axi_rresp), s_axi_rdata));
+        end
+      end
+
       if (axi_in_reset || a <= axi_release_edge) begin
         writes_open = 0;
         reads_open = 0;
-        if (a >= axi_reset_edge + 2) begin
+        if (a >= axi_reset_edge + 1) begin
           if (s_axi_bvalid || s_axi_rvalid) fail($sformatf("aclk edge %0d: response valid during aresetn", a));
+          if (s_axi_awready || s_axi_wready || s_axi_arready) fail($sformatf("aclk edge %0d: ready high during aresetn", a));
           if (irq) fail($sformatf("aclk edge %0d: irq high during aresetn", a));
         end
       end
@@ -1161,6 +1176,154 @@ module icx_tb;
     start_program();
   endtask
 
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // Check that the port presents no response and OKAY, zero payload
+  function automatic void check_response_cleared(input string when);
+    if (s_axi_bvalid || s_axi_rvalid) begin
+      fail($sformatf("edge %0d: BVALID %b RVALID %b %s", edge_count, s_axi_bvalid, s_axi_rvalid, when));
+    end
+    if (s_axi_bresp != RESP_OKAY || s_axi_rresp != RESP_OKAY || s_axi_rdata != 32'h0) begin
+      fail($sformatf("edge %0d: BRESP %s RRESP %s RDATA %h %s", edge_count, resp_name(s_axi_bresp),
+                     resp_name(s_axi_rresp), s_axi_rdata, when));
+    end
+  endfunction
+
+  // Issue one access with the response ready low and wait until its response is presented
+  task automatic present_response(input bit write, input logic [11:0] addr, input logic [31:0] word,
+                                  input bit cleared, output logic [1:0] resp, output logic [31:0] data);
+    int count;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    aclk_tick();
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = word;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1'b1;
+    end
+    else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+
+    count = 0;
+    forever begin
+      aclk_tick();
+      if (seen_aw) s_axi_awvalid = 1'b0;
+      if (seen_w) s_axi_wvalid = 1'b0;
+      if (seen_ar) s_axi_arvalid = 1'b0;
+      if (write ? s_axi_bvalid : s_axi_rvalid) break;
+      if (cleared) check_response_cleared($sformatf("before the %s of 0x%03h is answered", access_name(write), addr));
+      if (++count > AXI_TIMEOUT) fail($sformatf("access to 0x%03h got no response", addr));
+    end
+    resp = write ? s_axi_bresp : s_axi_rresp;
+    data = s_axi_rdata;
+  endtask
+
+  // Take the presented response; exactly one handshake
+  task automatic take_response(input bit write);
+    if (write) s_axi_bready = 1'b1;
+    else s_axi_rready = 1'b1;
+    aclk_tick();
+    if (!(write ? seen_b : seen_r)) fail("presented response not taken at the next aclk edge");
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (3) begin
+      aclk_tick();
+      if (s_axi_bvalid || s_axi_rvalid) fail("second response after one access");
+    end
+  endtask
+
+  // Check the presented response against the model
+  function automatic void check_response(input bit write, input logic [11:0] addr, input logic [31:0] word,
+                                         input logic [1:0] resp, input logic [31:0] data, input logic [31:0] status);
+    logic [1:0] expected;
+    expected = reg_response(addr, write, word, 4'hF, status);
+    if (resp != expected) begin
+      fail($sformatf("%s of 0x%03h answered %s, expected %s", access_name(write), addr, resp_name(resp),
+                     resp_name(expected)));
+    end
+    if (!write && addr == REG_ID && data != ID_VALUE) fail($sformatf("ID reads %h", data));
+    if (!write && resp != RESP_OKAY && data != 32'h0) fail($sformatf("refused read of 0x%03h returned %h", addr, data));
+  endfunction
+
+  // aresetn while a response waits for its ready discards it
+  task automatic pending_response_reset(input bit write, input logic [11:0] addr, input logic [31:0] status);
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [1:0] held_resp;
+    logic [31:0] held_data;
+    logic [11:0] next_addr;
+    int hold;
+
+    present_response(write, addr, 32'h1, 0, resp, data);
+    check_response(write, addr, 32'h1, resp, data, status);
+    held_resp = resp;
+    held_data = data;
+
+    // response and payload hold while ready is low
+    hold = $urandom_range(3, 0);
+    repeat (hold) begin
+      aclk_tick();
+      if (write ? !s_axi_bvalid : !s_axi_rvalid) fail($sformatf("response to 0x%03h withdrawn before ready", addr));
+      if ((write ? s_axi_bresp : s_axi_rresp) != held_resp || s_axi_rdata != held_data) begin
+        fail($sformatf("response to 0x%03h changed while waiting for ready", addr));
+      end
+    end
+
+    // pulse aresetn for four aclk cycles
+    ticks($urandom_range(1, 0));
+    axi_reset_left = 8;
+    do @(driven); while (!axi_in_reset);
+    while (!aresetn || axi_in_reset) begin
+      check_response_cleared("while aresetn is low");
+      if (s_axi_awready || s_axi_wready || s_axi_arready) fail("AXI ready high while aresetn is low");
+      @(driven);
+    end
+
+    // the discarded response never returns, even with ready high
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    repeat (4) begin
+      aclk_tick();
+      check_response_cleared("after aresetn, with no access issued");
+    end
+
+    // the next access gets its own response
+    next_addr = $urandom_range(1, 0) ? REG_ID : 12'h100;
+    present_response(!write, next_addr, 32'h0, 1, resp, data);
+    check_response(!write, next_addr, 32'h0, resp, data, status);
+    take_response(!write);
+    report_progress($sformatf("%s response %s to 0x%03h discarded by aresetn, next %s answered %s",
+                              access_name(write), resp_name(held_resp), addr, access_name(!write), resp_name(resp)));
+  endtask
+
+  // rst_n leaves a presented response as it was
+  task automatic pending_response_core_reset(input bit write, input logic [11:0] addr);
+    logic [1:0] resp;
+    logic [31:0] data;
+
+    present_response(write, addr, 32'h1, 0, resp, data);
+    check_response(write, addr, 32'h1, resp, data, 32'h0);
+    core_reset_left = 16;
+    do begin
+      @(driven);
+      if (write ? !s_axi_bvalid : !s_axi_rvalid) fail($sformatf("rst_n withdrew the response to 0x%03h", addr));
+      if ((write ? s_axi_bresp : s_axi_rresp) != resp || s_axi_rdata != data) begin
+        fail($sformatf("rst_n changed the response to 0x%03h", addr));
+      end
+    end while (core_reset_left > 0 || since_core_release < 10);
+    take_response(write);
+    model.reset_registers();
+    report_progress($sformatf("%s response %s to 0x%03h kept across rst_n", access_name(write), resp_name(resp),
+                              addr));
+  endtask
+
   // Resets at minimum length, from every cycle of an access
   task automatic run_resets(input bit core, input bit axi);
     logic [31:0] steps[$];
@@ -1267,7 +1430,22 @@ module icx_tb;
         restart_after_core_reset(steps);
       end
     end
+
+    // aresetn against responses that wait for their ready, mid-traffic
+    if (axi && !core) begin
+      pending_response_reset(1, REG_ID, 32'h21);
+      pending_response_reset(1, 12'h100, 32'h21);
+      pending_response_reset(0, REG_ID, 32'h21);
+      pending_response_reset(0, 12'h3FC, 32'h21);
+      check_irq();
+    end
     stop_and_drain();
+
+    // rst_n against the same, which must keep them
+    if (axi && !core) begin
+      pending_response_core_reset(1, 12'h100);
+      pending_response_core_reset(0, REG_ID);
+    end
   endtask
 
   // Judge STATUS reads taken while a step was always in flight
