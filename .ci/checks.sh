@@ -16,6 +16,8 @@ signoff run signoff/icx_tile.toml --only lock,design,bench,mutants -j 4 \
 tile_job=$!
 ORFS_CPUS=8-13 bash scripts/ci_tile_place.sh > $log/tile_place.log 2>&1 &
 place_job=$!
+taskset -c 14 bash scripts/fourstate_check.sh --out build/ci/fourstate > $log/fourstate.log 2>&1 &
+fourstate_job=$!
 
 passed=0
 failed=0
@@ -32,8 +34,14 @@ report() {
 }
 report "tile flow to global placement" $place_job $log/tile_place.log
 
-# Synthesize the top on the placed tile's abstract
+report "four-state reset simulation" $fourstate_job $log/fourstate.log
+
+# Shift through the placed tile's chains
 tile_odb=build/flow/icx_tile/results/asap7/icx_tile/ci/3_3_place_gp.odb
+taskset -c 14 bash scripts/scan_shift.sh --out build/ci/scan_tile tile $tile_odb > $log/scan_tile.log 2>&1 &
+scan_job=$!
+
+# Synthesize the top on the placed tile's abstract
 echo "checks: tile abstract and top synthesis"
 ( bash scripts/tile_abstract.sh $tile_odb build/flow/icx_tile/abstract &&
   ORFS_CPUS=8-13 bash flow/common/orfs.sh flow/top/config.mk build/flow/icx FLOW_VARIANT=ci synth ) \
@@ -50,6 +58,7 @@ tile_early_job=$!
 signoff run signoff/icx.toml --early $top_netlist -j 6 \
   --out build/signoff/ci_icx_early > $log/icx_early.log 2>&1 &
 icx_early_job=$!
+report "tile scan shift" $scan_job $log/scan_tile.log
 report "icx_tile early" $tile_early_job $log/tile_early.log
 report "icx early" $icx_early_job $log/icx_early.log
 report "icx bench and mutants" $icx_job $log/icx.log

@@ -6,8 +6,10 @@
 set ::icx_scan_free 1
 source $::env(ICX_FUNC_SDC)
 
-# Hold scan enable low
+# Leave scan enable untimed
 # In functional use scan_en is tied low, and in shift it is high with a
 # 10 ns clock, so its paths into the clock-gate test enables are timed by the
-# shift constraints only. Left free here, they were timed at the core period.
-set_case_analysis 0 [get_ports scan_en]
+# shift constraints only. Left timed here, they drew repair at the core
+# period. A false path rather than a constant keeps the scan inputs timed, so
+# that shift paths get hold repair.
+set_false_path -from [get_ports scan_en]

@@ -29,6 +29,26 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set outside [at_mean_arrival clk]
 set half_period [expr {$period / 2}]
 set_input_delay {*}$outside -max $half_period $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set spine_inputs [get_ports {spine_in_valid* spine_in_cond* spine_in_data*}]
+set spine_outputs [get_ports {spine_out_valid spine_out_cond spine_out_data*}]
+set other_inputs {}
+foreach port $data_inputs {
+  if {![string match spine_in_* [get_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set other_outputs {}
+foreach port [all_outputs] {
+  if {![string match spine_out_* [get_name $port]]} {
+    lappend other_outputs $port
+  }
+}
+set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max $half_period [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min 0 $other_outputs
+
+# Spine hold, as in the functional mode
+# Every spine_in bit is launched by some tile's spine_out, which holds its
+# old value for at least 60 ps after the mean arrival.
+set_input_delay {*}$outside -min 60 $spine_inputs
+set_output_delay {*}$outside -min -60 $spine_outputs

@@ -1,5 +1,12 @@
 include = "signoff/icx.limits.toml"
 design = "design.json"
+patience = 3
+
+# Layout flow results (make top)
+[files]
+synth = "build/flow/icx/results/asap7/icx/base/1_2_yosys.v"
+odb = "build/flow/icx/results/asap7/icx/base/6_final.odb"
+gds = "build/flow/icx/results/asap7/icx/base/6_final.gds"
 
 # Platform SRAMs, simulated with the project's own models
 [[macro]]
@@ -40,4 +47,5 @@ reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low
 [[macro]]
 name = "icx_tile"
 lef = "build/flow/icx_tile/abstract/icx_tile.lef"
+gds = "build/flow/icx_tile/results/asap7/icx_tile/base/6_final.gds"
 lib = { slow = "build/flow/icx_tile/abstract/icx_tile_slow.lib", typical = "build/flow/icx_tile/abstract/icx_tile_typical.lib", fast = "build/flow/icx_tile/abstract/icx_tile_fast.lib" }

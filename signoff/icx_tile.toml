@@ -70,12 +70,25 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["spine_in_*"]
+modes = ["shift"]
+input_ns = [0.060, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The test-mode input has no logic to drive in the tile
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is part of the tile's test port; the tile has no reset bypass or other test-mode logic, so nothing reads it"
 
 # Scan is added in the layout flow
 [[inserted]]

@@ -68,3 +68,4 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0
+export HOLD_ALLOW_SETUP = 1

@@ -44,7 +44,9 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/set_rc.tcl
 # Floorplan
 # The outline, the tile row, the SRAMs and the ports are placed by script from
 # the tile abstract and the SRAM views.
-export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
+export TOP_FLOW_DIR
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/pre_floorplan.tcl
+export SCAN_SWAP_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -59,6 +61,20 @@ export MACRO_ROWS_HALO_Y = 0.54
 # The spine strip is sized for those nets instead.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+# The top's own chains: three on clk and one on aclk. The reset entry
+# registers take an outside input, so no chain ends on one.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export SCAN_STITCH_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = clk:32,33,34 aclk:35
+export SCAN_AVOID_TAIL = *entry_q* *reset_n_q*
 # Spine repeaters are planned after global placement and kept from repair.
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/spine_repeaters.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl
+
+# Clock tree
+# The tile pins are led by the tiles' own insertion, which the tree builder
+# reads from the abstract's clock tree path.
+export SKIP_CTS_REPAIR_TIMING = 1
+export ICX_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
