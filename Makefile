@@ -9,12 +9,14 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/icx
 
 .PHONY: help lock bench bench-tile mutants mutants-tile model \
         tile-synth tile-place tile-ci top-synth top-place \
-        early-tile early-top ci clean
+        early-tile early-top ci clean tile tile-abstract top \
+        signoff-tile signoff-top own-checks signoff
 
 help:
 	@echo "targets: lock bench bench-tile mutants mutants-tile model"
 	@echo "         tile-synth tile-place tile-ci top-synth top-place"
 	@echo "         early-tile early-top ci"
+	@echo "         tile tile-abstract top signoff-tile signoff-top own-checks signoff"
 
 # Sign-off configuration against the locked limits
 lock:
@@ -38,6 +40,79 @@ mutants-tile:
 model:
 	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
 	bash scripts/run_models.sh
+
+# Four-state reset simulation of the RTL with Icarus
+.PHONY: fourstate scan-tile scan-top
+fourstate:
+	bash scripts/fourstate_check.sh
+
+# Scan shift through every chain of the stitched netlists
+SCAN_TILE_DB ?= $(TILE_RESULTS)/base/3_3_place_gp.odb
+SCAN_TOP_DB ?= $(TOP_RESULTS)/base/3_3_place_gp.odb
+
+scan-tile:
+	bash scripts/scan_shift.sh tile $(SCAN_TILE_DB)
+
+scan-top:
+	bash scripts/scan_shift.sh top $(SCAN_TOP_DB) $(SCAN_TILE_DB)
+
+# Floorplan and structural targets of both levels
+.PHONY: targets
+TARGETS_TILE_DB ?= $(TILE_RESULTS)/base/6_final.odb
+TARGETS_TOP_DB ?= $(TOP_RESULTS)/base/6_final.odb
+TARGETS_BENCH_LOG ?=
+
+targets:
+	status=0; \
+	bash scripts/check_targets.sh tile $(TARGETS_TILE_DB) || status=1; \
+	bash scripts/check_targets.sh $(if $(TARGETS_BENCH_LOG),--bench $(TARGETS_BENCH_LOG)) top $(TARGETS_TOP_DB) || status=1; \
+	exit $$status
+
+# Clock-gate and SLVT shares, power ratios, IR maps and flat timing
+# They read the final databases and the sign-off runs' netlists and SPEF.
+.PHONY: metrics-tile metrics-top power-ratio ir-maps flat-timing
+METRICS_TILE_DB ?= $(TILE_RESULTS)/base/6_final.odb
+METRICS_TOP_DB ?= $(TOP_RESULTS)/base/6_final.odb
+TILE_SIGNOFF ?= build/signoff/icx_tile
+TOP_SIGNOFF ?= build/signoff/icx
+TILE_FINAL_V = $(TILE_SIGNOFF)/layout/final.v
+TOP_FINAL_V = $(TOP_SIGNOFF)/layout/final.v
+POWER_WINDOW = build/power/sim/workload.window
+
+metrics-tile:
+	mkdir -p build/metrics
+	ODB=$(METRICS_TILE_DB) UNIT_COUNTS=build/metrics/tile_counts.txt \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/gate_share.tcl
+
+metrics-top:
+	ODB=$(METRICS_TOP_DB) UNIT_COUNTS=build/metrics/tile_counts.txt \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/gate_share.tcl
+
+power-ratio:
+	bash scripts/power_ratio.sh --tile-netlist $(TILE_FINAL_V) \
+	  --tile-spef $(TILE_SIGNOFF)/parasitics/TT.spef \
+	  --top-netlist $(TOP_FINAL_V) --top-spef $(TOP_SIGNOFF)/parasitics/TT.spef
+
+ir-maps:
+	status=0; \
+	for level in tile top; do \
+	  database=$(METRICS_TILE_DB); spef=$(TILE_SIGNOFF)/parasitics/TT.spef; \
+	  if [ $$level = top ]; then database=$(METRICS_TOP_DB); spef=$(TOP_SIGNOFF)/parasitics/TT.spef; fi; \
+	  LEVEL=$$level ODB=$$database SPEF=$$spef SAIF=build/power/sim/workload.saif \
+	    WINDOW_NS=$$(awk '{print $$2 - $$1}' $(POWER_WINDOW)) \
+	    openroad -exit -no_init -no_splash -threads 1 scripts/ir_maps.tcl || status=1; \
+	done; \
+	exit $$status
+
+flat-timing:
+	status=0; \
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%:*}; tag=$${pair#*:}; \
+	  CORNER=$$corner TILE_NETLIST=$(TILE_FINAL_V) TOP_NETLIST=$(TOP_FINAL_V) \
+	    TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$tag.spef TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$tag.spef \
+	    sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Tile flow
 tile-synth:
@@ -63,6 +138,34 @@ early-tile: tile-ci
 
 early-top: top-synth
 	signoff run signoff/icx.toml --early $(TOP_RESULTS)/base/1_2_yosys.v --out build/signoff/early_top
+
+# Tile to GDS
+tile:
+	flow/common/orfs.sh flow/tile/config.mk $(TILE_WORK) finish
+
+# Tile views for the top, one corner a session, from the routed tile
+tile-abstract:
+	bash scripts/tile_abstract.sh $(TILE_RESULTS)/base/6_final.odb $(TILE_WORK)/abstract \
+	  $(TILE_RESULTS)/base/6_final.spef
+
+# Top to GDS on the tile views
+top:
+	flow/common/orfs.sh flow/top/config.mk $(TOP_WORK) finish
+
+# Sign-off runs, every check in every mode and corner
+signoff-tile:
+	signoff run signoff/icx_tile.toml -j $(JOBS) --out build/signoff/icx_tile
+
+signoff-top:
+	signoff run signoff/icx.toml -j $(JOBS) --out build/signoff/icx
+
+# The project's own checks of targets that sign-off does not measure
+own-checks:
+	bash scripts/own_checks.sh
+
+# Both levels from a clean checkout to GDS, then sign-off and own checks
+signoff:
+	bash scripts/signoff_all.sh
 
 # Everything that CI runs
 ci:

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Both levels to GDS, sign-off and own checks
+#
+# Each level is built from the committed sources, the tile first. A sign-off
+# verdict other than PASS does not stop the build, so that every level and
+# mode is judged; the script fails at the end if any step failed or any
+# verdict is not PASS.
+set -uo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+mkdir -p build/logs
+failed=()
+
+step() {
+  local name=$1
+  shift
+  echo "signoff_all: $name"
+  if ! "$@" > "build/logs/$name.log" 2>&1; then
+    echo "signoff_all: FAIL $name (build/logs/$name.log)"
+    tail -5 "build/logs/$name.log"
+    failed+=("$name")
+    return 1
+  fi
+  tail -2 "build/logs/$name.log"
+}
+
+verdict() {
+  local name=$1
+  local line
+  line=$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" "build/logs/$name.log" | tail -1)
+  echo "signoff_all: $name verdict: ${line:-none}"
+  if [ "$line" != "SIGNOFF PASS" ]; then
+    failed+=("$name:${line:-no verdict}")
+  fi
+}
+
+step tile make tile || { echo "signoff_all: stopped"; exit 1; }
+step signoff-tile make signoff-tile
+verdict signoff-tile
+step tile-abstract make tile-abstract || { echo "signoff_all: stopped"; exit 1; }
+step top make top || { echo "signoff_all: stopped"; exit 1; }
+step signoff-top make signoff-top
+verdict signoff-top
+step own-checks make own-checks
+
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "signoff_all: not signed off: ${failed[*]}"
+  exit 1
+fi
+echo "signoff_all: every level signed off"
