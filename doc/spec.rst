@@ -307,6 +307,70 @@ A spill slice's request registers sit behind a leaf gate enabled directly by
 the tile's ``spill_req_valid`` (or, under BIST, by the march enable),
 because the slice's root gate would need a cycle of warning that the tile
 does not give.
+
+The top's own register groups that load on a condition sit behind leaf gates
+on ``clk`` or ``aclk``. Each enable is formed from registers of the top by
+short logic, because a gate sees its clock edge early, and no enable is
+taken from a top input port. An enable may be wider than the load
+condition, for example a refused host write or a held step still opens its
+gate, and the register then keeps its value through its own load condition.
+Every gate whose registers have a reset is open in reset, so no register
+loads later or to another value than it would on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open while
+   * - ``u_sequencer.u_hold_gate``
+     - hold collection and split registers
+     - the sequencer runs, any ``TILE_EMPTY`` bit is low, any of these
+       registers is nonzero, or reset
+   * - ``u_sequencer.u_program_gate``
+     - program counter, passes left, fetched address, held step
+     - a start or the sequencer runs
+   * - ``u_sequencer.u_decision_gate``
+     - decision word
+     - the sequencer runs with a held step that is not idle
+   * - ``u_sequencer.u_control_gate``
+     - per-tile stage and output registers of ``ctl_step_mode`` and
+       ``ctl_step_src``
+     - a valid is set in the decision, stage or output register, or reset
+   * - ``u_regs.u_start_gate``, ``u_end_gate``, ``u_loops_gate``,
+       ``u_irq_enable_gate``
+     - ``PROG_START``, ``PROG_END``, ``PROG_LOOPS``, ``IRQ_ENABLE``
+     - an accepted host write to the word with a byte strobe of the word
+       set, or reset
+   * - ``u_regs.u_response_gate``
+     - response code and read data, microcode address and direction
+     - an access is accepted, or the microcode read data arrives
+   * - ``u_axi_port.u_request_gate``
+     - direction and word address of the access
+     - the write or read accept state
+   * - ``u_axi_port.u_write_gate``
+     - write data and strobes
+     - the write accept state
+   * - ``g_slice[k].u_slice.u_collar_gate``
+     - the spill collar's background, compare and fail registers
+     - ``bist_active``, ``bist_clear``, the two cycles after
+       ``bist_active``, or reset
+
+The hold registers load every cycle, but their gate closes only while they
+are all zero and every tile is empty with no step on its way, and such a
+tile's next request is zero, so a closed gate changes none of them. The mode
+and source fields are forced to zero while their valid is low, so they can
+change only in a cycle with a valid set in the decision, stage or output
+register. A spill collar marks a read under ``bist_active`` at the next
+edge, registers its group compares at the edge after and sets its fail flag
+one edge later still, so its registers can change only while
+``bist_active`` or ``bist_clear`` is high and in the two cycles after
+``bist_active``. Its background bit is read only for a marked read.
+
+Valid, state, count and reset registers stay on the free clock. So do the
+register port's response registers (``s_axi_bresp``, ``s_axi_rresp``,
+``s_axi_rdata``), because they clear at the first edge that samples
+``aresetn`` low and their gate would need that pin in its enable.
 Every gate's test enable is ``scan_en``.
 
 Floorplan and clocking
@@ -392,8 +456,10 @@ the synthesized cells with scan flops. Its core is inset 0.54 um (two rows).
 Pins are placed by bit slice: ``spine_in``, ``spine_out`` and the north SRF
 pins on the north edge on M3 and M5, the cluster and south SRF pins on the
 south edge, and the spill, control, clock, reset and scan pins on the west
-edge on M4. Signals use M2 to M6. The grid has M1 and M2 rails and M5 and M6
-stripes at a 5.4 um pitch, and the M6 stripes are the tile's supply pins.
+edge on M4. Signals use M2 to M6. The grid has M1 and M2 rails, M5 stripes
+at a 2.7 um pitch and M6 stripes at 5.4 um, and the M6 stripes are the
+tile's supply pins. At 5.4 um on M5 the rails between stripes took the
+static drop to 0.57%, over the tile's 0.4%.
 
 Top
 ~~~

@@ -172,13 +172,19 @@ foreach group $::env(SCAN_CHAINS) {
     set run_low [lindex $members 0 $cut_index]
     set run_high [lindex $members end $cut_index]
     set from_high [expr {$pin_cut > ($run_low + $run_high) / 2}]
+    set filled {}
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+      if {[dict exists $lanes $lane]} {
+        lappend filled [dict get $lanes $lane]
+      }
+    }
+    if {[llength $filled] % 2} {
+      set filled [lreplace $filled end-1 end [concat [lindex $filled end-1] [lindex $filled end]]]
+    }
     set order {}
     set lane_number 0
-    for {set lane 0} {$lane < $lane_count} {incr lane} {
-      if {![dict exists $lanes $lane]} {
-        continue
-      }
-      set sorted [lsort -integer -index $cut_index [dict get $lanes $lane]]
+    foreach members_of_lane $filled {
+      set sorted [lsort -integer -index $cut_index $members_of_lane]
       if {($lane_number % 2) != $from_high} {
         set sorted [lreverse $sorted]
       }

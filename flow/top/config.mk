@@ -17,6 +17,9 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/icx_tile.lef $(SRAM_LEFS)
+# The routed tile's GDS is merged into the top's. The SRAMs have no layout.
+export TILE_GDS ?= $(PROJECT_ROOT)/build/flow/icx_tile/results/asap7/icx_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/icx_tile_slow.lib $(SRAM_LIBS)
 
 # Synthesis
@@ -76,5 +79,6 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl
 # reads from the abstract's clock tree path.
 export SKIP_CTS_REPAIR_TIMING = 1
 export ICX_SDC_FILE = $(SDC_FILE)
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+export COMMON_FLOW_DIR
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

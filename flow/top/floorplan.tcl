@@ -72,6 +72,7 @@ proc icx_pin_layer {iterm} {
 # Sort the ports by the tile pin they feed
 set south {}
 set north {}
+set west {}
 set control {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -96,6 +97,8 @@ foreach bterm [$block getBTerms] {
     lappend south [list $bterm $x [icx_pin_layer $found]]
   } elseif {[$box yMax] == [$inst_box yMax]} {
     lappend north [list $bterm $x [icx_pin_layer $found]]
+  } elseif {[$box xMin] == [$inst_box xMin] && [regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    lappend west [list $bterm [$inst_box xMin]]
   } else {
     lappend control $bterm
   }
@@ -150,6 +153,23 @@ foreach item [lsort -integer -index 1 $north] {
   icx_place_port $bterm north $name $index $die_top_um $pin_depth
 }
 
+# Place each tile's scan ports on the south edge under the channel west of it
+# The tile's scan pins are on its west edge, so these ports sit within the
+# tile height of them instead of across the die at the control ports.
+foreach item [lsort -dictionary -index 0 [lmap item $west {list [[lindex $item 0] getName] {*}$item}]] {
+  lassign $item name bterm tile_left
+  set target [expr {$tile_left - $channel / 2}]
+  lassign [icx_track_index M5 $target] index
+  for {set step 0} {$step < 200} {incr step} {
+    set candidate [expr {$index + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+    if {![info exists ::icx_used(south,M5,$candidate)] && ![info exists ::icx_used(south,M5,[expr {$candidate - 1}])]
+        && ![info exists ::icx_used(south,M5,[expr {$candidate + 1}])]} {
+      break
+    }
+  }
+  icx_place_port $bterm south M5 $candidate 0 $pin_depth
+}
+
 # Place the control ports at the north centre, over the channel between
 # tiles 3 and 4, on every other free track of M5 and M7
 set centre [expr {$tile_x(4) - $channel / 2}]
@@ -197,4 +217,4 @@ foreach item $ranked {
   icx_place_port $bterm north $layer $index $die_top_um $pin_depth
 }
 
-utl::info FLW 118 "ports: [llength $south] south, [llength $north] north over the tiles, [llength $control] at the north centre"
+utl::info FLW 118 "ports: [llength $south] south, [llength $north] north over the tiles, [llength $west] scan ports by their tiles, [llength $control] at the north centre"
