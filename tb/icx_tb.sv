@@ -1775,31 +1775,131 @@ module icx_tb;
     if (waddr == raddr && rdata != wdata) fail($sformatf("read beside a write of %h returned %h", wdata, rdata));
   endtask
 
-  // BIST: refusals, a pass, and the microcode reload it forces
+  // irq timing for the BIST run length
+  localparam int BIST_CYCLES = 2566;
+  localparam int BIST_SLACK = 4;
+
+  realtime ctrl_write_time;
+  realtime irq_rise_time;
+  realtime bist_write_time;
+  logic irq_seen;
+
+  initial begin
+    ctrl_write_time = 0.0;
+    irq_rise_time = 0.0;
+    irq_seen = 1'b0;
+    bist_write_time = 0.0;
+  end
+
+  // Stamp CTRL writes and irq rises at the aclk edges that take them
+  always @(posedge aclk) begin
+    if (s_axi_wvalid && s_axi_wready && s_axi_awaddr == REG_CTRL) ctrl_write_time = $realtime;
+    if (irq && !irq_seen) irq_rise_time = $realtime;
+    irq_seen = irq;
+  end
+
+  // Wait for irq and give the clk cycles since a CTRL write
+  task automatic irq_delay(input realtime write_time, output int cycles, input string what);
+    int count;
+    count = 0;
+    while (!irq) begin
+      if (++count > 4000) fail($sformatf("irq never rose for %s", what));
+      ticks(1);
+    end
+    ticks(2);
+    if (irq_rise_time <= write_time) fail($sformatf("irq for %s rose before its CTRL write", what));
+    cycles = int'((irq_rise_time - write_time) / period_ns);
+  endtask
+
+  // Start BIST with irq on BIST_DONE alone
+  task automatic bist_start();
+    reg_write(REG_IRQ_STATUS, 32'h7, RESP_OKAY);
+    reg_write(REG_IRQ_ENABLE, 32'h2, RESP_OKAY);
+    if (irq) fail("irq high before BIST_START");
+    reg_write(REG_CTRL, 32'h4, RESP_OKAY);
+    bist_write_time = ctrl_write_time;
+  endtask
+
+  // Wait for the end of a BIST run and check its flags, result and length
+  // The length is judged against a refused CTRL write, whose CMD_ERROR takes
+  // the same path to irq from the edge that takes the command. BIST_DONE
+  // cannot come sooner than a run after that edge, and the margin covers
+  // the start and done registers and the aclk sampling of irq.
+  task automatic bist_finish(input logic [8:0] expected, input int error_delay, input string what);
+    logic [31:0] status;
+    logic [31:0] result;
+    int done_delay;
+    int length;
+    wait_status(32'h4, 32'h0, 30000, "BIST_BUSY low");
+    irq_delay(bist_write_time, done_delay, "BIST_DONE");
+    length = done_delay - error_delay;
+    read_status(status);
+    reg_read(REG_BIST_RESULT, result);
+    report_progress($sformatf("%s: STATUS %h, BIST_RESULT %h, %0d cycles beyond a CMD_ERROR", what, status, result, length));
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY] || status[STATUS_UCODE_LOADED]) begin
+      fail($sformatf("STATUS %h after BIST with %s", status, what));
+    end
+    if (status[STATUS_BIST_FAIL] != (expected != 9'h0)) begin
+      fail($sformatf("BIST_FAIL is %b after BIST with %s", status[STATUS_BIST_FAIL], what));
+    end
+    if (result != 32'(expected)) fail($sformatf("BIST_RESULT %h after BIST with %s, expected %h", result, what, expected));
+    if (length < BIST_CYCLES || length > BIST_CYCLES + BIST_SLACK) begin
+      fail($sformatf("BIST_DONE came %0d cycles beyond a CMD_ERROR, expected %0d to %0d", length, BIST_CYCLES,
+                     BIST_CYCLES + BIST_SLACK));
+    end
+    reg_check(REG_IRQ_STATUS, 32'h2);
+    check_irq();
+  endtask
+
+  // Run BIST once and check that it starts from clear flags
+  task automatic bist_run(input logic [8:0] expected, input int error_delay, input string what);
+    report_progress($sformatf("BIST with %s", what));
+    bist_start();
+    reg_check(REG_STATUS, 32'h4, 32'h1C);
+    reg_check(REG_BIST_RESULT, 32'h0);
+    bist_finish(expected, error_delay, what);
+  endtask
+
+  // BIST: refusals, a pass, planted faults, and the microcode reload it forces
   task automatic run_bist();
     logic [31:0] steps[$];
     logic [31:0] status;
     logic [31:0] data;
-    int victim;
+    int error_delay;
+    int slice;
 
     reset_all();
+
+    // time a refused command to irq
+    reg_write(REG_IRQ_ENABLE, 32'h4, RESP_OKAY);
+    reg_write(REG_CTRL, 32'h3, RESP_SLVERR);
+    irq_delay(ctrl_write_time, error_delay, "CMD_ERROR");
+    report_progress($sformatf("CMD_ERROR reaches irq %0d cycles after its CTRL write", error_delay));
+    reg_write(REG_IRQ_STATUS, 32'h4, RESP_OKAY);
+    reg_write(REG_IRQ_ENABLE, 32'h0, RESP_OKAY);
+    check_irq();
+
     for (int i = 0; i < 16; i++) steps.push_back(random_perm_step());
     load_program(steps, 0, 0);
     stream_all();
     start_program();
     ticks(20);
 
-    // refused with words in a store
-    victim = $urandom_range(TILES - 1, 0);
-    report_progress($sformatf("cluster %0d stalls, words reach its store", victim));
-    stall_mask[victim] = 1'b1;
+    // refused with words in every store
+    // The stores keep these words after the drain, so the first BIST run
+    // starts on SRAMs that do not hold its background.
+    report_progress("every cluster stalls, words reach every store");
+    stall_mask = 8'hFF;
     ticks(60);
     reg_write(REG_CTRL, 32'h4, RESP_SLVERR);
     reg_write(REG_CTRL, 32'h2, RESP_OKAY);
     wait_status(32'h1, 32'h0, 2000, "RUNNING low");
     read_status(status);
-    if (status[8 + victim] || status[STATUS_ALL_EMPTY] || status[STATUS_BIST_BUSY]) begin
-      fail($sformatf("STATUS %h with words stored for cluster %0d", status, victim));
+    if (status[15:8] != 8'h00 || status[STATUS_ALL_EMPTY] || status[STATUS_BIST_BUSY]) begin
+      fail($sformatf("STATUS %h with words stored for every cluster", status));
+    end
+    for (int d = 0; d < TILES; d++) begin
+      if (model.pending_for(d) <= 1 + FIFO_DEPTH) fail($sformatf("only %0d words queued for cluster %0d", model.pending_for(d), d));
     end
     reg_check(REG_IRQ_STATUS, 32'h5);
     reg_write(REG_IRQ_STATUS, 32'h7, RESP_OKAY);
@@ -1807,14 +1907,13 @@ module icx_tb;
     reg_check(REG_IRQ_STATUS, 32'h4);
     reg_check(REG_STATUS, 32'h0, 32'h1C);
     reg_write(REG_IRQ_STATUS, 32'h4, RESP_OKAY);
-    stall_mask[victim] = 1'b0;
+    stall_mask = 8'h00;
     wait_drained(2000);
     wait_status(32'h40, 32'h40, 200, "ALL_EMPTY");
 
-    // a full BIST run
+    // a full BIST run over the spilled words
     report_progress("BIST run");
-    reg_write(REG_IRQ_ENABLE, 32'h2, RESP_OKAY);
-    reg_write(REG_CTRL, 32'h4, RESP_OKAY);
+    bist_start();
     reg_check(REG_STATUS, 32'h4, 32'h4);
     reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
     reg_write(REG_CTRL, 32'h4, RESP_SLVERR);
@@ -1822,15 +1921,28 @@ module icx_tb;
     reg_read(REG_UCODE_BASE + 12'h010, data, RESP_SLVERR);
     reg_check(REG_IRQ_STATUS, 32'h4);
     reg_write(REG_IRQ_STATUS, 32'h4, RESP_OKAY);
-    wait_status(32'h4, 32'h0, 30000, "BIST_BUSY low");
-    read_status(status);
-    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || status[STATUS_UCODE_LOADED]) begin
-      fail($sformatf("STATUS %h after BIST", status));
-    end
-    reg_check(REG_BIST_RESULT, 32'h0);
-    reg_check(REG_IRQ_STATUS, 32'h2);
-    check_irq();
+    bist_finish(9'h000, error_delay, "spilled words in every SRAM");
     if (!irq) fail("irq low after BIST_DONE");
+
+    // plant a stuck bit in one spill SRAM
+    slice = $urandom_range(TILES - 1, 0);
+    fakeram_256x128_fault_pkg::stuck_bit = $urandom_range(127, 0);
+    fakeram_256x128_fault_pkg::stuck_value = 1'($urandom_range(1, 0));
+    fakeram_256x128_fault_pkg::stuck_instance = slice;
+    bist_run(9'(1 << slice), error_delay, $sformatf("spill SRAM %0d bit %0d stuck at %0d", slice,
+             fakeram_256x128_fault_pkg::stuck_bit, fakeram_256x128_fault_pkg::stuck_value));
+    fakeram_256x128_fault_pkg::stuck_instance = -1;
+
+    // plant a stuck bit in the microcode SRAM
+    fakeram7_256x32_fault_pkg::stuck_bit = $urandom_range(31, 0);
+    fakeram7_256x32_fault_pkg::stuck_value = 1'($urandom_range(1, 0));
+    fakeram7_256x32_fault_pkg::stuck_instance = 0;
+    bist_run(9'h100, error_delay, $sformatf("microcode SRAM bit %0d stuck at %0d", fakeram7_256x32_fault_pkg::stuck_bit,
+             fakeram7_256x32_fault_pkg::stuck_value));
+    fakeram7_256x32_fault_pkg::stuck_instance = -1;
+
+    // pass again with the faults removed
+    bist_run(9'h000, error_delay, "no fault");
     report_progress("BIST passed");
 
     // START refused until the microcode is reloaded
