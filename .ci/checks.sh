@@ -3,6 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+flow_cpus=${CI_FLOW_CPUS:-8-13}
+sim_cpu=${CI_SIM_CPU:-14}
 log=build/ci
 start=$(date +%s)
 
@@ -14,9 +16,9 @@ icx_job=$!
 signoff run signoff/icx_tile.toml --only lock,design,bench,mutants -j 4 \
   --out build/signoff/ci_tile > $log/tile.log 2>&1 &
 tile_job=$!
-ORFS_CPUS=8-13 bash scripts/ci_tile_place.sh > $log/tile_place.log 2>&1 &
+ORFS_CPUS=$flow_cpus bash scripts/ci_tile_place.sh > $log/tile_place.log 2>&1 &
 place_job=$!
-taskset -c 14 bash scripts/fourstate_check.sh --out build/ci/fourstate > $log/fourstate.log 2>&1 &
+taskset -c $sim_cpu bash scripts/fourstate_check.sh --out build/ci/fourstate > $log/fourstate.log 2>&1 &
 fourstate_job=$!
 
 passed=0
@@ -38,13 +40,13 @@ report "four-state reset simulation" $fourstate_job $log/fourstate.log
 
 # Shift through the placed tile's chains
 tile_odb=build/flow/icx_tile/results/asap7/icx_tile/ci/3_3_place_gp.odb
-taskset -c 14 bash scripts/scan_shift.sh --out build/ci/scan_tile tile $tile_odb > $log/scan_tile.log 2>&1 &
+taskset -c $sim_cpu bash scripts/scan_shift.sh --out build/ci/scan_tile tile $tile_odb > $log/scan_tile.log 2>&1 &
 scan_job=$!
 
 # Synthesize the top on the placed tile's abstract
 echo "checks: tile abstract and top synthesis"
 ( bash scripts/tile_abstract.sh $tile_odb build/flow/icx_tile/abstract &&
-  ORFS_CPUS=8-13 bash flow/common/orfs.sh flow/top/config.mk build/flow/icx FLOW_VARIANT=ci synth ) \
+  ORFS_CPUS=$flow_cpus bash flow/common/orfs.sh flow/top/config.mk build/flow/icx FLOW_VARIANT=ci synth ) \
   > $log/top_synth.log 2>&1 &
 synth_job=$!
 report "tile abstract and top synthesis" $synth_job $log/top_synth.log

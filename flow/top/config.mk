@@ -81,4 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ICX_SDC_FILE = $(SDC_FILE)
 export COMMON_FLOW_DIR
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 0
+# Global routing repeats no repair. After the tree's repair had inserted
+# 12,251 hold buffers, its hold repair on the tile inputs ran for over half
+# an hour at -124 ps in the flow's two-corner view, against -60.6 ps at FF
+# timed alone, without converging.
+export SKIP_INCREMENTAL_REPAIR = 1
