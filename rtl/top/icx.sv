@@ -532,6 +532,7 @@ module icx
   icx_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (sequencer_rst_n),
+    .scan_en          (scan_en),
     .start            (seq_start),
     .stop             (seq_stop),
     .prog_start       (prog_start),
@@ -557,7 +558,8 @@ module icx
     .ctl_step_mode    (ctl_step_mode),
     .ctl_step_src     (ctl_step_src),
     .ctl_en           (ctl_en),
-    .ctl_hold         (ctl_hold)
+    .ctl_hold         (ctl_hold),
+    .tile_empty       (tile_empty)
   );
 
   // BIST
@@ -585,6 +587,7 @@ module icx
     .rst_n            (regs_rst_n),
     .handshake_rst_n  (handshake_rst_n),
     .core_in_reset    (core_in_reset),
+    .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_address      (reg_address),
@@ -619,6 +622,7 @@ module icx
   icx_axi_port u_axi_port (
     .aclk             (aclk),
     .aresetn          (aresetn),
+    .scan_en          (scan_en),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),

@@ -5,6 +5,7 @@ module icx_axi_port
 (
   input  logic        aclk,
   input  logic        aresetn,
+  input  logic        scan_en,
 
   // AXI4-Lite slave
   input  logic        s_axi_awvalid,
@@ -56,6 +57,10 @@ module icx_axi_port
   logic   port_reset;
   state_t state_q;
   logic   accept;
+  logic   request_load;
+  logic   request_clk;
+  logic   write_load;
+  logic   write_clk;
 
   // Register the reset where it enters
   always_ff @(posedge aclk) begin
@@ -131,19 +136,45 @@ module icx_axi_port
   end
 
   // Hold the access for the clk side
-  always_ff @(posedge aclk) begin
+  // The gates open from the accept states, which are registered one edge after the valids are seen, so no AXI input reaches an enable.
+  assign request_load = state_q == WRITE_ACCEPT || state_q == READ_ACCEPT;
+  assign write_load = state_q == WRITE_ACCEPT;
+
+  icx_clock_gate u_request_gate (
+    .clk         (aclk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  icx_clock_gate u_write_gate (
+    .clk         (aclk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (state_q == WRITE_ACCEPT) begin
       reg_write <= 1'b1;
       reg_address <= s_axi_awaddr[11:2];
-      reg_write_data <= s_axi_wdata;
-      reg_write_strobe <= s_axi_wstrb;
     end else if (state_q == READ_ACCEPT) begin
       reg_write <= 1'b0;
       reg_address <= s_axi_araddr[11:2];
     end
   end
 
+  always_ff @(posedge write_clk) begin
+    if (state_q == WRITE_ACCEPT) begin
+      reg_write_data <= s_axi_wdata;
+      reg_write_strobe <= s_axi_wstrb;
+    end
+  end
+
   // Response, SLVERR when the core was reset before it answered
+  // These stay on the free clock, because they clear at the first edge that
+  // samples aresetn low, and a gate would need the late aresetn pin in its
+  // enable.
   always_ff @(posedge aclk) begin
     if (port_reset) begin
       s_axi_bresp <= RESP_OKAY;

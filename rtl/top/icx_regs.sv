@@ -7,6 +7,7 @@ module icx_regs
   input  logic             rst_n,
   input  logic             handshake_rst_n,
   input  logic             core_in_reset,
+  input  logic             scan_en,
 
   // request from the aclk side
   input  logic             reg_req,
@@ -84,6 +85,17 @@ module icx_regs
   logic [31:0] read_word;
   logic [1:0]  register_resp;
   logic        strobe_all;
+  logic        response_load;
+  logic        response_clk;
+  logic        host_write;
+  logic        start_write;
+  logic        end_write;
+  logic        loops_write;
+  logic        irq_enable_write;
+  logic        start_clk;
+  logic        end_clk;
+  logic        loops_clk;
+  logic        irq_enable_clk;
 
   // Decode the access
   assign accept = state_q == IDLE && reg_req && !reg_ack && !core_in_reset;
@@ -195,8 +207,17 @@ module icx_regs
     end
   end
 
-  // Response word
-  always_ff @(posedge clk) begin
+  // Response word, clocked for an accepted access and for the microcode read data
+  assign response_load = accept || state_q == UCODE_DATA;
+
+  icx_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (accept && ucode_hit) begin
       reg_resp <= ucode_refused ? RESP_SLVERR : RESP_OKAY;
       reg_read_data <= 32'h0000_0000;
@@ -216,28 +237,77 @@ module icx_regs
   // Registers written by the host
   assign irq_clear_write = accept && !ucode_hit && reg_write && reg_address == WORD_IRQ_STATUS && reg_write_strobe[0];
 
-  always_ff @(posedge clk) begin
+  // Gate each word by its write strobe, and open every gate in reset
+  // A refused write also opens its gate and the word keeps its value, which
+  // keeps the refusal decode out of the enable.
+  assign host_write = accept && !ucode_hit && reg_write;
+  assign start_write = host_write && reg_address == WORD_PROG_START && reg_write_strobe[0];
+  assign end_write = host_write && reg_address == WORD_PROG_END && reg_write_strobe[0];
+  assign loops_write = host_write && reg_address == WORD_PROG_LOOPS && (reg_write_strobe[0] || reg_write_strobe[1]);
+  assign irq_enable_write = host_write && reg_address == WORD_IRQ_ENABLE && reg_write_strobe[0];
+
+  icx_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  icx_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  icx_clock_gate u_loops_gate (
+    .clk         (clk),
+    .enable      (loops_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (loops_clk)
+  );
+
+  icx_clock_gate u_irq_enable_gate (
+    .clk         (clk),
+    .enable      (irq_enable_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (irq_enable_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (!rst_n) begin
       prog_start <= 8'h00;
+    end else if (start_write && !write_refused) begin
+      prog_start <= reg_write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge end_clk) begin
+    if (!rst_n) begin
       prog_end <= 8'h00;
+    end else if (end_write && !write_refused) begin
+      prog_end <= reg_write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge loops_clk) begin
+    if (!rst_n) begin
       prog_loops <= 16'h0000;
-      irq_enable_q <= 3'b000;
-    end else if (accept && !ucode_hit && reg_write && !write_refused) begin
-      if (reg_address == WORD_PROG_START && reg_write_strobe[0]) begin
-        prog_start <= reg_write_data[7:0];
-      end
-      if (reg_address == WORD_PROG_END && reg_write_strobe[0]) begin
-        prog_end <= reg_write_data[7:0];
-      end
-      if (reg_address == WORD_PROG_LOOPS && reg_write_strobe[0]) begin
+    end else if (loops_write && !write_refused) begin
+      if (reg_write_strobe[0]) begin
         prog_loops[7:0] <= reg_write_data[7:0];
       end
-      if (reg_address == WORD_PROG_LOOPS && reg_write_strobe[1]) begin
+      if (reg_write_strobe[1]) begin
         prog_loops[15:8] <= reg_write_data[15:8];
       end
-      if (reg_address == WORD_IRQ_ENABLE && reg_write_strobe[0]) begin
-        irq_enable_q <= reg_write_data[2:0];
-      end
+    end
+  end
+
+  always_ff @(posedge irq_enable_clk) begin
+    if (!rst_n) begin
+      irq_enable_q <= 3'b000;
+    end else if (irq_enable_write && !write_refused) begin
+      irq_enable_q <= reg_write_data[2:0];
     end
   end
 

@@ -5,6 +5,7 @@ module icx_sequencer
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // commands and program
   input  logic                         start,
@@ -38,7 +39,8 @@ module icx_sequencer
   output logic [2*TILES-1:0]           ctl_step_mode,
   output logic [3*TILES-1:0]           ctl_step_src,
   output logic [TILES-1:0]             ctl_en,
-  input  logic [HOLD_BITS*TILES-1:0]   ctl_hold
+  input  logic [HOLD_BITS*TILES-1:0]   ctl_hold,
+  input  logic [TILES-1:0]             tile_empty
 );
 
   // Exchange latency L, which sets the enable tail
@@ -103,12 +105,43 @@ module icx_sequencer
   logic                 at_end;
   logic                 last_fetch;
 
+  // leaf clocks
+  logic                 hold_pending;
+  logic                 hold_enable;
+  logic                 hold_clk;
+  logic                 program_enable;
+  logic                 program_clk;
+  logic                 decision_load;
+  logic                 decision_clk;
+  logic                 control_enable;
+  logic                 control_clk;
+
+  // Gate the hold registers
+  // They load every cycle, but an empty tile with no step on its way
+  // requests no hold at the next edge. The gate is therefore open only while
+  // the sequencer runs, a tile is busy, a request is held here, or in reset.
+  always_comb begin
+    hold_pending = (|hold_high_q);
+    for (int k = 0; k < TILES; k++) begin
+      hold_pending = hold_pending | (|hold_in_q[k]) | (|hold_low_q[k]);
+    end
+  end
+
+  assign hold_enable = !rst_n | run_q | ~&tile_empty | hold_pending;
+
+  icx_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
   // Collect the hold requests
   // The largest request exceeds the count exactly when some request does, so
   // each request is compared alone and no maximum is formed. The count is at
   // most HOLD_WINDOW, so a request is split into its bits above the count's
   // width, kept as one flag, and its low bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (!rst_n) begin
       for (int k = 0; k < TILES; k++) begin
         hold_in_q[k] <= '0;
@@ -183,8 +216,18 @@ module icx_sequencer
     end
   end
 
+  // Gate the fetch registers from a start or a run
+  assign program_enable = start | run_q;
+
+  icx_clock_gate u_program_gate (
+    .clk         (clk),
+    .enable      (program_enable),
+    .test_enable (scan_en),
+    .gated_clk   (program_clk)
+  );
+
   // Program counter and passes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge program_clk) begin
     if (start && !run_q) begin
       pc_q <= prog_start;
       passes_left_q <= prog_loops;
@@ -198,7 +241,7 @@ module icx_sequencer
   end
 
   // Fetched word and step held for the decision
-  always_ff @(posedge clk) begin
+  always_ff @(posedge program_clk) begin
     if (run_q && fetch_advance) begin
       fetched_address_q <= pc_q;
       fetched_last_q <= last_fetch;
@@ -269,7 +312,17 @@ module icx_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the decision word from a held step that is not idle
+  assign decision_load = run_q & step_valid_q & (step_q[1:0] != MODE_IDLE);
+
+  icx_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_load),
+    .test_enable (scan_en),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
     if (issue) begin
       decision_word_q <= step_q;
     end
@@ -282,17 +335,39 @@ module icx_sequencer
       stage_valid_q <= '0;
       stage_en_q <= '0;
       ctl_step_valid <= '0;
+      ctl_en <= '0;
+    end else begin
+      for (int k = 0; k < TILES; k++) begin
+        stage_valid_q[k] <= decision_valid_q;
+        stage_en_q[k] <= decision_en_q;
+        ctl_step_valid[k] <= stage_valid_q[k];
+        ctl_en[k] <= stage_en_q[k];
+      end
+    end
+  end
+
+  // Gate the step fields
+  // Every field is zero unless its valid is set, so they can change only
+  // while a valid is set in the decision, stage or output register.
+  assign control_enable = !rst_n | decision_valid_q | (|stage_valid_q) | (|ctl_step_valid);
+
+  icx_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
       ctl_step_mode <= '0;
       ctl_step_src <= '0;
-      ctl_en <= '0;
       for (int k = 0; k < TILES; k++) begin
         stage_mode_q[k] <= MODE_IDLE;
         stage_src_q[k] <= '0;
       end
     end else begin
       for (int k = 0; k < TILES; k++) begin
-        stage_valid_q[k] <= decision_valid_q;
-        stage_en_q[k] <= decision_en_q;
         stage_mode_q[k] <= decision_valid_q ? decision_word_q[1:0] : MODE_IDLE;
         if (!decision_valid_q) begin
           stage_src_q[k] <= '0;
@@ -301,10 +376,8 @@ module icx_sequencer
         end else begin
           stage_src_q[k] <= decision_word_q[4:2];
         end
-        ctl_step_valid[k] <= stage_valid_q[k];
         ctl_step_mode[2*k +: 2] <= stage_mode_q[k];
         ctl_step_src[3*k +: 3] <= stage_src_q[k];
-        ctl_en[k] <= stage_en_q[k];
       end
     end
   end

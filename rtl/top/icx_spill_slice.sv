@@ -29,6 +29,9 @@ module icx_spill_slice
   logic                 request_clk;
   logic                 root_clk;
   logic                 response_clk;
+  logic                 collar_clk;
+  logic [1:0]           bist_tail_q;
+  logic                 collar_enable;
   logic                 root_enable_q;
   logic                 request_valid_q;
   logic                 request_write_q;
@@ -91,13 +94,35 @@ module icx_spill_slice
     .gated_clk   (root_clk)
   );
 
+  // Collar gate, open for BIST, two cycles after it and in reset
+  // The collar marks a read at the next edge, registers its compares at the
+  // edge after and sets the fail flag one edge later still, so its registers
+  // can change only up to two cycles after bist_active. Its background bit
+  // is read only for a marked read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_tail_q <= '0;
+    end else begin
+      bist_tail_q <= {bist_tail_q[0], bist_active};
+    end
+  end
+
+  assign collar_enable = !rst_n | bist_active | bist_clear | (|bist_tail_q);
+
+  icx_clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (collar_enable),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
   // SRAM behind its collar
   // The collar leaves the pins to the request registers and checks the reads.
   icx_bist_collar #(
     .WIDTH     (WORD_BITS),
     .TAKE_PINS (1'b0)
   ) u_collar (
-    .clk             (clk),
+    .clk             (collar_clk),
     .rst_n           (rst_n),
     .bist_active     (bist_active),
     .bist_enable     (1'b0),
