@@ -25,7 +25,7 @@ check "constraints match" {$unmatched == 0} "$unmatched warnings while reading [
 # as unclocked. That mode is timed by sign-off, and only its names are
 # checked here.
 if {[info exists ::env(CHECK_ENDPOINTS)] && !$::env(CHECK_ENDPOINTS)} {
-  puts "check_constraints: not judged  timing setup (clock gates held open by scan_en in this mode)"
+  puts "check_constraints: not judged  timing setup (scan enable untimed or clock gates held open in this mode)"
 } else {
   with_output_to_variable setup_messages {
     check_setup -verbose
