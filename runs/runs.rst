@@ -89,3 +89,33 @@ does not give the figure.
      - 
      - 
      - bench-0baa30c
+   * - ``tile-grt-datapath``
+     - tile
+     - global route (overflow)
+     - 
+     - 
+     - 
+     - 31,846
+     - 
+     - 2,818 design
+     - tile-route-fe4ca72
+   * - ``tile-route-fe4ca72``
+     - tile
+     - GDS
+     - -47.45
+     - -42,899
+     - 439 misses (flow)
+     - 0
+     - 0
+     - 3,157 design
+     - tile-route-fe4ca72
+   * - ``signoff-tile-77cd0e6``
+     - tile
+     - sign-off, OPEN
+     - -42.1
+     - -34,070
+     - -30.8
+     - 0
+     - 0
+     - 3,152 cells
+     - signoff-tile-77cd0e6

@@ -147,6 +147,8 @@ proc check_signal_layers {lowest} {
   set connecting 0
   set length [dict create]
   set patches [dict create]
+  # One decoder serves every net; deleting decoders by hand double-freed them.
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -155,7 +157,6 @@ proc check_signal_layers {lowest} {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set previous ""
     while {1} {
@@ -183,7 +184,6 @@ proc check_signal_layers {lowest} {
         dict incr patches [[$decoder getLayer] getName]
       }
     }
-    odb::delete_dbWireDecoder $decoder
   }
   if {$routed == 0} {
     row "signal wire layers" "$lowest and above" "no routed signal net in this database" SKIP

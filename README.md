@@ -11,41 +11,37 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Tile after placement, cells coloured by unit](runs/img/icx_tile_placed.png)
+![Tile after routing, cells coloured by unit](runs/img/icx_tile_final.png)
 
-![Top after placement](runs/img/icx_placed.png)
-
-The tile after placement (run `tile-place-7aea36b`): spine capture (blue)
-under the north edge, the receive FIFO (green) in the middle, SRF lanes
+The routed tile (run `signoff-tile-77cd0e6`): spine capture (blue) under
+the north edge, the receive FIFO (green) filling the middle, SRF lanes
 (purple) and port registers towards the south edge, control (brown) by the
-west pins. Below it, the top (run `top-place-4e8ac1d`): the eight tiles in
-a row, each spill SRAM over its tile's west end, the microcode SRAM at the
-centre, and the planned spine repeaters rising through the strip above the
-tiles, under the M8 and M9 grid.
+west pins.
 
-The design is not signed off. It has been taken through placement at both
-levels. The clock tree, routing, GDS and the sign-off runs come next.
+The design is not signed off. Both levels have been built to GDS and judged
+by `signoff` in both modes at every corner; what is still missed is listed
+in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 813.8 ps, placed within about -41 ps | WNS -16.9 ps, TNS -866.7 ps | `tile-place-7aea36b` |
-| Core clock at SS, top | 813.8 ps, placed within about -41 ps | WNS -58.8 ps, TNS -4,644 ps, all at far spill SRAMs' write data under BIST (open) | `top-place-4e8ac1d` |
-| Spine wire, tile 0 to tile 7 | 560 ps share of the cycle | 556.3 ps worst with planned repeaters, on the flow's average wire estimate; centre register not taken | `top-place-4e8ac1d` |
-| Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `bench-0baa30c` |
-| Exchange latency without spill | fixed, at most 6 cycles | 4 cycles, asserted on every word that finds its path empty | `bench-0baa30c` |
-| Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `bench-0baa30c` |
-| SRF lane | exactly one cycle per tile | asserted in every bench run | `bench-0baa30c` |
-| Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,751 cells at FIFO 14 (plan corrected) | `tile-synth-7aea36b` |
-| Top's own logic | planned 14,000 cells | 7,415 cells | `top-place-7aea36b` |
-| Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 51.9% at floorplan | `tile-place-7aea36b` |
-| Channels between tiles | at most 12 um | 11.988 um | `top-place-7aea36b` |
-| SLVT share | at most 28% per level | tile 7.4%, top 0% (LVT and RVT only) | `tile-place-7aea36b`, `top-place-7aea36b` |
-| Flops behind clock gates | at least 92% | not measured on a netlist yet | |
-| Idle and partial-load power | at most 15% and 40% of full load | not measured yet | |
-| Static IR drop at 1.25 x full load | at most 3% per rail | not measured yet | |
-| Hold at FF, scan shift, both modes closed | met | not measured yet | |
+| Core clock at SS, tile | 813.8 ps, met | setup -42.1 ps at the spine capture, -41.3 ps on `spine_out` (open) | `signoff-tile-77cd0e6` |
+| Hold, tile | met at every corner | -30.8 ps on `spine_out` against its 60 ps budget, -14.4 ps at scan inputs (open) | `signoff-tile-77cd0e6` |
+| Core clock at SS, top | 813.8 ps, met | TOP_SETUP | `TOP_RUN` |
+| Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-77cd0e6` |
+| Exchange latency without spill | fixed, at most 6 cycles | 4 cycles, asserted on every word that finds its path empty | `signoff-tile-77cd0e6` |
+| Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-77cd0e6` |
+| SRF lane | exactly one register per tile | asserted in every bench run, and traced in the netlist by `check_targets.sh` | `signoff-tile-77cd0e6` |
+| Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,162 logic cells at FIFO 14 (plan corrected) | `signoff-tile-77cd0e6` |
+| Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 52.6% at floorplan, 71.8% routed | `signoff-tile-77cd0e6` |
+| Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.28% | `signoff-tile-77cd0e6` |
+| Static drop, top | 2.0% at full load | TOP_IR | `TOP_RUN` |
+| Flops behind clock gates | at least 92% | tile 95.5%; top 80.0% before the gating of 275c916, TOP_GATES after | `signoff-tile-77cd0e6` (`6_final.odb`), TOP_RUN |
+| SLVT share | at most 28% per level | tile 13.3%, top TOP_SLVT | `signoff-tile-77cd0e6` (`6_final.odb`), TOP_RUN |
+| Idle and partial-load power | at most 15% and 40% of full load | TOP_POWER | TOP_RUN |
+| Coverage | 90% of lines and branches | top 99.4% and 97.9%, tile 100% and 100% | `h2b_icx2`, `signoff-tile-77cd0e6` |
+| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, tile 30/30 and 17/20 | `h2b_icx2`, `signoff-tile-77cd0e6` |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 Figures that rest on the SRAMs' single typical Liberty view are estimates.
