@@ -10,7 +10,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/icx
 .PHONY: help lock bench bench-tile mutants mutants-tile model \
         tile-synth tile-place tile-ci top-synth top-place \
         early-tile early-top ci clean tile tile-abstract top \
-        signoff-tile signoff-top own-checks signoff
+        signoff-tile signoff-top own-checks signoff bump-sources
 
 help:
 	@echo "targets: lock bench bench-tile mutants mutants-tile model"
@@ -151,6 +151,11 @@ tile-abstract:
 # Top to GDS on the tile views
 top:
 	flow/common/orfs.sh flow/top/config.mk $(TOP_WORK) finish
+
+# Bump feed points for the top's drop analysis, from its grid
+bump-sources:
+	ODB=$(TOP_RESULTS)/base/2_floorplan.odb OUT=signoff/icx.sources.toml \
+	  openroad -exit -no_init -no_splash scripts/bump_sources.tcl
 
 # Sign-off runs, every check in every mode and corner
 signoff-tile:

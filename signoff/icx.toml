@@ -1,4 +1,4 @@
-include = "signoff/icx.limits.toml"
+include = ["signoff/icx.limits.toml", "signoff/icx.sources.toml"]
 design = "design.json"
 patience = 3
 
