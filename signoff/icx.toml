@@ -2,6 +2,10 @@ include = ["signoff/icx.limits.toml", "signoff/icx.sources.toml"]
 design = "design.json"
 patience = 3
 
+# aclk is clk divided by two with aligned rising edges (specification,
+# Clocks), so paths between them are timed as synchronous
+related_clocks = [["aclk", "clk"]]
+
 # Layout flow results (make top)
 [files]
 synth = "build/flow/icx/results/asap7/icx/base/1_2_yosys.v"
@@ -35,6 +39,12 @@ sdc = ["constraints/icx_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/icx_shift.sdc"]
+
+# Register port inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are 32-bit words at word addresses, so the two low address bits select nothing, and the interface document states that s_axi_awprot and s_axi_arprot are ignored"
 
 # Scan is added in the layout flow
 [[inserted]]

@@ -72,6 +72,7 @@ export SCAN_CHAINS = clk:32,33,34 aclk:35
 export SCAN_AVOID_TAIL = *entry_q* *reset_n_q*
 # Spine repeaters are planned after global placement and kept from repair.
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/spine_repeaters.tcl
+export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl
 
 # Clock tree
@@ -87,3 +88,6 @@ export HOLD_SLACK_MARGIN = 0
 # an hour at -124 ps in the flow's two-corner view, against -60.6 ps at FF
 # timed alone, without converging.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

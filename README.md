@@ -73,17 +73,36 @@ make ci
 It runs `signoff run --only lock,design,bench,mutants` at both levels, the
 tile flow from synthesis to global placement with its own checks
 (constraints in each mode, supplies, macros, and the floorplan and scan
-targets), the tile abstract, the top's synthesis, and `signoff run --early`
-at both levels. It takes about 15 minutes on 15 cores.
+targets, including a walk of every chain), the four-state reset simulation,
+a shift through every chain of the placed tile, the tile abstract, the top's
+synthesis, and `signoff run --early` at both levels. It takes about 7
+minutes on 15 cores.
 
 | Target | What it does |
 |---|---|
 | `make bench`, `make bench-tile` | the testbench on the RTL at each level |
 | `make mutants`, `make mutants-tile` | the testbench with mutants |
 | `make model` | the two Murphi models |
-| `make tile-synth`, `make tile-place` | the tile flow to synthesis or placement |
-| `make top-synth`, `make top-place` | the top flow, on the tile abstract in `build/flow/icx_tile/abstract` |
-| `scripts/tile_abstract.sh ODB` | writes the tile's LEF and one Liberty view per corner |
+| `make tile`, `make top` | each level from synthesis to GDS |
+| `make tile-abstract` | the routed tile's LEF and one Liberty view per corner, each in a session of its own |
+| `make signoff-tile`, `make signoff-top` | a full `signoff run` of each level |
+| `make own-checks` | the project's own checks below, on the built levels |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the own checks |
+| `make bump-sources` | regenerates the top's bump feed points in `signoff/icx.sources.toml` |
+
+The project's own checks cover targets that `signoff` does not measure. Each
+one is seen to fail on a planted fault (run records and the scripts' own
+`--plant` options).
+
+| Check | Script | What it measures |
+|---|---|---|
+| Four-state reset | `scripts/fourstate_check.sh` | no control output is unknown after each reset alone and both, in Icarus |
+| Scan shift | `scripts/scan_shift.sh` | traces every chain of a netlist and shifts a pattern through it |
+| Targets | `scripts/check_targets.sh` | outline, utilization, pin sides, channels, SRAM places, layers, the SRF stage, latency constants |
+| Gate and SLVT shares | `scripts/gate_share.tcl` | flops behind clock gates and SLVT cells at each level |
+| Power ratios | `scripts/power_ratio.sh` | idle and partial-load against full-load standard-cell power, with the bench's activity |
+| IR maps | `scripts/ir_maps.tcl` | each rail's static drop at 1.25 times full-load power |
+| Flat timing | `scripts/flat_timing.tcl` | both routed netlists linked, each tile copy with its own parasitics, at SS and FF |
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before you run long flows.
@@ -99,30 +118,27 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 ## Open items
 
-- The top's placed timing misses the target of about -41 ps: -58.8 ps
-  before any repair (run `top-place-4e8ac1d`). Every violator is a write-data
-  pin of spill SRAM 5 or 7, fed under BIST by the one background register at
-  the centre through each collar's 128-bit select. The next fix is to load
-  the BIST background through each slice's own request data register, which
-  synthesis cannot merge, with the collar's other march signals delayed to
-  match. The collar fail flags (-85.3 ps in `top-place-0835201`) were cured
-  by reducing the read word at each SRAM.
-- The spine meets its 560 ps share by only 3.5 ps on the flow's average wire
-  estimate (97 ps on M4). The trunks are not yet bound to M4 and M6 in
-  global routing, so the reserved centre register is decided on routed
-  parasitics.
-- The tile's worst path is `spill_rsp_valid` into the write select of every
-  FIFO entry (-16.9 ps).
-- Scan is swapped in at the tile only; chains are not stitched at either
-  level.
-- The tile abstract comes from the placed tile with ideal clocks.
+Every `signoff` miss is a row of `signoff/pending` with its figure and cause.
+In short:
+
+- The spine's port registers. At the tile, the capture registers miss setup
+  by 42.1 ps and `spine_out` by 41.3 ps at SS, and `spine_out` misses its
+  60 ps hold budget by 30.8 ps at FF (`signoff-tile-77cd0e6`). The 715 ps
+  and 680 ps budgets leave the tile about 75 ps and 86 ps, and 5% variation
+  on a 330 ps tree with no common path to the reference register takes
+  about 32 ps of each. A shallower tree for the port registers, or another
+  share of the spine cycle, is needed.
+- Scan inputs after send registers miss hold by up to 14.4 ps at FF in the
+  routed tile. Hold was repaired on global-route parasitics in the flow's
+  two-corner session; a post-route hold ECO has not been written.
+- TOP_OPEN
 - Mutant survivors that no test kills, each reviewed from the RTL, not
-  proved: 96 and 23 (a spill request valid that misses its reset is dropped
-  by the slice's own reset), 103, 12 and 95 (clock-gate enables, power
-  only), 106 (the send register loads at edges where no step applies), 5
-  (the program counter advances while stopped and is reloaded by START), 93
-  (a stale hold request in the first edge after reset, before any program
-  can run), 107 (needs a failing SRAM) and 2 (the write response during
-  `aresetn`, now stated in the interface document but not yet tested).
-- No clock tree, routing, GDS, power, IR, coverage or gate-level run has been
-  made. RTL freeze is not declared.
+  proved: top 5 (`passes_left_q` moves while stopped and START reloads it),
+  24 and tile 96 (a spill request valid that misses a tile's local reset is
+  dropped by the slice's own reset), 93 (the hold registers' reset value,
+  overwritten at the next edge from `ctl_hold`), 96 (`tail_q` never counts
+  down, which only keeps an enable high), tile 103 (the root gate enable,
+  power only) and tile 106 (the send register loads while ready is low with
+  no visible effect).
+- RTL freeze is not declared, because the top run calls for one more RTL
+  change (below).
