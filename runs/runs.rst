@@ -119,3 +119,26 @@ does not give the figure.
      - 0
      - 3,152 cells
      - signoff-tile-77cd0e6
+   * - ``top-route-275c916``
+     - top
+     - GDS
+     - -365.6 (tree)
+     - 
+     - 9,439 buffers
+     - 0
+     - 0
+     - 54,198 design
+     - top-route-275c916
+   * - ``signoff-top-275c916``
+     - top
+     - sign-off by groups
+     - -472.0
+     - -37,730
+     - -147.1
+     - 0
+     - 
+     - 
+     - signoff-top-275c916
+
+RTL freeze is not declared. The top's sign-off calls for one more RTL
+change, the enable of the sequencer's hold-register clock gate.

@@ -18,9 +18,15 @@ the north edge, the receive FIFO (green) filling the middle, SRF lanes
 (purple) and port registers towards the south edge, control (brown) by the
 west pins.
 
-The design is not signed off. Both levels have been built to GDS and judged
-by `signoff` in both modes at every corner; what is still missed is listed
-in `signoff/pending` and below.
+![Top after routing: tiles along the south, spill SRAMs over their west ends, microcode SRAM and control at the centre](runs/img/icx_final.png)
+
+The routed top (run `signoff-top-275c916`), drawn with its fill cells.
+
+The design is not signed off. Both levels have been built to GDS. The tile
+was judged by a whole `signoff` run in both modes at every corner, with the
+verdict OPEN. The top was judged by check groups run side by side, some of
+which had not finished when the session ended (Open items). What is
+missed is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -28,7 +34,8 @@ in `signoff/pending` and below.
 |---|---|---|---|
 | Core clock at SS, tile | 813.8 ps, met | setup -42.1 ps at the spine capture, -41.3 ps on `spine_out` (open) | `signoff-tile-77cd0e6` |
 | Hold, tile | met at every corner | -30.8 ps on `spine_out` against its 60 ps budget, -14.4 ps at scan inputs (open) | `signoff-tile-77cd0e6` |
-| Core clock at SS, top | 813.8 ps, met | TOP_SETUP | `TOP_RUN` |
+| Core clock at SS, top | 813.8 ps, met | setup -472.0 ps and hold -147.1 ps, all at one new clock gate in the sequencer (open) | `signoff-top-275c916` |
+| Spine, flat | one cycle, tile 0 to tile 7 | -350.1 ps at SS: routed trunks about 900 ps against 560 ps, tile 7 clocked 160 ps before tile 0 (open) | `signoff-top-275c916` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-77cd0e6` |
 | Exchange latency without spill | fixed, at most 6 cycles | 4 cycles, asserted on every word that finds its path empty | `signoff-tile-77cd0e6` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-77cd0e6` |
@@ -36,10 +43,10 @@ in `signoff/pending` and below.
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,162 logic cells at FIFO 14 (plan corrected) | `signoff-tile-77cd0e6` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 52.6% at floorplan, 71.8% routed | `signoff-tile-77cd0e6` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.28% | `signoff-tile-77cd0e6` |
-| Static drop, top | 2.0% at full load | TOP_IR | `TOP_RUN` |
-| Flops behind clock gates | at least 92% | tile 95.5%; top 80.0% before the gating of 275c916, TOP_GATES after | `signoff-tile-77cd0e6` (`6_final.odb`), TOP_RUN |
-| SLVT share | at most 28% per level | tile 13.3%, top TOP_SLVT | `signoff-tile-77cd0e6` (`6_final.odb`), TOP_RUN |
-| Idle and partial-load power | at most 15% and 40% of full load | TOP_POWER | TOP_RUN |
+| Static drop, top | 2.0% at full load | VDD 6.57%, VSS 39.7%, at the tiles' supply pins (open) | `signoff-top-275c916` |
+| Flops behind clock gates | at least 92% | tile 95.5%; top 94.6% (80.0% before 275c916) | `6_final.odb` of both levels |
+| SLVT share | at most 28% per level | tile 13.3%, top 0% | `6_final.odb` of both levels |
+| Idle and partial-load power | at most 15% and 40% of full load | 8.8% and 29.9% of 189.2 mW of standard cells; 19.2% of cell outputs annotated from the RTL bench, the rest propagated | `power-ratio` on both levels' routed netlists |
 | Coverage | 90% of lines and branches | top 99.4% and 97.9%, tile 100% and 100% | `h2b_icx2`, `signoff-tile-77cd0e6` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, tile 30/30 and 17/20 | `h2b_icx2`, `signoff-tile-77cd0e6` |
 
@@ -131,7 +138,22 @@ In short:
 - Scan inputs after send registers miss hold by up to 14.4 ps at FF in the
   routed tile. Hold was repaired on global-route parasitics in the flow's
   two-corner session; a post-route hold ECO has not been written.
-- TOP_OPEN
+- At the top, one new clock gate (`u_sequencer.u_hold_gate`) causes every
+  setup, hold, pulse-width and slew miss but one (`signoff-top-275c916`):
+  its enable must come from a register loaded a cycle ahead. This is the
+  RTL change that the run calls for.
+- The spine misses by 350.1 ps in flat timing at SS: the routed trunks take
+  about 900 ps against their 560 ps share, and the tile clock pins are not
+  balanced to each other (160 ps). The reserved centre register is the
+  plan's answer to the first.
+- The top's static drop is 6.57% on VDD and 39.7% on VSS at the tiles'
+  supply pins, not yet diagnosed.
+- The top's shift simulation fails on chain 34 (one of its own clk chains):
+  886 flops traced, but the output is known after 874 shifts and 625 of
+  1,191 bits differ. The other 35 chains pass. Not yet diagnosed.
+- The top's sign-off was run by groups; its clocks, sdc, constrained and
+  exceptions checks and its routing and drc checks had not finished when
+  the session ended, and no whole run with `--record` exists for the top.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
   proved: top 5 (`passes_left_q` moves while stopped and START reloads it),
   24 and tile 96 (a spill request valid that misses a tile's local reset is
