@@ -21,8 +21,8 @@ folder, because a whole run did not fit the session:
    * - ``icx_timing``
      - parasitics, corners, slack, electrical, clocks, sdc, constrained,
        exceptions
-     - slack and electrical fail; clocks, sdc, constrained and exceptions
-       had not finished when the session ended
+     - slack, electrical and clocks fail, all at the sequencer's hold
+       gate but one slack item; sdc, constrained and exceptions pass
    * - ``icx_layout``
      - placement, macros, grid, routing, antenna, power, ir
      - ir fails; routing had not finished when this record was written

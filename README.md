@@ -151,9 +151,9 @@ In short:
 - The top's shift simulation fails on chain 34 (one of its own clk chains):
   886 flops traced, but the output is known after 874 shifts and 625 of
   1,191 bits differ. The other 35 chains pass. Not yet diagnosed.
-- The top's sign-off was run by groups; its clocks, sdc, constrained and
-  exceptions checks and its routing and drc checks had not finished when
-  the session ended, and no whole run with `--record` exists for the top.
+- The top's sign-off was run by groups; its routing, drc and project
+  checks had not finished when the session ended, and no whole run with
+  `--record` exists for the top.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
   proved: top 5 (`passes_left_q` moves while stopped and START reloads it),
   24 and tile 96 (a spill request valid that misses a tile's local reset is
