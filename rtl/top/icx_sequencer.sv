@@ -43,8 +43,9 @@ module icx_sequencer
   input  logic [TILES-1:0]             tile_empty
 );
 
-  // Exchange latency L, which sets the enable tail
-  localparam int LATENCY = 4;
+  // Exchange latency L, which sets the enable tail: four edges and the
+  // spine centre register
+  localparam int LATENCY = 5;
 
   // Hold loop delay K: three edges from the decision to the tile's control input registers, and three from the
   // tile's hold register through the collection and maximum registers to the decision.
@@ -79,9 +80,9 @@ module icx_sequencer
   logic [2:0]           stage_src_q [TILES];
 
   // hold collection
-  logic [HOLD_BITS-1:0] hold_in_q [TILES];
+  logic [TILES-1:0][HOLD_BITS-1:0] hold_in_q;
   logic [TILES-1:0]     hold_high_q;
-  logic [COUNT_BITS-1:0] hold_low_q [TILES];
+  logic [TILES-1:0][COUNT_BITS-1:0] hold_low_q;
   logic [TILES-1:0]     hold_over;
   logic [HOLD_WINDOW-1:0] not_ready_q;
   logic [COUNT_BITS-1:0] not_ready_count;
@@ -106,9 +107,9 @@ module icx_sequencer
   logic                 last_fetch;
 
   // leaf clocks
-  logic                 hold_pending;
-  logic                 hold_enable;
-  logic                 hold_clk;
+  logic [TILES-1:0]     hold_pending;
+  logic [TILES-1:0]     hold_enable;
+  logic [TILES-1:0]     hold_clk;
   logic                 program_enable;
   logic                 program_clk;
   logic                 decision_load;
@@ -116,40 +117,34 @@ module icx_sequencer
   logic                 control_enable;
   logic                 control_clk;
 
-  // Gate the hold registers
+  // Gate the hold registers, one gate for each tile
   // They load every cycle, but an empty tile with no step on its way
-  // requests no hold at the next edge. The gate is therefore open only while
-  // the sequencer runs, a tile is busy, a request is held here, or in reset.
-  always_comb begin
-    hold_pending = (|hold_high_q);
-    for (int k = 0; k < TILES; k++) begin
-      hold_pending = hold_pending | (|hold_in_q[k]) | (|hold_low_q[k]);
-    end
-  end
+  // requests no hold at the next edge. A tile's gate is therefore open only
+  // while the sequencer runs, that tile is busy, a request from it is held
+  // here, or in reset. Each tile's registers stand by its ctl_hold port, so
+  // each gate and its enable stay beside them.
+  for (genvar k = 0; k < TILES; k++) begin : g_hold
+    assign hold_pending[k] = (|hold_in_q[k]) | (|hold_low_q[k]) | hold_high_q[k];
+    assign hold_enable[k] = !rst_n | run_q | ~tile_empty[k] | hold_pending[k];
 
-  assign hold_enable = !rst_n | run_q | ~&tile_empty | hold_pending;
+    icx_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk[k])
+    );
 
-  icx_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_enable),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  // Collect the hold requests
-  // The largest request exceeds the count exactly when some request does, so
-  // each request is compared alone and no maximum is formed. The count is at
-  // most HOLD_WINDOW, so a request is split into its bits above the count's
-  // width, kept as one flag, and its low bits.
-  always_ff @(posedge hold_clk) begin
-    if (!rst_n) begin
-      for (int k = 0; k < TILES; k++) begin
+    // Collect the hold request
+    // The largest request exceeds the count exactly when some request does,
+    // so each request is compared alone and no maximum is formed. The count
+    // is at most HOLD_WINDOW, so a request is split into its bits above the
+    // count's width, kept as one flag, and its low bits.
+    always_ff @(posedge hold_clk[k]) begin
+      if (!rst_n) begin
         hold_in_q[k] <= '0;
         hold_low_q[k] <= '0;
-      end
-      hold_high_q <= '0;
-    end else begin
-      for (int k = 0; k < TILES; k++) begin
+        hold_high_q[k] <= 1'b0;
+      end else begin
         hold_in_q[k] <= ctl_hold[HOLD_BITS*k +: HOLD_BITS];
         hold_high_q[k] <= |hold_in_q[k][HOLD_BITS-1:COUNT_BITS];
         hold_low_q[k] <= hold_in_q[k][COUNT_BITS-1:0];
