@@ -4,7 +4,9 @@
 # environment. The package bumps sit on a 50 um grid from 25 um inside the die
 # corner, VDD and VSS alternating in both directions (flow/top/pdn.tcl). Each
 # bump feeds the M9 strap of its own net under its pad, so the point written
-# is on that strap at the bump's height.
+# is where that strap crosses the net's own M8 strap under the same pad: the
+# drop solver's nodes on a strap sit at its vias, and a point between two
+# vias touches none of them.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,20 +19,25 @@ set pad_half 8.0
 
 # Collect the M9 straps of each supply
 foreach name {VDD VSS} {
-  set straps($name) {}
+  set straps($name,M9) {}
+  set straps($name,M8) {}
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "bump_sources: no net $name"
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend straps($name) [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne "M9" && $layer ne "M8"} continue
+      lappend straps($name,$layer) [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
     }
   }
-  if {![llength $straps($name)]} {
-    error "bump_sources: $name has no M9 strap"
+  foreach layer {M8 M9} {
+    if {![llength $straps($name,$layer)]} {
+      error "bump_sources: $name has no $layer strap"
+    }
   }
 }
 
@@ -45,14 +52,20 @@ for {set column 0} {$offset + $column * $pitch + $pad_half <= $width} {incr colu
     set y [expr {$offset + $row * $pitch}]
     set name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set found 0
-    foreach box $straps($name) {
+    foreach box $straps($name,M9) {
       lassign $box x0 y0 x1 y1
       set cx [expr {($x0 + $x1) / 2}]
-      if {abs($cx - $x) <= $pad_half && $y0 <= $y && $y <= $y1} {
-        lappend points($name) [format {["M9", %.3f, %.3f]} $cx $y]
-        set found 1
-        break
+      if {abs($cx - $x) > $pad_half || $y < $y0 || $y > $y1} continue
+      foreach rail $straps($name,M8) {
+        lassign $rail r0 s0 r1 s1
+        set cy [expr {($s0 + $s1) / 2}]
+        if {abs($cy - $y) <= $pad_half && $r0 <= $cx && $cx <= $r1} {
+          lappend points($name) [format {["M9", %.3f, %.3f]} $cx $cy]
+          set found 1
+          break
+        }
       }
+      if {$found} break
     }
     if {!$found} {
       puts "bump_sources: no $name strap under the bump at $x $y"
