@@ -20,6 +20,7 @@
     "rtl/top/icx_regs.sv",
     "rtl/top/icx_reset.sv",
     "rtl/top/icx_sequencer.sv",
+    "rtl/top/icx_spine_centre.sv",
     "rtl/top/icx_spill_slice.sv"
   ],
   "inc": [],

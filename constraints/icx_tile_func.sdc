@@ -36,13 +36,15 @@ set outside [at_mean_arrival clk]
 set half_period [expr {$period / 2}]
 
 # Spine
-set_input_delay {*}$outside -max 715 [get_ports {spine_in_valid* spine_in_cond* spine_in_data*}]
-# Every spine_in bit is launched by some tile's spine_out, which holds its
-# old value for at least 60 ps after the mean arrival, so the same 60 ps is
-# the earliest change at any spine_in pin.
+# The spine takes two cycles: send register to the top's centre register,
+# and centre register to the capture registers.
+set_input_delay {*}$outside -max 640 [get_ports {spine_in_valid* spine_in_cond* spine_in_data*}]
+# Every spine_in bit comes from the centre register, which the top holds for
+# at least 60 ps after the mean arrival at each tile pin.
 set_input_delay {*}$outside -min 60 [get_ports {spine_in_valid* spine_in_cond* spine_in_data*}]
-set_output_delay {*}$outside -max 680 [get_ports {spine_out_valid spine_out_cond spine_out_data*}]
-set_output_delay {*}$outside -min -60 [get_ports {spine_out_valid spine_out_cond spine_out_data*}]
+set_output_delay {*}$outside -max 600 [get_ports {spine_out_valid spine_out_cond spine_out_data*}]
+# The centre register's hold is met by the top's wire to it.
+set_output_delay {*}$outside -min 0 [get_ports {spine_out_valid spine_out_cond spine_out_data*}]
 
 # Cluster send and receive
 set_input_delay {*}$outside -max 400 [get_ports {clu_send_valid clu_send_cond clu_send_data* clu_recv_ready}]

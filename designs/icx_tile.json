@@ -37,6 +37,7 @@
       "rtl/top/icx_regs.sv",
       "rtl/top/icx_reset.sv",
       "rtl/top/icx_sequencer.sv",
+      "rtl/top/icx_spine_centre.sv",
       "rtl/top/icx_spill_slice.sv",
       "model/sram/fakeram_256x128.sv",
       "model/sram/fakeram7_256x32.sv",

@@ -97,8 +97,11 @@ that run does not exist yet.
      - minor
      - ``spine_out`` 680 ps and ``spine_in`` 715 ps, the send register under
        the north edge, slice gates enabled from microcode, trunks within
-       85 um of the tile edge.
-     - the spine path at the first placed top; flat timing (not run yet)
+       85 um of the tile edge. The routed top missed the one-cycle spine by
+       350.1 ps at SS (``signoff-top-275c916``), so the reserved centre
+       register is taken: latency five, budgets of 600 ps and 640 ps.
+     - the spine path at each placed top (``3_spine.rpt``); flat timing of
+       both spine cycles (``make flat-timing``)
    * - 10
      - The driving cell and port buffer were left out of the top's share of
        the cluster and south SRF budgets.
@@ -135,7 +138,8 @@ that run does not exist yet.
        taken.
      - minor
      - Every count and threshold is derived from the latency ``L``.
-     - receive pipeline model at latency four and five
+     - receive pipeline model at latency four and five; the bench at latency
+       five once the centre register was taken
    * - 16
      - ``rst_n`` alone, after an AXI read has been accepted, clears the
        ``clk`` side that would answer it, so ``RVALID`` never comes and the

@@ -168,9 +168,9 @@ Exchange latency
 ----------------
 
 A word that is sent at edge n and finds its receive path empty is presented
-at the receive port after edge n+4-1, so the cluster can take it at edge
-n+4. The path is empty when every earlier word for the same cluster has been
-taken at edge n+3 or earlier. The latency is four cycles for every pattern
+at the receive port after edge n+5-1, so the cluster can take it at edge
+n+5. The path is empty when every earlier word for the same cluster has been
+taken at edge n+4 or earlier. The latency is five cycles for every pattern
 and every pair of clusters. Spill never changes the order of words, only when
 they are presented.
 

@@ -12,9 +12,12 @@ gives the internal rules.
 Exchange pipeline
 -----------------
 
-``L`` is the exchange latency, four cycles. Every count below is written in
-terms of ``L``, so that the reserved spine register (``SPINE_STAGES`` = 1,
-``L`` = 5) changes no rule.
+``L`` is the exchange latency, five cycles: four edges through the tiles and
+the reserved spine register at the centre of the top (``SPINE_STAGES`` = 1).
+Every count below is written in terms of ``L``. The centre register was taken
+because the routed spine trunks took about 900 ps against the 560 ps that
+one cycle leaves them (run ``top-route-275c916``, flat timing -350.1 ps at
+SS).
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +34,21 @@ terms of ``L``, so that the reserved spine register (``SPINE_STAGES`` = 1,
      - send register takes ``clu_send_data`` and ``clu_send_cond`` when ready
        and valid; its valid flop takes ready AND valid
    * - n+1
+     - top
+     - the centre register takes every tile's ``spine_out``; slices that no
+       tile reads in the step are not clocked; valid and condition bits are
+       taken ungated
+   * - n+2
      - every tile
      - eight slice registers capture the spine data; slices not used by the
        step are not clocked; valid and condition bits are captured ungated
-   * - n+2
-     - destination tile
-     - selector loads the receive register
    * - n+3
      - destination tile
-     - word enters the port register, the FIFO or the spill store
+     - selector loads the receive register
    * - n+4
+     - destination tile
+     - word enters the port register, the FIFO or the spill store
+   * - n+5
      - cluster
      - takes the word if ``clu_recv_ready`` is high
 
@@ -104,13 +112,16 @@ The spine ports are ``spine_out_valid``, ``spine_out_cond`` and
 ``spine_out_data[127:0]`` (from the send register), and ``spine_in_valid[7:0]``,
 ``spine_in_cond[7:0]`` and ``spine_in_data[1023:0]``, on which source tile j
 owns bit j and bits ``[128j +: 128]``. The top joins ``spine_out`` of tile j to
-those bits of ``spine_in`` of all eight tiles, itself included, by wires and
-repeaters only.
+those bits of its centre register (``u_spine_centre``), and the register to
+``spine_in`` of all eight tiles, itself included, by wires and repeaters
+only. The centre register decodes the step from the same ``ctl_step_*``
+outputs that the tiles register, one edge after the tiles' control input
+registers, so each slice's gate opens for exactly the steps that read it.
 
 Receive FIFO, spill store and hold
 ----------------------------------
 
-A word that reaches edge n+3 goes to the first free place in this order:
+A word that reaches edge n+L-1 goes to the first free place in this order:
 
 1. the port register, if the FIFO holds no entry (filled or reserved), the
    store is empty, and the port register is empty or its word is taken at
@@ -323,10 +334,15 @@ loads later or to another value than it would on the free clock.
    * - Gate
      - Registers
      - Open while
-   * - ``u_sequencer.u_hold_gate``
-     - hold collection and split registers
-     - the sequencer runs, any ``TILE_EMPTY`` bit is low, any of these
+   * - ``u_sequencer.g_hold[k].u_hold_gate``
+     - tile k's hold collection and split registers, beside its ``ctl_hold``
+       port
+     - the sequencer runs, tile k's ``TILE_EMPTY`` bit is low, any of these
        registers is nonzero, or reset
+   * - ``u_spine_centre.g_slice[j].u_gate``
+     - slice j of the centre register
+     - some tile reads slice j in the step (its source, or a conditional
+       step), decoded from the registered ``ctl_step_*``, or reset
    * - ``u_sequencer.u_program_gate``
      - program counter, passes left, fetched address, held step
      - a start or the sequencer runs
@@ -391,9 +407,9 @@ Port budgets
 Every budget counts from the mean clock arrival at the registers of the level
 that is timed. The top keeps the difference between its own budget and the
 tile's for its port buffer and wire. Minimum delays are zero except on the
-spine. Every ``spine_in`` bit is launched by some tile's ``spine_out``, and
-each tile must hold ``spine_out`` for at least 60 ps after the mean arrival,
-so no ``spine_in`` pin changes earlier than that.
+spine. Every ``spine_in`` bit is launched by the top's centre register, and
+the top holds it for at least 60 ps after the mean arrival at every tile pin.
+The centre register's own hold is the top's, met on its wire from the tile.
 
 .. list-table::
    :header-rows: 1
@@ -432,21 +448,24 @@ so no ``spine_in`` pin changes earlier than that.
      - 0
    * - ``spine_out_*``
      - tile
-     - 680 ps output delay
-     - -60 ps output delay (held 60 ps)
+     - 600 ps output delay
+     - 0
    * - ``spine_in_*``
      - tile
-     - 715 ps input delay
+     - 640 ps input delay
      - 60 ps
 
-The spine takes the cycle from one tile's send register to every tile's
-capture register. Of the 813.8 ps, 24 ps go to uncertainty, about 110 ps to
-the launch inside the source tile, about 75 ps to the capture inside the
-destination tile, and the rest (about 560 ps after clock variation) to the
-repeated wire across the top. The capture registers must sit at the
-``spine_in`` pins and be clocked near the mean arrival, because the setup
-budget leaves them about 75 ps, of which 5% clock variation on each side of
-a tree of about 300 ps takes some 30 ps.
+The spine takes two cycles: from a tile's send register to the centre
+register, and from the centre register to every tile's capture register.
+Each wire crosses at most half the row, about 430 um and up to 85 um more to
+climb into the band and drop back. Of the outbound cycle the tile keeps about
+190 ps after uncertainty for its launch (the send path took about 127 ps at
+SS in ``signoff-tile-77cd0e6``), and the top about 550 ps after the centre
+register's setup and clock variation. Of the inbound cycle the tile keeps
+about 150 ps for its capture (it needed about 117 ps), and the top about
+560 ps after the centre register's clock-to-output. The one-cycle budgets,
+680 ps and 715 ps, left the tile 86 ps and 75 ps, which 5% clock variation on
+a 330 ps tree did not leave room for.
 
 Tile
 ~~~~
@@ -472,8 +491,10 @@ SRAM views:
   track grid;
 * a strip of at least 5 um of rows lies below the tile row for the south
   port buffers, and another above the band for the north ports;
-* the spine strip above the tile row holds one trunk per spine net at 80%
-  of the M4 and M6 tracks;
+* the spine strip above the tile row is sized for one trunk per spine net
+  at 80% of the M4 and M6 tracks; with the centre register the inbound
+  trunks still span the row and the outbound ones run at most half of it,
+  and M6 over the SRAMs takes what the strip does not;
 * the band above it is as tall as a spill SRAM, with each spill SRAM at the
   band's north edge over the west end of its tile, in R0, and the microcode
   SRAM and control logic at the centre.

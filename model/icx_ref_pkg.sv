@@ -3,7 +3,7 @@
 package icx_ref_pkg;
 
   localparam int TILES = 8;
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
   localparam int FIFO_DEPTH = 14;
   localparam int UCODE_DEPTH = 256;
 

@@ -397,7 +397,9 @@ proc rtl_constant {file pattern} {
 
 # Check the exchange latency constants and the bench log
 proc check_latency {bench_log} {
-  set wanted 4
+  # Four edges and the spine centre register (specification, Exchange
+  # pipeline); the requirement allows at most six
+  set wanted 5
   set found {}
   set good 1
   set package [rtl_constant rtl/icx_pkg.sv {localparam\s+int\s+LATENCY\s*=\s*(\d+)\s*;}]

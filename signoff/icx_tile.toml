@@ -22,18 +22,19 @@ sdc = ["constraints/icx_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/icx_tile_shift.sdc"]
 
-# Port budgets from the plan's budget table, derived from the top's
+# Port budgets from the specification (Floorplan and clocking, Port budgets);
+# the spine's two cycles replace the plan's one-cycle spine budgets
 [[timing.port]]
 name = ["spine_in_*"]
 modes = ["func"]
-input_ns = [0.060, 0.715]
+input_ns = [0.060, 0.640]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["spine_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.680]
+output_ns = [0.0, 0.600]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -4,7 +4,7 @@ module icx_tile
   import icx_pkg::*;
 #(
   parameter int FIFO_DEPTH = 14,
-  parameter int SPINE_STAGES = 0
+  parameter int SPINE_STAGES = 1
 ) (
   input  logic                           clk,
   input  logic                           rst_n,

@@ -3,7 +3,7 @@
 module icx_tile_ctrl
   import icx_pkg::*;
 #(
-  parameter int SPINE_STAGES = 0
+  parameter int SPINE_STAGES = 1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

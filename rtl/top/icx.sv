@@ -73,7 +73,10 @@ module icx
   logic [TILES-1:0]           slice_rst_n;
   logic                       core_in_reset;
 
-  // spine
+  // spine, from the send registers and from the centre register
+  logic [TILES-1:0]           send_valid;
+  logic [TILES-1:0]           send_cond;
+  logic [TILES*WORD_BITS-1:0] send_data;
   logic [TILES-1:0]           spine_valid;
   logic [TILES-1:0]           spine_cond;
   logic [TILES*WORD_BITS-1:0] spine_data;
@@ -150,7 +153,8 @@ module icx
   );
 
   // Tiles
-  // Each tile drives its own bits of the spine and receives the whole spine.
+  // Each tile drives its own slice of the spine to the centre register and
+  // receives the whole spine from it.
   icx_tile u_tile0 (
     .clk              (clk),
     .rst_n            (tile_rst_n[0]),
@@ -174,9 +178,9 @@ module icx
     .srf_wr_in_data   (srf_wr_in_data[0 +: 256]),
     .srf_wr_out_valid (srf_wr_out_valid[0]),
     .srf_wr_out_data  (srf_wr_out_data[0 +: 256]),
-    .spine_out_valid  (spine_valid[0]),
-    .spine_out_cond   (spine_cond[0]),
-    .spine_out_data   (spine_data[0 +: 128]),
+    .spine_out_valid  (send_valid[0]),
+    .spine_out_cond   (send_cond[0]),
+    .spine_out_data   (send_data[0 +: 128]),
     .spine_in_valid   (spine_valid),
     .spine_in_cond    (spine_cond),
     .spine_in_data    (spine_data),
@@ -217,9 +221,9 @@ module icx
     .srf_wr_in_data   (srf_wr_in_data[256 +: 256]),
     .srf_wr_out_valid (srf_wr_out_valid[1]),
     .srf_wr_out_data  (srf_wr_out_data[256 +: 256]),
-    .spine_out_valid  (spine_valid[1]),
-    .spine_out_cond   (spine_cond[1]),
-    .spine_out_data   (spine_data[128 +: 128]),
+    .spine_out_valid  (send_valid[1]),
+    .spine_out_cond   (send_cond[1]),
+    .spine_out_data   (send_data[128 +: 128]),
     .spine_in_valid   (spine_valid),
     .spine_in_cond    (spine_cond),
     .spine_in_data    (spine_data),
@@ -260,9 +264,9 @@ module icx
     .srf_wr_in_data   (srf_wr_in_data[512 +: 256]),
     .srf_wr_out_valid (srf_wr_out_valid[2]),
     .srf_wr_out_data  (srf_wr_out_data[512 +: 256]),
-    .spine_out_valid  (spine_valid[2]),
-    .spine_out_cond   (spine_cond[2]),
-    .spine_out_data   (spine_data[256 +: 128]),
+    .spine_out_valid  (send_valid[2]),
+    .spine_out_cond   (send_cond[2]),
+    .spine_out_data   (send_data[256 +: 128]),
     .spine_in_valid   (spine_valid),
     .spine_in_cond    (spine_cond),
     .spine_in_data    (spine_data),
@@ -303,9 +307,9 @@ module icx
     .srf_wr_in_data   (srf_wr_in_data[768 +: 256]),
     .srf_wr_out_valid (srf_wr_out_valid[3]),
     .srf_wr_out_data  (srf_wr_out_data[768 +: 256]),
-    .spine_out_valid  (spine_valid[3]),
-    .spine_out_cond   (spine_cond[3]),
-    .spine_out_data   (spine_data[384 +: 128]),
+    .spine_out_valid  (send_valid[3]),
+    .spine_out_cond   (send_cond[3]),
+    .spine_out_data   (send_data[384 +: 128]),
     .spine_in_valid   (spine_valid),
     .spine_in_cond    (spine_cond),
     .spine_in_data    (spine_data),
@@ -346,9 +350,9 @@ module icx
     .srf_wr_in_data   (srf_wr_in_data[1024 +: 256]),
     .srf_wr_out_valid (srf_wr_out_valid[4]),
     .srf_wr_out_data  (srf_wr_out_data[1024 +: 256]),
-    .spine_out_valid  (spine_valid[4]),
-    .spine_out_cond   (spine_cond[4]),
-    .spine_out_data   (spine_data[512 +: 128]),
+    .spine_out_valid  (send_valid[4]),
+    .spine_out_cond   (send_cond[4]),
+    .spine_out_data   (send_data[512 +: 128]),
     .spine_in_valid   (spine_valid),
     .spine_in_cond    (spine_cond),
     .spine_in_data    (spine_data),
@@ -389,9 +393,9 @@ module icx
     .srf_wr_in_data   (srf_wr_in_data[1280 +: 256]),
     .srf_wr_out_valid (srf_wr_out_valid[5]),
     .srf_wr_out_data  (srf_wr_out_data[1280 +: 256]),
-    .spine_out_valid  (spine_valid[5]),
-    .spine_out_cond   (spine_cond[5]),
-    .spine_out_data   (spine_data[640 +: 128]),
+    .spine_out_valid  (send_valid[5]),
+    .spine_out_cond   (send_cond[5]),
+    .spine_out_data   (send_data[640 +: 128]),
     .spine_in_valid   (spine_valid),
     .spine_in_cond    (spine_cond),
     .spine_in_data    (spine_data),
@@ -432,9 +436,9 @@ module icx
     .srf_wr_in_data   (srf_wr_in_data[1536 +: 256]),
     .srf_wr_out_valid (srf_wr_out_valid[6]),
     .srf_wr_out_data  (srf_wr_out_data[1536 +: 256]),
-    .spine_out_valid  (spine_valid[6]),
-    .spine_out_cond   (spine_cond[6]),
-    .spine_out_data   (spine_data[768 +: 128]),
+    .spine_out_valid  (send_valid[6]),
+    .spine_out_cond   (send_cond[6]),
+    .spine_out_data   (send_data[768 +: 128]),
     .spine_in_valid   (spine_valid),
     .spine_in_cond    (spine_cond),
     .spine_in_data    (spine_data),
@@ -475,9 +479,9 @@ module icx
     .srf_wr_in_data   (srf_wr_in_data[1792 +: 256]),
     .srf_wr_out_valid (srf_wr_out_valid[7]),
     .srf_wr_out_data  (srf_wr_out_data[1792 +: 256]),
-    .spine_out_valid  (spine_valid[7]),
-    .spine_out_cond   (spine_cond[7]),
-    .spine_out_data   (spine_data[896 +: 128]),
+    .spine_out_valid  (send_valid[7]),
+    .spine_out_cond   (send_cond[7]),
+    .spine_out_data   (send_data[896 +: 128]),
     .spine_in_valid   (spine_valid),
     .spine_in_cond    (spine_cond),
     .spine_in_data    (spine_data),
@@ -515,6 +519,24 @@ module icx
       .bist_fail       (collar_fail[k])
     );
   end
+
+  // Spine centre register
+  // One register bank at the middle of the spine, so each spine wire crosses
+  // half the row in its cycle and every tile pair sees latency five.
+  icx_spine_centre u_spine_centre (
+    .clk            (clk),
+    .rst_n          (sequencer_rst_n),
+    .scan_en        (scan_en),
+    .ctl_step_valid (ctl_step_valid),
+    .ctl_step_mode  (ctl_step_mode),
+    .ctl_step_src   (ctl_step_src),
+    .send_valid     (send_valid),
+    .send_cond      (send_cond),
+    .send_data      (send_data),
+    .spine_valid    (spine_valid),
+    .spine_cond     (spine_cond),
+    .spine_data     (spine_data)
+  );
 
   // Empty flags
   // A step still in the top's control pipeline counts against every tile.
