@@ -139,6 +139,14 @@ does not give the figure.
      - 
      - 
      - signoff-top-275c916
+   * - ``signoff-top-dd7b607``
+     - top
+     - sign-off, whole run
+     - -472.0
+     - -37,730
+     - -147.1
+     - 0
+     - 0 (drc passes)
+     - 5,595.9 cells, 158,300 die
+     - signoff-top-dd7b607
 
-RTL freeze is not declared. The top's sign-off calls for one more RTL
-change, the enable of the sequencer's hold-register clock gate.
