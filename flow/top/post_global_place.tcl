@@ -1,4 +1,112 @@
 # After global placement
 
+# Gather the spine centre register at the middle of the spine strip
+# The placer pulls each centre flop towards the one tile that drives it, so
+# the bank is spread along the row. It goes back to the centre, between tiles
+# 3 and 4 in the strip under the SRAMs, before the chains are stitched and
+# the spine repeaters are built, and detailed placement legalizes it.
+set block [ord::get_db_block]
+set centre_cells {}
+set centre_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match u_spine_centre.* [$inst getName]]} continue
+  set master [$inst getMaster]
+  lappend centre_cells $inst
+  set centre_area [expr {$centre_area + double([$master getWidth]) * [$master getHeight]}]
+}
+# The cells that synthesis left between the bank and the spine nets, such
+# as output inverters and buffers, belong to it too: walk back from each
+# spine_in net and forward from each spine_out net through single-input
+# cells to the bank.
+proc centre_chain_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
+}
+proc centre_add {inst} {
+  if {[string match u_spine_centre.* [$inst getName]]} return
+  if {[dict exists $::centre_extra $inst]} return
+  dict set ::centre_extra $inst 1
+}
+set ::centre_extra [dict create]
+foreach iterm [[$block findInst u_tile0] getITerms] {
+  if {![string match spine_in* [[$iterm getMTerm] getName]]} continue
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} break
+    centre_add $driver
+    if {![centre_chain_cell $driver]} break
+    set net "NULL"
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} { set net [$input getNet] }
+    }
+  }
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  foreach iterm [[$block findInst u_tile$index] getITerms] {
+    if {![string match spine_out* [[$iterm getMTerm] getName]]} continue
+    set pending [list [$iterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {![$other isInputSignal]} continue
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        centre_add $inst
+        if {[centre_chain_cell $inst]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal]} { lappend pending [$out getNet] }
+          }
+        }
+      }
+    }
+  }
+}
+foreach inst [dict keys $::centre_extra] {
+  set master [$inst getMaster]
+  lappend centre_cells $inst
+  set centre_area [expr {$centre_area + double([$master getWidth]) * [$master getHeight]}]
+}
+if {[llength $centre_cells] < 1040} {
+  utl::error FLW 420 "spine centre register: [llength $centre_cells] cells, expected at least 1040"
+}
+set tile3 [$block findInst u_tile3]
+set tile4 [$block findInst u_tile4]
+set strip_bottom [[$tile3 getBBox] yMax]
+set strip_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set bottom [[$inst getBBox] yMin]
+  if {$strip_top eq "" || $bottom < $strip_top} {
+    set strip_top $bottom
+  }
+}
+set centre_x [expr {([[$tile3 getBBox] xMax] + [[$tile4 getBBox] xMin]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [expr {($strip_top - $strip_bottom) / $row_height}]
+# At 40% of the strip, so the repeaters that start here still fit.
+set width [expr {int($centre_area / (0.4 * $rows * $row_height))}]
+set x0 [expr {$centre_x - $width / 2}]
+set x $x0
+set row 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $centre_cells] {
+  set w [[$inst getMaster] getWidth]
+  if {$x + $w > $x0 + $width} {
+    set x $x0
+    incr row
+  }
+  set y [expr {$strip_bottom + ($row % $rows) * $row_height}]
+  $inst setLocation [expr {$x + ($row / $rows) * $row_height}] $y
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + int($w / 0.4)}]
+}
+utl::info FLW 421 [format "spine centre register: %d cells within %.1f um of x %.1f um" \
+  [llength $centre_cells] [expr {$width / 2000.0}] [expr {$centre_x / 1000.0}]]
+
 # Stitch the top's own scan chains
 source $::env(SCAN_STITCH_TCL)

@@ -37,19 +37,28 @@ if {$strip_top eq "" || $strip_top <= $strip_bottom} {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Collect the spine nets from the tile outputs, longest spans first
-set drivers {}
+# Collect the spine nets
+# Outbound nets join a tile's spine_out pin to the centre register; inbound
+# nets join the centre register to the same spine_in pin of all eight tiles.
+# Inbound nets span the row and take the strip's lowest rows.
+set inbound {}
+foreach iterm [[$block findInst u_tile0] getITerms] {
+  if {![string match spine_in* [[$iterm getMTerm] getName]]} continue
+  if {[$iterm getNet] eq "NULL"} continue
+  lappend inbound $iterm
+}
+set outbound {}
 foreach index {0 7 1 6 2 5 3 4} {
   foreach iterm [[$block findInst u_tile$index] getITerms] {
     if {![string match spine_out* [[$iterm getMTerm] getName]]} continue
     if {[$iterm getNet] eq "NULL"} continue
-    lappend drivers $iterm
+    lappend outbound $iterm
   }
 }
-if {[llength $drivers] != 1040} {
-  utl::error FLW 404 "expected 1040 spine nets, found [llength $drivers]"
+if {[llength $inbound] != 1040 || [llength $outbound] != 1040} {
+  utl::error FLW 404 "expected 1040 inbound and 1040 outbound spine nets, found [llength $inbound] and [llength $outbound]"
 }
-utl::info FLW 405 "spine: [llength $drivers] nets, repeater $buffer_cell every [expr {double($spacing) / $dbu}] um"
+utl::info FLW 405 "spine: 2080 nets, repeater $buffer_cell every [expr {double($spacing) / $dbu}] um"
 
 proc spine_centre {iterm} {
   set box [$iterm getBBox]
@@ -57,8 +66,8 @@ proc spine_centre {iterm} {
 }
 
 # Strip the placer's buffers from a spine net and return its sinks
-# Buffers added during global placement are removed, so that each net is
-# back to one driver and its tile inputs before the chain is built.
+# Buffers added before this step are removed, so that each net is back to
+# one driver and its sinks before the chain is built.
 proc spine_sinks {net} {
   set sinks {}
   set pending [list $net]
@@ -70,12 +79,9 @@ proc spine_sinks {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[$master getName] eq "icx_tile"} {
+      if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
         lappend sinks $iterm
         continue
-      }
-      if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
-        utl::error FLW 406 "spine net [$net getName] feeds [$inst getName] ([$master getName])"
       }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -92,6 +98,26 @@ proc spine_sinks {net} {
   return $sinks
 }
 
+# The first driver of a net that is not a buffer, and its net
+proc spine_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 409 "spine net [$net getName] has no driver"
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+      return [list $driver $net]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 proc spine_buffer {name net x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $::spine_master $name]
   [$inst findITerm A] connect $net
@@ -105,20 +131,11 @@ proc spine_buffer {name net x y} {
   return $out_net
 }
 
-# Rebuild each net as an east and a west chain from the tile pin
-# Trunks fill the strip from the tile edge up in the order of the drivers,
-# so the longest spans get the shortest taps.
-set ::spine_buffers {}
-set rows_in_strip [expr {($strip_top - $strip_bottom) / $row_height}]
-set trunk 0
-foreach driver $drivers {
-  set net [$driver getNet]
+# Clear a net back to its driver and return the sinks
+proc spine_clear {net} {
   set ::spine_removed {}
   set ::spine_dead_nets {}
   set sinks [spine_sinks $net]
-  if {[llength $sinks] != 8} {
-    utl::error FLW 407 "spine net [$net getName] reaches [llength $sinks] tile inputs, not 8"
-  }
   foreach inst $::spine_removed {
     odb::dbInst_destroy $inst
   }
@@ -130,13 +147,42 @@ foreach driver $drivers {
       $sink disconnect
     }
   }
+  return $sinks
+}
+
+proc spine_name {iterm} {
+  set inst [regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] "_"]
+  set bit [regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] "_"]
+  return [string trimright ${inst}_${bit} _]
+}
+
+# Rebuild each inbound net as an east and a west chain from its driver
+# Trunks fill the strip from the tile edge up in order, so the inbound
+# trunks, which span the row, get the shortest taps.
+set ::spine_buffers {}
+set rows_in_strip [expr {($strip_top - $strip_bottom) / $row_height}]
+set trunks [expr {[llength $inbound] + [llength $outbound]}]
+set trunk 0
+foreach pin $inbound {
+  lassign [spine_root [$pin getNet]] driver net
+  # A scan input on the driver's net stays at the driver.
+  set sinks {}
+  foreach sink [spine_clear $net] {
+    if {[[$sink getInst] getMaster] eq [[$pin getInst] getMaster]} {
+      lappend sinks $sink
+    } else {
+      $sink connect $net
+    }
+  }
+  if {[llength $sinks] != 8} {
+    utl::error FLW 407 "spine net [$net getName] reaches [llength $sinks] tile inputs, not 8"
+  }
 
   set source [spine_centre $driver]
-  set row [expr {$trunk * $rows_in_strip / [llength $drivers]}]
+  set row [expr {$trunk * $rows_in_strip / $trunks}]
   set y [expr {$strip_bottom + $row * $row_height}]
-  set tile [regsub {^u_tile} [[$driver getInst] getName] ""]
-  set bit [regsub -all {[\[\]\\]} [[$driver getMTerm] getName] "_"]
-  set bit [string trimright $bit _]
+  set name spine_in_[regsub -all {[^A-Za-z0-9]} [[$pin getMTerm] getName] "_"]
+  set name [string trimright $name _]
 
   # Sort the sinks into segments of one spacing each
   array unset segment
@@ -155,13 +201,13 @@ foreach driver $drivers {
     }
   }
 
-  # Place a buffer at the tile pin and at each spacing along the trunk
+  # Place a buffer at the driver and at each spacing along the trunk
   foreach side {east west} sign {1 -1} {
     set last [set ${side}_last]
     set feed $net
     for {set step 0} {$step <= $last} {incr step} {
       set x [expr {$source + $sign * $step * $spacing}]
-      set feed [spine_buffer spine_t${tile}_${bit}_${side}$step $feed $x $y]
+      set feed [spine_buffer ${name}_${side}$step $feed $x $y]
       if {[info exists segment($side,$step)]} {
         foreach sink $segment($side,$step) {
           $sink connect $feed
@@ -169,6 +215,31 @@ foreach driver $drivers {
       }
     }
   }
+  $net setDoNotTouch 1
+  incr trunk
+}
+
+# Rebuild each outbound net as one chain from the tile pin to the centre
+foreach pin $outbound {
+  set net [$pin getNet]
+  set sinks [spine_clear $net]
+  if {[llength $sinks] != 1} {
+    utl::error FLW 410 "spine net [$net getName] reaches [llength $sinks] inputs, not 1"
+  }
+  set sink [lindex $sinks 0]
+  set source [spine_centre $pin]
+  set offset [expr {[spine_centre $sink] - $source}]
+  set sign [expr {$offset >= 0 ? 1 : -1}]
+  set last [expr {abs($offset) / $spacing}]
+  set row [expr {$trunk * $rows_in_strip / $trunks}]
+  set y [expr {$strip_bottom + $row * $row_height}]
+  set name [spine_name $pin]
+  set feed $net
+  for {set step 0} {$step <= $last} {incr step} {
+    set x [expr {$source + $sign * $step * $spacing}]
+    set feed [spine_buffer ${name}_$step $feed $x $y]
+  }
+  $sink connect $feed
   $net setDoNotTouch 1
   incr trunk
 }
