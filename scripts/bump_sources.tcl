@@ -4,9 +4,9 @@
 # environment. The package bumps sit on a 50 um grid from 25 um inside the die
 # corner, VDD and VSS alternating in both directions (flow/top/pdn.tcl). Each
 # bump feeds the M9 strap of its own net under its pad, so the point written
-# is where that strap crosses the net's own M8 strap under the same pad: the
+# is where that strap crosses the net's own M8 straps under the same pad: the
 # drop solver's nodes on a strap sit at its vias, and a point between two
-# vias touches none of them.
+# vias touches none of them. Every such crossing under the pad is a point.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -61,8 +61,7 @@ for {set column 0} {$offset + $column * $pitch + $pad_half <= $width} {incr colu
         set cy [expr {($s0 + $s1) / 2}]
         if {abs($cy - $y) <= $pad_half && $r0 <= $cx && $cx <= $r1} {
           lappend points($name) [format {["M9", %.3f, %.3f]} $cx $cy]
-          set found 1
-          break
+          incr found
         }
       }
       if {$found} break
@@ -85,4 +84,4 @@ foreach name {VDD VSS} {
   puts $out "$name = \[[join $points($name) {, }]\]"
 }
 close $out
-puts "bump_sources: [llength $points(VDD)] VDD and [llength $points(VSS)] VSS bumps written to $::env(OUT)"
+puts "bump_sources: [llength $points(VDD)] VDD and [llength $points(VSS)] VSS feed points written to $::env(OUT)"

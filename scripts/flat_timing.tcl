@@ -119,16 +119,17 @@ proc worst {name side args} {
 # A tile port is a hierarchical pin of each copy in the flat design.
 set rows {}
 lappend rows all "All paths" {}
-# The spine's own nets join a spine_out pin to spine_in pins on one edge of
-# the timing graph where no repeater sits between them, and two -through
-# lists can't both match one edge, so the spine ends at the capture registers.
+# The spine takes two cycles: a send register to the top's centre register,
+# and the centre register to the capture registers.
 if {$flat} {
   set spine_out [get_pins -quiet u_tile*/spine_out_*]
+  set centre [get_cells -quiet u_spine_centre.*]
   set capture [get_pins -quiet u_tile*/u_capture.slice*/D]
-  if {[llength $spine_out] == 0 || [llength $capture] == 0} {
-    fail "no spine_out pins or capture registers on the tile copies"
+  if {[llength $spine_out] == 0 || [llength $centre] == 0 || [llength $capture] == 0} {
+    fail "no spine_out pins, centre register or capture registers"
   } else {
-    lappend rows spine "Spine, send register to capture" [list -through $spine_out -to $capture]
+    lappend rows spine_out "Spine, send register to centre register" [list -through $spine_out -to $centre]
+    lappend rows spine_in "Spine, centre register to capture" [list -from $centre -to $capture]
   }
 }
 foreach {name pattern} {

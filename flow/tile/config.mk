@@ -67,5 +67,9 @@ export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+# Hold is repaired after the tree, where the buffer cap can be raised: left
+# to global routing, 5,031 endpoints ran its repair out of buffers at 3,264
+# (RSZ-0060). Most are SRF lane and port registers whose gated branches sit
+# about 30 ps after the mean arrival at FF.
 export HOLD_SLACK_MARGIN = 0
 export HOLD_ALLOW_SETUP = 1

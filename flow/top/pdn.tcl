@@ -32,8 +32,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 
 # Build the M8 and M9 mesh under the bumps
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_offset - $mesh_half - $core_bottom}]
+# M8 pairs repeat at a quarter of the bump pitch, so each pad covers more
+# than one crossing with its M9 strap and no M7 strap runs more than about
+# 6 um to an M8 strap: with M8 at the bump pitch alone, the first full top
+# read 6.6% of drop (signoff-top-dd7b607).
+set m8_pitch [expr {$bump_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
+  -offset [expr {fmod($bump_offset - $mesh_half - $core_bottom, $m8_pitch)}]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
   -offset [expr {$bump_offset - $mesh_half - $core_left}]
 
