@@ -320,9 +320,10 @@ because the slice's root gate would need a cycle of warning that the tile
 does not give.
 
 The top's own register groups that load on a condition sit behind leaf gates
-on ``clk`` or ``aclk``. Each enable is formed from registers of the top by
-short logic, because a gate sees its clock edge early, and no enable is
-taken from a top input port. An enable may be wider than the load
+on ``clk`` or ``aclk``. Each enable is formed by short logic from
+registers beside its gate, or from a tile's output register next to it,
+because a gate sees its clock edge early, and no enable is taken from a top
+input port. An enable may be wider than the load
 condition, for example a refused host write or a held step still opens its
 gate, and the register then keeps its value through its own load condition.
 Every gate whose registers have a reset is open in reset, so no register
@@ -337,12 +338,14 @@ loads later or to another value than it would on the free clock.
    * - ``u_sequencer.g_hold[k].u_hold_gate``
      - tile k's hold collection and split registers, beside its ``ctl_hold``
        port
-     - the sequencer runs, tile k's ``TILE_EMPTY`` bit is low, any of these
-       registers is nonzero, or reset
+     - tile k's ``ctl_hold`` is nonzero, any of these registers is nonzero,
+       or reset (registered beside the gate)
    * - ``u_spine_centre.g_slice[j].u_gate``
      - slice j of the centre register
      - some tile reads slice j in the step (its source, or a conditional
-       step), decoded from the registered ``ctl_step_*``, or reset
+       step), decoded from the registered ``ctl_step_*``; the bank has no
+       reset, since every register in it loads each cycle from registers
+       that do
    * - ``u_sequencer.u_program_gate``
      - program counter, passes left, fetched address, held step
      - a start or the sequencer runs

@@ -525,7 +525,6 @@ module icx
   // half the row in its cycle and every tile pair sees latency five.
   icx_spine_centre u_spine_centre (
     .clk            (clk),
-    .rst_n          (sequencer_rst_n),
     .scan_en        (scan_en),
     .ctl_step_valid (ctl_step_valid),
     .ctl_step_mode  (ctl_step_mode),
@@ -580,8 +579,7 @@ module icx
     .ctl_step_mode    (ctl_step_mode),
     .ctl_step_src     (ctl_step_src),
     .ctl_en           (ctl_en),
-    .ctl_hold         (ctl_hold),
-    .tile_empty       (tile_empty)
+    .ctl_hold         (ctl_hold)
   );
 
   // BIST

@@ -39,8 +39,7 @@ module icx_sequencer
   output logic [2*TILES-1:0]           ctl_step_mode,
   output logic [3*TILES-1:0]           ctl_step_src,
   output logic [TILES-1:0]             ctl_en,
-  input  logic [HOLD_BITS*TILES-1:0]   ctl_hold,
-  input  logic [TILES-1:0]             tile_empty
+  input  logic [HOLD_BITS*TILES-1:0]   ctl_hold
 );
 
   // Exchange latency L, which sets the enable tail: four edges and the
@@ -118,14 +117,20 @@ module icx_sequencer
   logic                 control_clk;
 
   // Gate the hold registers, one gate for each tile
-  // They load every cycle, but an empty tile with no step on its way
-  // requests no hold at the next edge. A tile's gate is therefore open only
-  // while the sequencer runs, that tile is busy, a request from it is held
-  // here, or in reset. Each tile's registers stand by its ctl_hold port, so
-  // each gate and its enable stay beside them.
+  // A register of this group changes only when the tile's ctl_hold is
+  // nonzero or the group holds a nonzero value, so the gate is open exactly
+  // then, and in reset. Every term comes from the tile's hold register or
+  // from registers beside the gate: a term from the centre of the top
+  // reached the gate's enable after its early clock edge.
   for (genvar k = 0; k < TILES; k++) begin : g_hold
+    logic hold_reset_q;
+
+    always_ff @(posedge clk) begin
+      hold_reset_q <= !rst_n;
+    end
+
     assign hold_pending[k] = (|hold_in_q[k]) | (|hold_low_q[k]) | hold_high_q[k];
-    assign hold_enable[k] = !rst_n | run_q | ~tile_empty[k] | hold_pending[k];
+    assign hold_enable[k] = hold_reset_q | (|ctl_hold[HOLD_BITS*k +: HOLD_BITS]) | hold_pending[k];
 
     icx_clock_gate u_hold_gate (
       .clk         (clk),

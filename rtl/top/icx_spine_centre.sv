@@ -4,7 +4,6 @@ module icx_spine_centre
   import icx_pkg::*;
 (
   input  logic                       clk,
-  input  logic                       rst_n,
   input  logic                       scan_en,
 
   // step, as the tiles' control inputs see it
@@ -23,21 +22,20 @@ module icx_spine_centre
   output logic [TILES*WORD_BITS-1:0] spine_data
 );
 
+  // No register here has a reset. Each one loads every cycle from registers
+  // that reset: the sequencer's step outputs and the tiles' send registers,
+  // so each is known one edge after them, and a reset net from the
+  // sequencer would cross the top to reach the bank.
+
   // Register the step with the tiles' control input registers
   logic [TILES-1:0]   step_valid_q;
   logic [2*TILES-1:0] step_mode_q;
   logic [3*TILES-1:0] step_src_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      step_valid_q <= '0;
-      step_mode_q <= '0;
-      step_src_q <= '0;
-    end else begin
-      step_valid_q <= ctl_step_valid;
-      step_mode_q <= ctl_step_mode;
-      step_src_q <= ctl_step_src;
-    end
+    step_valid_q <= ctl_step_valid;
+    step_mode_q <= ctl_step_mode;
+    step_src_q <= ctl_step_src;
   end
 
   // Decode the slices that some tile takes
@@ -62,22 +60,13 @@ module icx_spine_centre
   logic [TILES-1:0] slice_enable_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_enable_q <= '1;
-    end else begin
-      slice_enable_q <= decode_slices;
-    end
+    slice_enable_q <= decode_slices;
   end
 
   // Register valid and condition bits ungated
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spine_valid <= '0;
-      spine_cond <= '0;
-    end else begin
-      spine_valid <= send_valid;
-      spine_cond <= send_cond;
-    end
+    spine_valid <= send_valid;
+    spine_cond <= send_cond;
   end
 
   // Register each slice behind its own gate
