@@ -48,7 +48,8 @@ set_output_delay {*}$outside -max $half_period [all_outputs]
 set_output_delay {*}$outside -min 0 $other_outputs
 
 # Spine hold, as in the functional mode
-# Every spine_in bit is launched by some tile's spine_out, which holds its
-# old value for at least 60 ps after the mean arrival.
+# Every spine_in bit comes from the top's centre register, which holds its
+# old value for at least 60 ps after the mean arrival; the centre register's
+# own hold is the top's.
 set_input_delay {*}$outside -min 60 $spine_inputs
-set_output_delay {*}$outside -min -60 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs

@@ -73,3 +73,9 @@ export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
 # about 30 ps after the mean arrival at FF.
 export HOLD_SLACK_MARGIN = 0
 export HOLD_ALLOW_SETUP = 1
+
+# Hold margin at global routing
+# Sign-off of the routed tile left 262 endpoints 5.0 ps short of hold at FF
+# (run signoff-tile-cd1ef24), where its fast corner takes minimum RC.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/post_grt_hold.tcl
+export GRT_HOLD_MARGIN = 6

@@ -220,6 +220,7 @@ foreach pin $inbound {
 }
 
 # Rebuild each outbound net as one chain from the tile pin to the centre
+set ::spine_open_nets {}
 foreach pin $outbound {
   set net [$pin getNet]
   set sinks [spine_clear $net]
@@ -240,16 +241,22 @@ foreach pin $outbound {
     set feed [spine_buffer ${name}_$step $feed $x $y]
   }
   $sink connect $feed
+  lappend ::spine_open_nets $feed
   $net setDoNotTouch 1
   incr trunk
 }
 
 # Keep repair off the chains
+# The last net of each outbound chain stays open, so that repair can reach
+# the centre register's input, whose hold the top keeps.
 foreach inst $::spine_buffers {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       [$iterm getNet] setDoNotTouch 1
     }
   }
+}
+foreach net $::spine_open_nets {
+  $net setDoNotTouch 0
 }
 utl::info FLW 408 "spine: [llength $::spine_buffers] repeaters in rows [expr {double($strip_bottom) / $dbu}] to [expr {double($strip_top) / $dbu}] um"
