@@ -149,4 +149,13 @@ does not give the figure.
      - 0 (drc passes)
      - 5,595.9 cells, 158,300 die
      - signoff-top-dd7b607
-
+   * - ``signoff-tile-cd1ef24``
+     - tile
+     - sign-off, whole run
+     - -2.8
+     - -2.8
+     - -5.0 (func), -25.1 (shift)
+     - 0
+     - 0 (drc passes)
+     - 3,098.8 cells
+     - signoff-tile-cd1ef24
