@@ -116,12 +116,14 @@ module icx_sequencer
   logic                 control_enable;
   logic                 control_clk;
 
-  // Gate the hold registers, one gate for each tile
-  // A register of this group changes only when the tile's ctl_hold is
-  // nonzero or the group holds a nonzero value, so the gate is open exactly
-  // then, and in reset. Every term comes from the tile's hold register or
-  // from registers beside the gate: a term from the centre of the top
-  // reached the gate's enable after its early clock edge.
+  // Gate the collection registers, one gate for each tile
+  // A tile's collection register changes only while its ctl_hold or the
+  // register itself is nonzero, so the gate is open exactly then, and in
+  // reset. Every term comes from the tile's hold register or from registers
+  // beside the gate: a term from the centre of the top reached the gate's
+  // enable after its early clock edge. The split registers load every cycle
+  // on the free clock, so that they can stand by the decision, which reads
+  // them, while the collection registers stand by the ports.
   for (genvar k = 0; k < TILES; k++) begin : g_hold
     logic hold_reset_q;
 
@@ -129,7 +131,7 @@ module icx_sequencer
       hold_reset_q <= !rst_n;
     end
 
-    assign hold_pending[k] = (|hold_in_q[k]) | (|hold_low_q[k]) | hold_high_q[k];
+    assign hold_pending[k] = |hold_in_q[k];
     assign hold_enable[k] = hold_reset_q | (|ctl_hold[HOLD_BITS*k +: HOLD_BITS]) | hold_pending[k];
 
     icx_clock_gate u_hold_gate (
@@ -139,18 +141,26 @@ module icx_sequencer
       .gated_clk   (hold_clk[k])
     );
 
-    // Collect the hold request
-    // The largest request exceeds the count exactly when some request does,
-    // so each request is compared alone and no maximum is formed. The count
-    // is at most HOLD_WINDOW, so a request is split into its bits above the
-    // count's width, kept as one flag, and its low bits.
     always_ff @(posedge hold_clk[k]) begin
       if (!rst_n) begin
         hold_in_q[k] <= '0;
+      end else begin
+        hold_in_q[k] <= ctl_hold[HOLD_BITS*k +: HOLD_BITS];
+      end
+    end
+  end
+
+  // Split the hold requests
+  // The largest request exceeds the count exactly when some request does,
+  // so each request is compared alone and no maximum is formed. The count is
+  // at most HOLD_WINDOW, so a request is split into its bits above the
+  // count's width, kept as one flag, and its low bits.
+  for (genvar k = 0; k < TILES; k++) begin : g_split
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         hold_low_q[k] <= '0;
         hold_high_q[k] <= 1'b0;
       end else begin
-        hold_in_q[k] <= ctl_hold[HOLD_BITS*k +: HOLD_BITS];
         hold_high_q[k] <= |hold_in_q[k][HOLD_BITS-1:COUNT_BITS];
         hold_low_q[k] <= hold_in_q[k][COUNT_BITS-1:0];
       end
