@@ -494,15 +494,16 @@ SRAM views:
   track grid;
 * a strip of at least 5 um of rows lies below the tile row for the south
   port buffers, and another above the band for the north ports;
-* the spine strip above the tile row is sized for one trunk per spine net
-  at 80% of the M4 and M6 tracks; with the centre register the inbound
-  trunks still span the row and the outbound ones run at most half of it,
-  and M6 over the SRAMs takes what the strip does not;
+* the spine strip above the tile row is sized for one and a half trunks
+  per spine bit at 80% of the M4 and M6 tracks: beside the centre register
+  it carries every inbound trunk, which spans the row, and the outbound
+  trunks of one half of the row (sized for one trunk a bit, global routing
+  overflowed at the centre);
 * the band above it is as tall as a spill SRAM, with each spill SRAM at the
   band's north edge over the west end of its tile, in R0, and the microcode
   SRAM and control logic at the centre.
 
-This gives a die of 875.07 x 180.90 um. Signals use M2 to M7, and M8 and M9
+This gives a die of 875.07 x 198.18 um. Signals use M2 to M7, and M8 and M9
 carry only power. The package bumps sit on a 50 um grid, 25 um in from the die
 corner, VDD and VSS alternating, and each bump row and column has a VDD and a
 VSS strap on M8 and M9 under its 16 um pad.

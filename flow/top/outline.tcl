@@ -99,8 +99,12 @@ set strip_min [expr {5 * $dbu}]
 set core_inset [expr {4 * $row_height}]
 
 # Spine strip
-# Every spine net runs the whole row, on M4 and M6 under the SRAMs. The strip
-# is sized for those trunks at 80% of the tracks of both layers.
+# Every inbound spine net runs the whole row from the centre register, and
+# the outbound nets of one half of the row run to it, so beside the centre
+# the strip carries one and a half trunks for each spine bit, on M4 and M6
+# under the SRAMs. The strip is sized for those trunks at 80% of the tracks
+# of both layers: sized for one trunk a bit, global routing overflowed at the
+# centre.
 set trunks 0
 foreach inst $tiles {
   foreach iterm [$inst getITerms] {
@@ -109,6 +113,7 @@ foreach inst $tiles {
     }
   }
 }
+set trunks [expr {$trunks * 3 / 2}]
 set tracks_per_um [expr {double($dbu) / [$m4 getPitchY] + double($dbu) / [$m6 getPitchY]}]
 set spine_min [expr {int(ceil($trunks / (0.8 * $tracks_per_um) * $dbu))}]
 
