@@ -159,3 +159,13 @@ does not give the figure.
      - 0 (drc passes)
      - 3,098.8 cells
      - signoff-tile-cd1ef24
+   * - ``signoff-tile-b086ae4``
+     - tile
+     - sign-off, whole run
+     - -5.0
+     - -5.0
+     - -0.6
+     - 0
+     - 0 (drc passes)
+     - 3,248.2 cells
+     - signoff-tile-b086ae4
