@@ -169,3 +169,16 @@ does not give the figure.
      - 0 (drc passes)
      - 3,248.2 cells
      - signoff-tile-b086ae4
+   * - ``top-place-6273e52``
+     - top
+     - global route (overflow)
+     - -63.7 (placed), -100.1 (tree)
+     - -4,705 (placed)
+     - 3,195 buffers
+     - 8,984 after 10 iterations
+     - 
+     - 
+     - top-place-6273e52
+
+RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
+report, a review or a failing test.

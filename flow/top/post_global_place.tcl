@@ -89,8 +89,10 @@ foreach inst [$block getInsts] {
 set centre_x [expr {([[$tile3 getBBox] xMax] + [[$tile4 getBBox] xMin]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows [expr {($strip_top - $strip_bottom) / $row_height}]
-# At 40% of the strip, so the repeaters that start here still fit.
-set width [expr {int($centre_area / (0.4 * $rows * $row_height))}]
+# At 15% of the strip: at 40%, global routing overflowed around the bank,
+# where its own nets meet the trunks and the tiles' north pins.
+set density 0.15
+set width [expr {int($centre_area / ($density * $rows * $row_height))}]
 set x0 [expr {$centre_x - $width / 2}]
 set x $x0
 set row 0
@@ -103,7 +105,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set y [expr {$strip_bottom + ($row % $rows) * $row_height}]
   $inst setLocation [expr {$x + ($row / $rows) * $row_height}] $y
   $inst setPlacementStatus PLACED
-  set x [expr {$x + int($w / 0.4)}]
+  set x [expr {$x + int($w / $density)}]
 }
 utl::info FLW 421 [format "spine centre register: %d cells within %.1f um of x %.1f um" \
   [llength $centre_cells] [expr {$width / 2000.0}] [expr {$centre_x / 1000.0}]]

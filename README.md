@@ -13,42 +13,48 @@ controller and an AXI4-Lite register port.
 
 ![Tile after routing, cells coloured by unit](runs/img/icx_tile_final.png)
 
-The routed tile (run `signoff-tile-77cd0e6`): spine capture (blue) under
+The routed tile (run `signoff-tile-b086ae4`): spine capture (blue) under
 the north edge, the receive FIFO (green) filling the middle, SRF lanes
 (purple) and port registers towards the south edge, control (brown) by the
 west pins.
 
-![Top after routing: tiles along the south, spill SRAMs over their west ends, microcode SRAM and control at the centre](runs/img/icx_final.png)
+![Top after routing at latency four: tiles along the south, spill SRAMs over their west ends, microcode SRAM and control at the centre](runs/img/icx_final.png)
 
-The routed top (run `signoff-top-275c916`), drawn with its fill cells.
+The last routed top (run `signoff-top-dd7b607`, latency four), drawn with
+its fill cells.
 
-The design is not signed off. Both levels have been built to GDS. The tile
-was judged by a whole `signoff` run in both modes at every corner, with the
-verdict OPEN. The top was judged by check groups run side by side, some of
-which had not finished when the session ended (Open items). What is
+The design is not signed off. RTL freeze is declared at 2145acf: the spine
+has its reserved centre register (latency five), and each tile's hold
+registers have a gate of their own. The tile at that RTL is routed and
+judged by a whole `signoff` run: every check passes but slack, which misses
+by 5.0 ps at one gate enable and 0.6 ps of hold on four scan inputs. The top
+at that RTL is placed and has its clock tree, but is not yet routed: global
+routing overflows around the centre register. The last top judged by a
+whole run is the latency-four layout (`signoff-top-dd7b607`). What is
 missed is listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 813.8 ps, met | setup -42.1 ps at the spine capture, -41.3 ps on `spine_out` (open) | `signoff-tile-77cd0e6` |
-| Hold, tile | met at every corner | -30.8 ps on `spine_out` against its 60 ps budget, -14.4 ps at scan inputs (open) | `signoff-tile-77cd0e6` |
-| Core clock at SS, top | 813.8 ps, met | setup -472.0 ps and hold -147.1 ps, all at one new clock gate in the sequencer (open) | `signoff-top-275c916` |
-| Spine, flat | one cycle, tile 0 to tile 7 | -350.1 ps at SS: routed trunks about 900 ps against 560 ps, tile 7 clocked 160 ps before tile 0 (open) | `signoff-top-275c916` |
-| Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-77cd0e6` |
-| Exchange latency without spill | fixed, at most 6 cycles | 4 cycles, asserted on every word that finds its path empty | `signoff-tile-77cd0e6` |
-| Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-77cd0e6` |
-| SRF lane | exactly one register per tile | asserted in every bench run, and traced in the netlist by `check_targets.sh` | `signoff-tile-77cd0e6` |
-| Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,162 logic cells at FIFO 14 (plan corrected) | `signoff-tile-77cd0e6` |
-| Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 52.6% at floorplan, 71.8% routed | `signoff-tile-77cd0e6` |
-| Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.28% | `signoff-tile-77cd0e6` |
-| Static drop, top | 2.0% at full load | VDD 6.57%, VSS 39.7%, at the tiles' supply pins (open) | `signoff-top-275c916` |
-| Flops behind clock gates | at least 92% | tile 95.5%; top 94.6% (80.0% before 275c916) | `6_final.odb` of both levels |
-| SLVT share | at most 28% per level | tile 13.3%, top 0% | `6_final.odb` of both levels |
-| Idle and partial-load power | at most 15% and 40% of full load | 8.8% and 29.9% of 189.2 mW of standard cells; 19.2% of cell outputs annotated from the RTL bench, the rest propagated | `power-ratio` on both levels' routed netlists |
-| Coverage | 90% of lines and branches | top 99.4% and 97.9%, tile 100% and 100% | `h2b_icx2`, `signoff-tile-77cd0e6` |
-| Mutants | 85% of 30, 70% of 20 in control | top 28/30 and 18/20, tile 30/30 and 17/20 | `h2b_icx2`, `signoff-tile-77cd0e6` |
+| Core clock at SS, tile | 813.8 ps, met | setup -5.0 ps at the SRF read lane's gate enable, 1 endpoint (open) | `signoff-tile-b086ae4` |
+| Hold, tile | met at every corner | -0.6 ps at FF on four scan inputs (open) | `signoff-tile-b086ae4` |
+| Spine, placed top | two cycles through the centre register | outbound least slack +328.8 ps, inbound +177.4 ps at SS from the tile views | `top-place-6273e52` |
+| Placed timing at SS | within about 5% of the period at each level | top -63.7 ps at the spill slices' request data (open) | `top-place-6273e52` |
+| Core clock at SS, top | 813.8 ps, met | after the tree -100.1 ps in the flow's view, at the tiles' SRF north inputs (open); the last whole run, at latency four, -472.0 ps at the old hold gate | `top-place-6273e52`, `signoff-top-dd7b607` |
+| Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
+| Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
+| Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
+| SRF lane | exactly one register per tile | asserted in every bench run, and traced in the netlist by `check_targets.sh` | `signoff-tile-b086ae4` |
+| Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
+| Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
+| Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.281% VDD, 0.285% VSS | `signoff-tile-b086ae4` |
+| Static drop, top | 2.0% at full load | 6.60% VDD, 6.37% VSS on the latency-four grid (open); the grid's M8 pitch is now a quarter of the bump pitch, not yet measured | `signoff-top-dd7b607` |
+| Flops behind clock gates | at least 92% | tile 94.9%, top 93.9% | `make metrics-tile`, `make metrics-top` on `top-place-6273e52` |
+| SLVT share | at most 28% per level | tile 6.1%, top 0% | as above |
+| Idle and partial-load power | at most 15% and 40% of full load | 8.8% and 29.9% of 189.2 mW of standard cells, at latency four; not measured at latency five | `power-ratio` on the 275c916 netlists |
+| Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
+| Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 Figures that rest on the SRAMs' single typical Liberty view are estimates.
@@ -126,41 +132,36 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Open items
 
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause.
-In short:
+The top's rows are those of its last whole run (`signoff-top-dd7b607`, at
+latency four); the next top run will renew them. In short:
 
-- The spine's port registers. At the tile, the capture registers miss setup
-  by 42.1 ps and `spine_out` by 41.3 ps at SS, and `spine_out` misses its
-  60 ps hold budget by 30.8 ps at FF (`signoff-tile-77cd0e6`). The 715 ps
-  and 680 ps budgets leave the tile about 75 ps and 86 ps, and 5% variation
-  on a 330 ps tree with no common path to the reference register takes
-  about 32 ps of each. A shallower tree for the port registers, or another
-  share of the spine cycle, is needed.
-- Scan inputs after send registers miss hold by up to 14.4 ps at FF in the
-  routed tile. Hold was repaired on global-route parasitics in the flow's
-  two-corner session; a post-route hold ECO has not been written.
-- At the top, one new clock gate (`u_sequencer.u_hold_gate`) causes every
-  setup, hold, pulse-width and slew miss but one (`signoff-top-275c916`):
-  its enable must come from a register loaded a cycle ahead. This is the
-  RTL change that the run calls for.
-- The spine misses by 350.1 ps in flat timing at SS: the routed trunks take
-  about 900 ps against their 560 ps share, and the tile clock pins are not
-  balanced to each other (160 ps). The reserved centre register is the
-  plan's answer to the first.
-- The top's static drop is 6.57% on VDD and 39.7% on VSS at the tiles'
-  supply pins, not yet diagnosed.
-- The top's shift simulation fails on chain 34 (one of its own clk chains):
-  886 flops traced, but the output is known after 874 shifts and 625 of
-  1,191 bits differ. The other 35 chains pass. Not yet diagnosed.
-- The top's sign-off was run by groups; its routing, drc and project
-  checks had not finished when the session ended, and no whole run with
-  `--record` exists for the top.
+- The top at latency five is not routed. With the spine strip sized for one
+  trunk a bit, and again at one and a half, global routing overflowed
+  around the centre register, where the bank's own nets meet the trunks and
+  the vertical SRF wires to tiles 3 and 4 (8,984 overflow left after ten
+  extra iterations at one and a half, `top-place-6273e52`). A build with the
+  bank spread at 15% of the strip instead of 40% was started.
+- After the tree the top's registers arrive from about 800 to 1,200 ps at
+  SS: the spill slices' doubly gated registers are the latest, the tile
+  clock pins lead by the tiles' insertion, and the port budgets count from
+  the mean arrival, so the tiles' SRF north inputs miss by up to 100 ps in
+  the flow's view (1,859 endpoints). The tree's gated branches need
+  balancing.
+- The tile misses setup by 5.0 ps at the SRF read lane's gate enable, which
+  takes the incoming valid straight from the port at the top of the tree,
+  and hold by 0.6 ps on four scan inputs (`signoff-tile-b086ae4`).
+- The top's static drop was 6.6% on the latency-four grid; M8 now repeats
+  at a quarter of the bump pitch, not yet measured.
+- The top's shift simulation failed on chain 34 at latency four (35 of 36
+  chains passed); not yet run at latency five.
+- Flat timing, the power ratios and the IR maps were run at latency four
+  only (`signoff-top-275c916`, `power-ratio` on the 275c916 netlists); they
+  need the routed top at latency five.
+- The top's `levels` check needs the tile's own run to PASS.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
-  proved: top 5 (`passes_left_q` moves while stopped and START reloads it),
-  24 and tile 96 (a spill request valid that misses a tile's local reset is
-  dropped by the slice's own reset), 93 (the hold registers' reset value,
-  overwritten at the next edge from `ctl_hold`), 96 (`tail_q` never counts
-  down, which only keeps an enable high), tile 103 (the root gate enable,
-  power only) and tile 106 (the send register loads while ready is low with
-  no visible effect).
-- RTL freeze is not declared, because the top run calls for one more RTL
-  change (below).
+  proved: top 6 (`passes_left_q` moves while stopped and START reloads it),
+  25 and tile 97 (a spill request valid that misses a tile's local reset is
+  dropped by the slice's own reset), 95 (`tail_q` never counts down, which
+  only keeps an enable high), tile 105 (the root gate enable, power only)
+  and tile 108 (the send register loads while ready is low with no visible
+  effect).
