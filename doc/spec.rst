@@ -336,10 +336,10 @@ loads later or to another value than it would on the free clock.
      - Registers
      - Open while
    * - ``u_sequencer.g_hold[k].u_hold_gate``
-     - tile k's hold collection and split registers, beside its ``ctl_hold``
-       port
-     - tile k's ``ctl_hold`` is nonzero, any of these registers is nonzero,
-       or reset (registered beside the gate)
+     - tile k's hold collection register, beside its ``ctl_hold`` port; the
+       split registers load every cycle on the free clock
+     - tile k's ``ctl_hold`` is nonzero, the register is nonzero, or reset
+       (registered beside the gate)
    * - ``u_spine_centre.g_slice[j].u_gate``
      - slice j of the centre register
      - some tile reads slice j in the step (its source, or a conditional
