@@ -152,8 +152,9 @@ latency four); the next top run will renew them. In short:
   and hold by 0.6 ps on four scan inputs (`signoff-tile-b086ae4`).
 - The top's static drop was 6.6% on the latency-four grid; M8 now repeats
   at a quarter of the bump pitch, not yet measured.
-- The top's shift simulation failed on chain 34 at latency four (35 of 36
-  chains passed); not yet run at latency five.
+- The top's shift simulation, which failed on chain 34 at latency four,
+  passes all 36 chains on the placed top of `top-place-6273e52` (1,245
+  flops on chain 34); the cause of the earlier failure was not found.
 - Flat timing, the power ratios and the IR maps were run at latency four
   only (`signoff-top-275c916`, `power-ratio` on the 275c916 netlists); they
   need the routed top at latency five.
