@@ -58,5 +58,19 @@ vertical SRF wires to tiles 3 and 4 (``congestion-N.rpt``)::
    after 5 extra iterations:  16,456 overflow in 6,950 cells
    after 10 extra iterations:  8,984 overflow in 3,799 cells
 
-A build that spreads the bank over 15% of the strip instead of 40% was
-started (``build/flow/icx_d``).
+Spread bank, a96a093
+--------------------
+
+The same top with the bank spread over 15% of the strip instead of 40%
+(``build/flow/icx_d``, 8 threads)::
+
+   [INFO FLW-0421] spine centre register: 4667 cells within 49.3 um of x 437.7 um
+   [INFO FLW-0302] spine: outbound least slack 305.8 ps, inbound least slack 97.2 ps
+   setup repair after the tree, final: -103.516 ps, 1,988 endpoints, worst u_tile7/srf_rd_in_valid
+   global routing after 5 extra iterations: 991 overflow in 667 cells
+
+Overflow fell sixteenfold, to the band's lower edge above the bank
+(x 400 to 450 um, y 80 to 120 um) and the channel by tile 1; inbound slack
+fell by 80 ps, since the bank's drivers now stand up to 49 um from the
+centre. A copy of this build with ``-balance_levels`` added to the tree's
+arguments gave the same tree, to the picosecond, and was stopped.

@@ -139,8 +139,10 @@ latency four); the next top run will renew them. In short:
   trunk a bit, and again at one and a half, global routing overflowed
   around the centre register, where the bank's own nets meet the trunks and
   the vertical SRF wires to tiles 3 and 4 (8,984 overflow left after ten
-  extra iterations at one and a half, `top-place-6273e52`). A build with the
-  bank spread at 15% of the strip instead of 40% was started.
+  extra iterations at one and a half, `top-place-6273e52`). With the bank
+  spread over 15% of the strip instead of 40%, 991 overflow was left after
+  five iterations, at the band's lower edge above the bank; that build was
+  still in global routing when this record was written.
 - After the tree the top's registers arrive from about 800 to 1,200 ps at
   SS: the spill slices' doubly gated registers are the latest, the tile
   clock pins lead by the tiles' insertion, and the port budgets count from
