@@ -158,8 +158,10 @@ latency four); the next top run will renew them. In short:
   passes all 36 chains on the placed top of `top-place-6273e52` (1,245
   flops on chain 34); the cause of the earlier failure was not found.
 - Flat timing, the power ratios and the IR maps were run at latency four
-  only (`signoff-top-275c916`, `power-ratio` on the 275c916 netlists); they
-  need the routed top at latency five.
+  only (`signoff-top-275c916`, `power-ratio` on the 275c916 netlists,
+  `ir-maps-dd7b607`); they need the routed top at latency five. The IR maps
+  at 1.25 times full load failed there: tile 0.63% against 0.5%, top 7.0%
+  against 2.5%.
 - The top's `levels` check needs the tile's own run to PASS.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
   proved: top 6 (`passes_left_q` moves while stopped and START reloads it),
