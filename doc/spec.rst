@@ -499,6 +499,9 @@ SRAM views:
   it carries every inbound trunk, which spans the row, and the outbound
   trunks of one half of the row (sized for one trunk a bit, global routing
   overflowed at the centre);
+* the centre register, with the inverters and buffers between it and the
+  spine nets, stands in the spine strip between tiles 3 and 4, spread over
+  15% of the strip's area (``flow/top/post_global_place.tcl``);
 * the band above it is as tall as a spill SRAM, with each spill SRAM at the
   band's north edge over the west end of its tile, in R0, and the microcode
   SRAM and control logic at the centre.
