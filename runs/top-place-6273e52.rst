@@ -67,7 +67,10 @@ The same top with the bank spread over 15% of the strip instead of 40%
    [INFO FLW-0421] spine centre register: 4667 cells within 49.3 um of x 437.7 um
    [INFO FLW-0302] spine: outbound least slack 305.8 ps, inbound least slack 97.2 ps
    setup repair after the tree, final: -103.516 ps, 1,988 endpoints, worst u_tile7/srf_rd_in_valid
-   global routing after 5 extra iterations: 991 overflow in 667 cells
+   global routing after  5 extra iterations: 991 overflow in 667 cells
+   global routing after 10 extra iterations: 467 overflow in 218 cells
+   global routing after 15 extra iterations: 180 overflow in 113 cells
+   global routing after 20 extra iterations:  54 overflow in 41 cells
 
 Overflow fell sixteenfold, to the band's lower edge above the bank
 (x 400 to 450 um, y 80 to 120 um) and the channel by tile 1; inbound slack

@@ -140,9 +140,10 @@ latency four); the next top run will renew them. In short:
   around the centre register, where the bank's own nets meet the trunks and
   the vertical SRF wires to tiles 3 and 4 (8,984 overflow left after ten
   extra iterations at one and a half, `top-place-6273e52`). With the bank
-  spread over 15% of the strip instead of 40%, 991 overflow was left after
-  five iterations, at the band's lower edge above the bank; that build was
-  still in global routing when this record was written.
+  spread over 15% of the strip instead of 40%, the overflow fell from 991
+  after five iterations to 54 after twenty, at the band's lower edge above
+  the bank; that build was still in global routing when this record was
+  written.
 - After the tree the top's registers arrive from about 800 to 1,200 ps at
   SS: the spill slices' doubly gated registers are the latest, the tile
   clock pins lead by the tiles' insertion, and the port budgets count from
