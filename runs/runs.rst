@@ -179,6 +179,16 @@ does not give the figure.
      - 
      - 
      - top-place-6273e52
+   * - ``top-place-6273e52`` (spread bank, a96a093)
+     - top
+     - global route
+     - -1,403.8 (stage report, not examined)
+     - -478,152
+     - 1,152 buffers
+     - 0 after 28 iterations
+     - 
+     - 
+     - top-place-6273e52
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.

@@ -71,6 +71,15 @@ The same top with the bank spread over 15% of the strip instead of 40%
    global routing after 10 extra iterations: 467 overflow in 218 cells
    global routing after 15 extra iterations: 180 overflow in 113 cells
    global routing after 20 extra iterations:  54 overflow in 41 cells
+   global routing after 25 extra iterations:  14 overflow in 13 cells
+   [INFO GRT-0096] Final congestion report: ... Total ... 24.52% ... 0 / 0 / 0
+   [INFO GRT-0303] Global routing runtime = 00:53:15
+
+Global routing converged with no overflow after 28 extra iterations. The
+stage's own report then read -1,403.8 ps worst slack and -478,152 ps TNS
+(``5_global_route.rpt``); those paths were not examined. Detailed routing
+had started when the session's runs ended, so this top has no routed
+database yet.
 
 Overflow fell sixteenfold, to the band's lower edge above the bank
 (x 400 to 450 um, y 80 to 120 um) and the channel by tile 1; inbound slack

@@ -28,8 +28,8 @@ has its reserved centre register (latency five), and each tile's hold
 registers have a gate of their own. The tile at that RTL is routed and
 judged by a whole `signoff` run: every check passes but slack, which misses
 by 5.0 ps at one gate enable and 0.6 ps of hold on four scan inputs. The top
-at that RTL is placed and has its clock tree, but is not yet routed: global
-routing overflows around the centre register. The last top judged by a
+at that RTL is placed, has its clock tree and is globally routed with no
+overflow, but is not yet detail-routed. The last top judged by a
 whole run is the latency-four layout (`signoff-top-dd7b607`). What is
 missed is listed in `signoff/pending` and below.
 
@@ -140,10 +140,10 @@ latency four); the next top run will renew them. In short:
   around the centre register, where the bank's own nets meet the trunks and
   the vertical SRF wires to tiles 3 and 4 (8,984 overflow left after ten
   extra iterations at one and a half, `top-place-6273e52`). With the bank
-  spread over 15% of the strip instead of 40%, the overflow fell from 991
-  after five iterations to 54 after twenty, at the band's lower edge above
-  the bank; that build was still in global routing when this record was
-  written.
+  spread over 15% of the strip instead of 40% (a96a093), global routing
+  converged with no overflow after 28 extra iterations (53 minutes); its
+  report then read -1,403.8 ps, not yet examined, and detailed routing had
+  not finished when the runs ended.
 - After the tree the top's registers arrive from about 800 to 1,200 ps at
   SS: the spill slices' doubly gated registers are the latest, the tile
   clock pins lead by the tiles' insertion, and the port budgets count from
