@@ -1,5 +1,5 @@
 Tile sign-off with the global-route hold margin, b086ae4
-=======================================================
+========================================================
 
 The tile of ``signoff-tile-cd1ef24`` was routed again from its tree
 (``build/flow/icx_tile``, flow at b086ae4): at the end of global routing,
