@@ -72,7 +72,7 @@ export SCAN_CHAINS = clk:32,33,34 aclk:35
 export SCAN_AVOID_TAIL = *entry_q* *reset_n_q*
 # Spine repeaters are planned after global placement and kept from repair.
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/spine_repeaters.tcl
-export POST_RESIZE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl
 
 # Clock tree

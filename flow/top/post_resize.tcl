@@ -1,0 +1,14 @@
+# Top after resizing
+
+# Connect the supplies of the buffers that resizing added
+source $::env(COMMON_FLOW_DIR)/connect_supplies.tcl
+
+# Repair setup with ideal clocks
+# The BIST controller's busy register selects the request data of all eight
+# spill slices, 1,100 loads spread over the die. Design repair buffers it
+# for slew only, and the chain it builds misses by 64 ps at the slow corner.
+# Timing repair here rebuffers such nets for delay before the tree is built;
+# the spine repeaters stay do-not-touch.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 20 -verbose
+source $::env(COMMON_FLOW_DIR)/connect_supplies.tcl
