@@ -82,6 +82,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ICX_SDC_FILE = $(SDC_FILE)
 export COMMON_FLOW_DIR
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export ICX_TILE_SLOW_LIB = $(TILE_ABSTRACT)/icx_tile_slow.lib
+export CTS_SNAPSHOTS = 1
 export HOLD_SLACK_MARGIN = 0
 # Global routing repeats no repair. After the tree's repair had inserted
 # 12,251 hold buffers, its hold repair on the tile inputs ran for over half

@@ -31,6 +31,9 @@ while {1} {
   estimate_parasitics -placement
 }
 utl::info FLW 601 "aclk tree: $inserted delay buffers, mean arrival [format %.1f $actual] ps against clk [format %.1f $target] ps"
+
+# Balance the branches and the tile clock pins
+source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 global_connect
 
 # Repair as at every level
