@@ -9,14 +9,14 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/icx
 
 .PHONY: help lock bench bench-tile mutants mutants-tile model \
         tile-synth tile-place tile-ci top-synth top-place \
-        early-tile early-top ci clean tile tile-abstract top \
+        early-tile early-top ci clean tile tile-abstract tile-eco top \
         signoff-tile signoff-top own-checks signoff bump-sources
 
 help:
 	@echo "targets: lock bench bench-tile mutants mutants-tile model"
 	@echo "         tile-synth tile-place tile-ci top-synth top-place"
 	@echo "         early-tile early-top ci"
-	@echo "         tile tile-abstract top signoff-tile signoff-top own-checks signoff"
+	@echo "         tile tile-abstract tile-eco top signoff-tile signoff-top own-checks signoff"
 
 # Sign-off configuration against the locked limits
 lock:
@@ -147,6 +147,10 @@ tile:
 tile-abstract:
 	bash scripts/tile_abstract.sh $(TILE_RESULTS)/base/6_final.odb $(TILE_WORK)/abstract \
 	  $(TILE_RESULTS)/base/6_final.spef
+
+# ECO on the routed tile, to its final report, GDS and views
+tile-eco:
+	bash scripts/tile_eco.sh $(TILE_WORK) $(TILE_SIGNOFF)
 
 # Top to GDS on the tile views
 top:

@@ -53,9 +53,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
 
-# The hardened tile, from the tile flow's abstract (scripts/tile_abstract.sh)
+# The hardened tile after its ECO, from its abstract (scripts/tile_eco.sh)
 [[macro]]
 name = "icx_tile"
 lef = "build/flow/icx_tile/abstract/icx_tile.lef"
-gds = "build/flow/icx_tile/results/asap7/icx_tile/base/6_final.gds"
+gds = "build/flow/icx_tile/results/asap7/icx_tile/eco/6_final.gds"
 lib = { slow = "build/flow/icx_tile/abstract/icx_tile_slow.lib", typical = "build/flow/icx_tile/abstract/icx_tile_typical.lib", fast = "build/flow/icx_tile/abstract/icx_tile_fast.lib" }

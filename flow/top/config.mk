@@ -9,8 +9,8 @@ export DESIGN_NICKNAME = icx
 export PLATFORM = asap7
 
 # Hardened tile and SRAMs
-# The tile flow writes its abstract here. TILE_ABSTRACT can point at another
-# folder of the same four files.
+# The tile's ECO (make tile-eco) writes its abstract here. TILE_ABSTRACT can
+# point at another folder of the same four files.
 export TILE_ABSTRACT ?= $(PROJECT_ROOT)/build/flow/icx_tile/abstract
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
             $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -18,7 +18,7 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/icx_tile.lef $(SRAM_LEFS)
 # The routed tile's GDS is merged into the top's. The SRAMs have no layout.
-export TILE_GDS ?= $(PROJECT_ROOT)/build/flow/icx_tile/results/asap7/icx_tile/base/6_final.gds
+export TILE_GDS ?= $(PROJECT_ROOT)/build/flow/icx_tile/results/asap7/icx_tile/eco/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/icx_tile_slow.lib $(SRAM_LIBS)
 
