@@ -169,6 +169,16 @@ does not give the figure.
      - 0 (drc passes)
      - 3,248.2 cells
      - signoff-tile-b086ae4
+   * - ``signoff-tile-842faf1``
+     - tile
+     - routed, ECO, whole sign-off run (PASS)
+     - +4.6
+     - 0
+     - +2.1
+     - 0
+     - 0 (drc passes)
+     - 3,255.6 cells
+     - signoff-tile-842faf1
    * - ``top-place-6273e52``
      - top
      - global route (overflow)

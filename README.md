@@ -37,10 +37,10 @@ missed is listed in `signoff/pending` and below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 813.8 ps, met | setup -5.0 ps at the SRF read lane's gate enable, 1 endpoint (open) | `signoff-tile-b086ae4` |
-| Hold, tile | met at every corner | -0.6 ps at FF on four scan inputs (open) | `signoff-tile-b086ae4` |
+| Core clock at SS, tile | 813.8 ps, met | met, +4.6 ps; SIGNOFF PASS after the routed-tile ECO | `signoff-tile-842faf1` |
+| Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +328.8 ps, inbound +177.4 ps at SS from the tile views | `top-place-6273e52` |
-| Placed timing at SS | within about 5% of the period at each level | top -63.7 ps at the spill slices' request data (open) | `top-place-6273e52` |
+| Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
 | Core clock at SS, top | 813.8 ps, met | after the tree -100.1 ps in the flow's view, at the tiles' SRF north inputs (open); the last whole run, at latency four, -472.0 ps at the old hold gate | `top-place-6273e52`, `signoff-top-dd7b607` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
@@ -48,7 +48,7 @@ missed is listed in `signoff/pending` and below.
 | SRF lane | exactly one register per tile | asserted in every bench run, and traced in the netlist by `check_targets.sh` | `signoff-tile-b086ae4` |
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
-| Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.281% VDD, 0.285% VSS | `signoff-tile-b086ae4` |
+| Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
 | Static drop, top | 2.0% at full load | 6.60% VDD, 6.37% VSS on the latency-four grid (open); the grid's M8 pitch is now a quarter of the bump pitch, not yet measured | `signoff-top-dd7b607` |
 | Flops behind clock gates | at least 92% | tile 94.9%, top 93.9% | `make metrics-tile`, `make metrics-top` on `top-place-6273e52` |
 | SLVT share | at most 28% per level | tile 6.1%, top 0% | as above |
@@ -150,9 +150,6 @@ latency four); the next top run will renew them. In short:
   the mean arrival, so the tiles' SRF north inputs miss by up to 100 ps in
   the flow's view (1,859 endpoints). The tree's gated branches need
   balancing.
-- The tile misses setup by 5.0 ps at the SRF read lane's gate enable, which
-  takes the incoming valid straight from the port at the top of the tree,
-  and hold by 0.6 ps on four scan inputs (`signoff-tile-b086ae4`).
 - The top's static drop was 6.6% on the latency-four grid; M8 now repeats
   at a quarter of the bump pitch, not yet measured.
 - The top's shift simulation, which failed on chain 34 at latency four,
@@ -163,7 +160,6 @@ latency four); the next top run will renew them. In short:
   `ir-maps-dd7b607`); they need the routed top at latency five. The IR maps
   at 1.25 times full load failed there: tile 0.63% against 0.5%, top 7.0%
   against 2.5%.
-- The top's `levels` check needs the tile's own run to PASS.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
   proved: top 6 (`passes_left_q` moves while stopped and START reloads it),
   25 and tile 97 (a spill request valid that misses a tile's local reset is
