@@ -199,6 +199,16 @@ does not give the figure.
      - 
      - 
      - top-place-6273e52
+   * - ``top-route-66c11f9``
+     - top
+     - global route (detailed routing running)
+     - -2.11 (placed), -38.5 (tree, flow view), -61.2 (tree, SS alone)
+     - -13.0 (placed)
+     - -44.3 (tree, FF alone)
+     - 0 after two rounds
+     - 
+     - 
+     - top-route-66c11f9
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.
