@@ -517,9 +517,16 @@ Clock trees
 In the tile, the exchange root gate sits at the clock pin with the register
 that drives its enable, and the tree is built below it. The SRF lane gates
 are enabled straight from their valid inputs and stay with their registers.
-At the top, the tree builder leads each tile clock pin by the tile's own
-insertion delay, which it reads from the tile's timing view, so that the
-registers of both levels share one mean arrival.
+The SRF read lane's gate is the SLVT cell, which meets its enable setup
+under the 520 ps budget. At the top, the tree builder leads each tile clock
+pin by the tile's own insertion delay, which it reads from the tile's timing
+view, so that the registers of both levels share one mean arrival. A
+balancing pass after the tree then delays every early branch to one target,
+the 90th percentile of the register arrivals at SS, with each tile clock pin
+the tile's insertion ahead of it and the ``aclk`` registers at the same
+target as the ``clk`` registers. The two clocks enter at separate ports and
+share no clock path, so a path between them carries the derate of both
+whole trees.
 
 Scan
 ~~~~
