@@ -201,12 +201,12 @@ does not give the figure.
      - top-place-6273e52
    * - ``top-route-66c11f9``
      - top
-     - global route (detailed routing running)
-     - -2.11 (placed), -38.5 (tree, flow view), -61.2 (tree, SS alone)
+     - routed, whole sign-off run (``signoff-top-2f04fd6``, FAIL)
+     - -2.11 (placed), -38.5 (tree, flow view), -717.3 (sign-off, detoured spine)
      - -13.0 (placed)
-     - -44.3 (tree, FF alone)
+     - -120.3 (sign-off, FF)
      - 0 after two rounds
-     - 
+     - 0 (drc passes)
      - 
      - top-route-66c11f9
 

@@ -82,3 +82,20 @@ clock net dropped (1 h 53 min)::
 
 The last overflow stood in the column at x 444 um, y 93 to 105 um, beside
 the centre register.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing ended with no violations (iterations 15,645, 2,622, ... 0).
+Whole run, ``signoff run signoff/icx.toml -j 14 --record`` at 2f04fd6, on
+the eco tile's views (``build/signoff/icx``), named ``signoff-top-2f04fd6``::
+
+   SIGNOFF FAIL icx (not signed off): 25 passed; failed: slack, electrical; open: ir, clocks
+
+routing, drc, lvs, levels and goals pass. Setup is -717.3 ps at SS on the
+inbound spine: segments beside the centre register were detoured in routing
+(103 fF on a 108 um segment, 601 slew misses up to 1.78 ns), where global
+routing had needed a second round of extra iterations. Hold is -120.3 ps at
+FF on the cluster ports into the tiles (5,085 endpoints). Static drop is
+5.21% VDD and 4.52% VSS with the 34 bump feeds of the taller die. Each miss
+is a row of ``signoff/pending``.

@@ -18,20 +18,19 @@ the north edge, the receive FIFO (green) filling the middle, SRF lanes
 (purple) and port registers towards the south edge, control (brown) by the
 west pins.
 
-![Top after routing at latency four: tiles along the south, spill SRAMs over their west ends, microcode SRAM and control at the centre](runs/img/icx_final.png)
+![Top after routing at latency five: tiles along the south, spine repeaters in the strip above them, spill SRAMs at the north edge](runs/img/icx_final.png)
 
-The last routed top (run `signoff-top-dd7b607`, latency four), drawn with
-its fill cells.
+The routed top at latency five (run `signoff-top-2f04fd6`), drawn with its
+fill cells.
 
-The design is not signed off. RTL freeze is declared at 2145acf: the spine
-has its reserved centre register (latency five), and each tile's hold
-registers have a gate of their own. The tile at that RTL is routed and
-judged by a whole `signoff` run: every check passes but slack, which misses
-by 5.0 ps at one gate enable and 0.6 ps of hold on four scan inputs. The top
-at that RTL is placed, has its clock tree and is globally routed with no
-overflow, but is not yet detail-routed. The last top judged by a
-whole run is the latency-four layout (`signoff-top-dd7b607`). What is
-missed is listed in `signoff/pending` and below.
+The design is not signed off. RTL freeze is declared at 2145acf (latency
+five, centre register, one hold gate a tile). The tile passes `signoff`
+after a scripted ECO on its routed database (`signoff-tile-842faf1`). The
+top at that RTL is placed within the timing bound, has a balanced clock
+tree, is routed with drc and lvs clean, and fails slack and electrical in
+its whole run (`signoff-top-2f04fd6`): routed detours of spine segments
+beside the centre register and hold on the cluster ports. What is missed is
+listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -41,7 +40,7 @@ missed is listed in `signoff/pending` and below.
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +328.8 ps, inbound +177.4 ps at SS from the tile views | `top-place-6273e52` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | after the tree -100.1 ps in the flow's view, at the tiles' SRF north inputs (open); the last whole run, at latency four, -472.0 ps at the old hold gate | `top-place-6273e52`, `signoff-top-dd7b607` |
+| Core clock at SS, top | 813.8 ps, met | -717.3 ps on detoured inbound spine segments (open); -38.5 ps after the balanced tree in the flow's view | `signoff-top-2f04fd6`, `top-route-66c11f9` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -49,7 +48,7 @@ missed is listed in `signoff/pending` and below.
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
-| Static drop, top | 2.0% at full load | 6.60% VDD, 6.37% VSS on the latency-four grid (open); the grid's M8 pitch is now a quarter of the bump pitch, not yet measured | `signoff-top-dd7b607` |
+| Static drop, top | 2.0% at full load | 5.21% VDD, 4.52% VSS (open) | `signoff-top-2f04fd6` |
 | Flops behind clock gates | at least 92% | tile 94.9%, top 93.9% | `make metrics-tile`, `make metrics-top` on `top-place-6273e52` |
 | SLVT share | at most 28% per level | tile 6.1%, top 0% | as above |
 | Idle and partial-load power | at most 15% and 40% of full load | 8.8% and 29.9% of 189.2 mW of standard cells, at latency four; not measured at latency five | `power-ratio` on the 275c916 netlists |
@@ -131,27 +130,18 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 ## Open items
 
-Every `signoff` miss is a row of `signoff/pending` with its figure and cause.
-The top's rows are those of its last whole run (`signoff-top-dd7b607`, at
-latency four); the next top run will renew them. In short:
+Every `signoff` miss is a row of `signoff/pending` with its figure and cause
+(top rows from `signoff-top-2f04fd6`). In short:
 
-- The top at latency five is not routed. With the spine strip sized for one
-  trunk a bit, and again at one and a half, global routing overflowed
-  around the centre register, where the bank's own nets meet the trunks and
-  the vertical SRF wires to tiles 3 and 4 (8,984 overflow left after ten
-  extra iterations at one and a half, `top-place-6273e52`). With the bank
-  spread over 15% of the strip instead of 40% (a96a093), global routing
-  converged with no overflow after 28 extra iterations (53 minutes); its
-  report then read -1,403.8 ps, not yet examined, and detailed routing had
-  not finished when the runs ended.
-- After the tree the top's registers arrive from about 800 to 1,200 ps at
-  SS: the spill slices' doubly gated registers are the latest, the tile
-  clock pins lead by the tiles' insertion, and the port budgets count from
-  the mean arrival, so the tiles' SRF north inputs miss by up to 100 ps in
-  the flow's view (1,859 endpoints). The tree's gated branches need
-  balancing.
-- The top's static drop was 6.6% on the latency-four grid; M8 now repeats
-  at a quarter of the bump pitch, not yet measured.
+- Inbound spine segments beside the centre register were detoured in
+  detailed routing (103 fF on a 108 um segment): setup -717.3 ps and 601
+  slew misses. Global routing needed two rounds of extra iterations at
+  x 444 um; the spine nets need protecting there.
+- Hold on the cluster ports into the tiles misses by up to 120 ps at FF:
+  the ports' zero minimum delay meets the derate of the tiles' 740 ps clock
+  path. The register port's aclk-to-clk paths carry about 125 ps of derate,
+  since the two trees share no clock path.
+- The top's static drop is 5.21% VDD, 4.52% VSS against 2.0%.
 - The top's shift simulation, which failed on chain 34 at latency four,
   passes all 36 chains on the placed top of `top-place-6273e52` (1,245
   flops on chain 34); the cause of the earlier failure was not found.
