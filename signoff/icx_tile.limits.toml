@@ -23,3 +23,14 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 0.8138
 uncertainty_ns = [0.008, 0.024]
+
+# the 2:1 outline at 52% starting utilization: 95.58 x 47.79 um
+[[goal]]
+figure = "die_area_um2"
+max = 4568.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
