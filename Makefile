@@ -10,13 +10,13 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/icx
 .PHONY: help lock bench bench-tile mutants mutants-tile model \
         tile-synth tile-place tile-ci top-synth top-place \
         early-tile early-top ci clean tile tile-abstract tile-eco top \
-        signoff-tile signoff-top own-checks signoff bump-sources
+        signoff-tile signoff-top own-checks signoff bump-sources handoff handoff-compare
 
 help:
 	@echo "targets: lock bench bench-tile mutants mutants-tile model"
 	@echo "         tile-synth tile-place tile-ci top-synth top-place"
 	@echo "         early-tile early-top ci"
-	@echo "         tile tile-abstract tile-eco top signoff-tile signoff-top own-checks signoff"
+	@echo "         tile tile-abstract tile-eco top signoff-tile signoff-top own-checks signoff\n	@echo "         handoff handoff-compare bump-sources"
 
 # Sign-off configuration against the locked limits
 lock:
@@ -175,6 +175,28 @@ own-checks:
 # Both levels from a clean checkout to GDS, then sign-off and own checks
 signoff:
 	bash scripts/signoff_all.sh
+
+# Hand-off views of both levels, from the final databases and their sign-off runs
+# Name the commit that built each database and the one that ran its sign-off.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TILE_ODB ?= $(TILE_RESULTS)/eco/6_final.odb
+HANDOFF_TILE_GDS ?= $(TILE_RESULTS)/eco/6_final.gds
+HANDOFF_TILE_SIGNOFF ?= build/signoff/icx_tile_eco
+HANDOFF_TOP_ODB ?= $(TOP_RESULTS)/base/6_final.odb
+HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/base/6_final.gds
+HANDOFF_TOP_SIGNOFF ?= build/signoff/icx
+
+handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) \
+	  TILE_ODB=$(HANDOFF_TILE_ODB) TILE_GDS=$(HANDOFF_TILE_GDS) TILE_SIGNOFF=$(HANDOFF_TILE_SIGNOFF) \
+	  TOP_ODB=$(HANDOFF_TOP_ODB) TOP_GDS=$(HANDOFF_TOP_GDS) TOP_SIGNOFF=$(HANDOFF_TOP_SIGNOFF) \
+	  TILE_COMMIT=$(TILE_COMMIT) TILE_SIGNOFF_COMMIT=$(TILE_SIGNOFF_COMMIT) \
+	  TOP_COMMIT=$(TOP_COMMIT) TOP_SIGNOFF_COMMIT=$(TOP_SIGNOFF_COMMIT) \
+	  bash scripts/handoff.sh views
+
+# Tile Liberty against flat timing at SS and FF, on the views in HANDOFF_DIR
+handoff-compare:
+	HANDOFF_DIR=$(HANDOFF_DIR) bash scripts/handoff.sh compare
 
 # Everything that CI runs
 ci:
