@@ -16,7 +16,8 @@ help:
 	@echo "targets: lock bench bench-tile mutants mutants-tile model"
 	@echo "         tile-synth tile-place tile-ci top-synth top-place"
 	@echo "         early-tile early-top ci"
-	@echo "         tile tile-abstract tile-eco top signoff-tile signoff-top own-checks signoff\n	@echo "         handoff handoff-compare bump-sources"
+	@echo "         tile tile-abstract tile-eco top signoff-tile signoff-top own-checks signoff"
+	@echo "         handoff handoff-compare bump-sources"
 
 # Sign-off configuration against the locked limits
 lock:
