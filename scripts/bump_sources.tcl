@@ -64,7 +64,6 @@ for {set column 0} {$offset + $column * $pitch + $pad_half <= $width} {incr colu
           incr found
         }
       }
-      if {$found} break
     }
     if {!$found} {
       puts "bump_sources: no $name strap under the bump at $x $y"

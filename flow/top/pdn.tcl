@@ -10,10 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The package bumps sit on a 50 um grid, VDD and VSS alternating in both
 # directions, with the first bump 25 um in from the die corner. Each bump row
 # and column gets a VDD and a VSS strap side by side, both under the 16 um pad.
+# M8 and M9 are at their 2.0 um maximum width, and wider than 1.0 um they
+# need 1.0 um spacing.
 set bump_pitch 50.0
 set bump_offset 25.0
-set mesh_width 1.6
-set mesh_spacing 2.0
+set mesh_width 2.0
+set mesh_spacing 1.0
 set core [[ord::get_db_block] getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -29,18 +31,25 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Build M7 straps over everything, landing on the tiles' M6 stripes
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+# The pitch matches the M6 stripes, so no point of a tile pin stripe is more
+# than 2.7 um from an M7 landing.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
 
 # Build the M8 and M9 mesh under the bumps
-# M8 pairs repeat at a quarter of the bump pitch, so each pad covers more
-# than one crossing with its M9 strap and no M7 strap runs more than about
-# 6 um to an M8 strap: with M8 at the bump pitch alone, the first full top
-# read 6.6% of drop (signoff-top-dd7b607).
-set m8_pitch [expr {$bump_pitch / 4}]
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch \
-  -offset [expr {fmod($bump_offset - $mesh_half - $core_bottom, $m8_pitch)}]
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_offset - $mesh_half - $core_left}]
+# M8 and M9 pairs repeat at an eighth of the bump pitch, so each pad covers
+# three straps of its net in each direction and nine crossings to feed. The
+# same-net bumps of a row are 100 um apart, and the current spreading between
+# them set the drop: with M8 at a quarter of the bump pitch and M9 at the
+# bump pitch, the top read 5.2% (signoff-top-2f04fd6), 71% of it along M8
+# (scripts/ir_split.py).
+# Each pair is centred on its bump row or column, so a pad covers three
+# straps of either net. The offset counts from the die's origin.
+set mesh_pitch [expr {$bump_pitch / 8}]
+set mesh_offset [expr {fmod($bump_offset - $mesh_half, $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset
 
 # Connect the layers
 # The via arrays between M6 and M7 and between M8 and M9 take a cut pitch,
