@@ -66,7 +66,7 @@ for mode in flow func shift; do
   echo "ci_tile_place: constraints, $mode"
   if ! ODB="$results/3_3_place_gp.odb" SDC="constraints/icx_tile_$mode.sdc" CORNER=slow \
       ICX_CONSTRAINTS_DIR="$root/constraints" CHECK_ENDPOINTS=$endpoints \
-      taskset -c "$ORFS_CPUS" openroad -exit -no_init -no_splash -threads 6 \
+      taskset -c "$ORFS_CPUS" openroad -exit -no_init -no_splash -threads "$(taskset -c "$ORFS_CPUS" nproc)" \
       flow/common/check_constraints.tcl > "$checks/constraints_$mode.log" 2>&1; then
     failed=1
   fi

@@ -11,6 +11,8 @@ dir=$(realpath -m "${2:-$root/build/flow/icx_tile/abstract}")
 mkdir -p "$dir"
 
 # Write each corner's view in a session of its own
+threads=$(nproc)
+[ "$threads" -gt 4 ] && threads=4
 for corner in slow typical fast; do
   echo "tile_abstract: $corner view from $odb"
   spef=""
@@ -26,7 +28,7 @@ for corner in slow typical fast; do
   if ! PROJECT_ROOT="$root" ODB="$odb" SDC="$root/constraints/icx_tile_func.sdc" CORNER=$corner \
       SPEF="$spef" CLOCK_TREE_BUILT=$built \
       ICX_CONSTRAINTS_DIR="$root/constraints" ABSTRACT_DIR="$dir" \
-      openroad -exit -no_init -no_splash -threads 4 "$root/flow/tile/abstract.tcl" \
+      openroad -exit -no_init -no_splash -threads "$threads" "$root/flow/tile/abstract.tcl" \
       > "$dir/abstract_$corner.log" 2>&1; then
     tail -20 "$dir/abstract_$corner.log"
     echo "tile_abstract: FAIL $corner"

@@ -82,13 +82,19 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-tile flow from synthesis to global placement with its own checks
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the tile flow from synthesis to global placement with its own checks
 (constraints in each mode, supplies, macros, and the floorplan and scan
 targets, including a walk of every chain), the four-state reset simulation,
 a shift through every chain of the placed tile, the tile abstract, the top's
-synthesis, and `signoff run --early` at both levels. It takes about 7
-minutes on 15 cores.
+synthesis, and `signoff run --early` at both levels.
+
+The checks use the cores that `nproc` and the process's allowed list give.
+One core runs the simulations, and the rest are split between the flow and
+the top's function checks. The tile's function checks follow the flow on its
+cores. You can name the sets with `CI_FLOW_CPUS`, `CI_FUNCTION_CPUS` and
+`CI_SIM_CPU` (for example `CI_FLOW_CPUS=0-5`). It takes about 13 minutes on
+5 cores.
 
 | Target | What it does |
 |---|---|
