@@ -40,7 +40,6 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # Collect the spine nets
 # Outbound nets join a tile's spine_out pin to the centre register; inbound
 # nets join the centre register to the same spine_in pin of all eight tiles.
-# Inbound nets span the row and take the strip's lowest rows.
 set inbound {}
 foreach iterm [[$block findInst u_tile0] getITerms] {
   if {![string match spine_in* [[$iterm getMTerm] getName]]} continue
@@ -156,13 +155,126 @@ proc spine_name {iterm} {
   return [string trimright ${inst}_${bit} _]
 }
 
-# Rebuild each inbound net as an east and a west chain from its driver
-# Trunks fill the strip from the tile edge up in order, so the inbound
-# trunks, which span the row, get the shortest taps.
-set ::spine_buffers {}
+# Walk from a spine net through buffers and inverters to the register bit
+# Returns the register and the cells passed on the way.
+proc spine_chain_cell {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc spine_register_back {iterm} {
+  set cells {}
+  set inst [$iterm getInst]
+  while {[spine_chain_cell $inst]} {
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+    set inst ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set inst [$other getInst]
+      }
+    }
+    if {$inst eq ""} {
+      return {}
+    }
+  }
+  return [list $inst $cells]
+}
+
+proc spine_register_forward {net} {
+  set cells {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set inst [lindex $loads 0]
+    if {![spine_chain_cell $inst]} {
+      return [list $inst $cells]
+    }
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# Pair each inbound trunk with the outbound trunk of the same register bit
+# Both trunks of one bit take neighbouring rows, and the bit, with the
+# inverters between it and its trunks, is placed on them near the row's
+# centre, so that neither trunk needs a long stub. With all inbound trunks
+# in the lower half of the strip and the bank gathered in name order, the
+# stubs crossed the strip at the centre.
+set outbound_of {}
+foreach pin $outbound {
+  set found [spine_register_forward [$pin getNet]]
+  if {[llength $found]} {
+    lassign $found register cells
+    set buffers {}
+    foreach cell $cells {
+      if {[string match INV* [[$cell getMaster] getName]]} {
+        lappend buffers $cell
+      }
+    }
+    dict set outbound_of $register [list $pin $buffers]
+  }
+}
+set trunk_order {}
+set paired {}
+foreach pin $inbound {
+  lassign [spine_root [$pin getNet]] driver net
+  set found [spine_register_back $driver]
+  set register ""
+  set cells {}
+  if {[llength $found]} {
+    lassign $found register cells
+  }
+  if {$register ne "" && [dict exists $outbound_of $register] && [[$register getMaster] isSequential]} {
+    lassign [dict get $outbound_of $register] partner partner_cells
+    lappend trunk_order [list in $pin [concat [list $register] $cells $partner_cells]]
+    lappend trunk_order [list out $partner {}]
+    dict set paired $partner 1
+  } else {
+    lappend trunk_order [list in $pin {}]
+  }
+}
+foreach pin $outbound {
+  if {![dict exists $paired $pin]} {
+    lappend trunk_order [list out $pin {}]
+  }
+}
+utl::info FLW 411 "spine: [dict size $paired] of [llength $outbound] outbound trunks paired with their inbound trunk"
+
+# Place each register bit on its trunk rows
+# The bits of one row stand 8 um apart about the centre between tiles 3
+# and 4, each with its inverters beside it.
 set rows_in_strip [expr {($strip_top - $strip_bottom) / $row_height}]
-set trunks [expr {[llength $inbound] + [llength $outbound]}]
+set trunks [llength $trunk_order]
+set row_centre [expr {($tile_x(3) + [[[$block findInst u_tile3] getMaster] getWidth] + $tile_x(4)) / 2}]
+set bit_pitch [expr {8 * $dbu}]
+array set row_bits {}
 set trunk 0
+foreach item $trunk_order {
+  lassign $item kind pin cells
+  set row [expr {$trunk * $rows_in_strip / $trunks}]
+  dict set trunk_row $pin $row
+  if {[llength $cells]} {
+    set slot [expr {[info exists row_bits($row)] ? $row_bits($row) : 0}]
+    set row_bits($row) [expr {$slot + 1}]
+    set x [expr {$row_centre + ($slot % 2 ? 1 : -1) * (($slot + 1) / 2) * $bit_pitch}]
+    foreach cell $cells {
+      $cell setLocation $x [expr {$strip_bottom + $row * $row_height}]
+      $cell setPlacementStatus PLACED
+      set x [expr {$x + [[$cell getMaster] getWidth]}]
+    }
+  }
+  incr trunk
+}
+
+# Rebuild each inbound net as an east and a west chain from its driver
+set ::spine_buffers {}
 foreach pin $inbound {
   lassign [spine_root [$pin getNet]] driver net
   # A scan input on the driver's net stays at the driver.
@@ -179,8 +291,7 @@ foreach pin $inbound {
   }
 
   set source [spine_centre $driver]
-  set row [expr {$trunk * $rows_in_strip / $trunks}]
-  set y [expr {$strip_bottom + $row * $row_height}]
+  set y [expr {$strip_bottom + [dict get $trunk_row $pin] * $row_height}]
   set name spine_in_[regsub -all {[^A-Za-z0-9]} [[$pin getMTerm] getName] "_"]
   set name [string trimright $name _]
 
@@ -232,8 +343,7 @@ foreach pin $outbound {
   set offset [expr {[spine_centre $sink] - $source}]
   set sign [expr {$offset >= 0 ? 1 : -1}]
   set last [expr {abs($offset) / $spacing}]
-  set row [expr {$trunk * $rows_in_strip / $trunks}]
-  set y [expr {$strip_bottom + $row * $row_height}]
+  set y [expr {$strip_bottom + [dict get $trunk_row $pin] * $row_height}]
   set name [spine_name $pin]
   set feed $net
   for {set step 0} {$step <= $last} {incr step} {
