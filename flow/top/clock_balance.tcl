@@ -7,9 +7,10 @@
 # tree whose sinks are all early, and repeats on fresh timing:
 #   register, SRAM and gate sinks    the target arrival
 #   tile clock pins                  the target less the tile's insertion
-# The target is a percentile of the register arrivals (ICX_BALANCE_PERCENTILE,
-# default 90), so that a few late sinks do not set it. Late branches are
-# left as they are and reported.
+# With ICX_BALANCE_TARGET = tile, the target is the latest tile clock pin
+# plus the tile's insertion. Otherwise it is a percentile of the register
+# arrivals (ICX_BALANCE_PERCENTILE, default 90), so that a few late sinks do
+# not set it. Late branches are left as they are and reported.
 #
 # Expects a timing session at the slow corner with propagated clocks.
 
@@ -201,12 +202,22 @@ proc icx_balance_pass {roots} {
       icx_balance_walk $net
     }
     set arrivals {}
+    set tile_arrivals {}
     foreach sink $::icx_balance_sinks {
       if {![string match "u_tile*" [lindex $sink 0]]} {
         lappend arrivals [lindex $sink 1]
+      } else {
+        lappend tile_arrivals [lindex $sink 1]
       }
     }
-    set ::icx_balance_target [icx_balance_percentile $arrivals $::icx_balance_fraction]
+    if {$::icx_balance_mode eq "tile"} {
+      if {[llength $tile_arrivals] != 8} {
+        error "clock_balance: [llength $tile_arrivals] tile clock pins timed, not 8"
+      }
+      set ::icx_balance_target [expr {[tcl::mathfunc::max {*}$tile_arrivals] + $::icx_balance_tile_insertion}]
+    } else {
+      set ::icx_balance_target [icx_balance_percentile $arrivals $::icx_balance_fraction]
+    }
     array unset ::icx_balance_node
     array unset ::icx_balance_pin
     set ::icx_balance_sinks {}
@@ -244,6 +255,7 @@ set ::icx_balance_step 25.0
 set ::icx_balance_gain [expr {[info exists ::env(ICX_BALANCE_GAIN)] ? $::env(ICX_BALANCE_GAIN) : 0.8}]
 set ::icx_balance_cell BUFx4_ASAP7_75t_L
 set ::icx_balance_strong_cell BUFx12f_ASAP7_75t_L
+set ::icx_balance_mode [expr {[info exists ::env(ICX_BALANCE_TARGET)] ? $::env(ICX_BALANCE_TARGET) : "percentile"}]
 set ::icx_balance_fraction [expr {([info exists ::env(ICX_BALANCE_PERCENTILE)] ? $::env(ICX_BALANCE_PERCENTILE) : 90) / 100.0}]
 set ::icx_balance_tile_insertion [icx_balance_tile_insertion $::env(ICX_TILE_SLOW_LIB)]
 utl::info FLW 610 [format "clock balance: tile insertion %.1f ps" $::icx_balance_tile_insertion]

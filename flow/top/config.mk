@@ -76,8 +76,12 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl
 
 # Clock tree
-# The tile pins are led by the tiles' own insertion, which the tree builder
-# reads from the abstract's clock tree path.
+# The trunk and the taps at the tile clock pins are built by script, the
+# local trees by the tree builder. The balance pass then clocks the top's
+# registers the tile's insertion, read from the abstract's clock tree path,
+# after the latest tile pin.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export ICX_BALANCE_TARGET = tile
 export SKIP_CTS_REPAIR_TIMING = 1
 export ICX_SDC_FILE = $(SDC_FILE)
 export COMMON_FLOW_DIR
@@ -90,6 +94,7 @@ export HOLD_SLACK_MARGIN = 0
 # an hour at -124 ps in the flow's two-corner view, against -60.6 ps at FF
 # timed alone, without converging.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl
