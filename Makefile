@@ -10,14 +10,14 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/icx
 .PHONY: help lock bench bench-tile mutants mutants-tile model \
         tile-synth tile-place tile-ci top-synth top-place \
         early-tile early-top ci clean tile tile-abstract tile-eco top \
-        signoff-tile signoff-top own-checks signoff bump-sources handoff handoff-compare
+        signoff-tile signoff-top own-checks signoff bump-sources handoff handoff-compare top-eco
 
 help:
 	@echo "targets: lock bench bench-tile mutants mutants-tile model"
 	@echo "         tile-synth tile-place tile-ci top-synth top-place"
 	@echo "         early-tile early-top ci"
 	@echo "         tile tile-abstract tile-eco top signoff-tile signoff-top own-checks signoff"
-	@echo "         handoff handoff-compare bump-sources"
+	@echo "         handoff handoff-compare bump-sources top-eco"
 
 # Sign-off configuration against the locked limits
 lock:
@@ -59,7 +59,7 @@ scan-top:
 
 # Floorplan and structural targets of both levels
 .PHONY: targets
-TARGETS_TILE_DB ?= $(TILE_RESULTS)/base/6_final.odb
+TARGETS_TILE_DB ?= $(TILE_RESULTS)/eco/6_final.odb
 TARGETS_TOP_DB ?= $(TOP_RESULTS)/base/6_final.odb
 TARGETS_BENCH_LOG ?=
 
@@ -72,7 +72,7 @@ targets:
 # Clock-gate and SLVT shares, power ratios, IR maps and flat timing
 # They read the final databases and the sign-off runs' netlists and SPEF.
 .PHONY: metrics-tile metrics-top power-ratio ir-maps flat-timing
-METRICS_TILE_DB ?= $(TILE_RESULTS)/base/6_final.odb
+METRICS_TILE_DB ?= $(TILE_RESULTS)/eco/6_final.odb
 METRICS_TOP_DB ?= $(TOP_RESULTS)/base/6_final.odb
 TILE_SIGNOFF ?= build/signoff/icx_tile
 TOP_SIGNOFF ?= build/signoff/icx
@@ -152,6 +152,10 @@ tile-abstract:
 # ECO on the routed tile, to its final report, GDS and views
 tile-eco:
 	bash scripts/tile_eco.sh $(TILE_WORK) $(TILE_SIGNOFF)
+
+# ECO on the routed top, to its final report and GDS
+top-eco:
+	bash scripts/top_eco.sh $(TOP_WORK) $(TOP_SIGNOFF)
 
 # Top to GDS on the tile views
 top:

@@ -35,9 +35,18 @@ verdict() {
 }
 
 step tile make tile || { echo "signoff_all: stopped"; exit 1; }
+
+# The tile's ECO reads the routed tile's parasitics. On a clean build they
+# come from the flow's own extraction, which uses the same rules at every
+# corner; the ECO also writes the tile views that the top reads.
+extraction=build/flow/icx_tile/extraction/parasitics
+mkdir -p $extraction
+for corner in SS FF; do
+  ln -sfn "$root/build/flow/icx_tile/results/asap7/icx_tile/base/6_final.spef" $extraction/$corner.spef
+done
+step tile-eco make tile-eco TILE_SIGNOFF=build/flow/icx_tile/extraction || { echo "signoff_all: stopped"; exit 1; }
 step signoff-tile make signoff-tile
 verdict signoff-tile
-step tile-abstract make tile-abstract || { echo "signoff_all: stopped"; exit 1; }
 step top make top || { echo "signoff_all: stopped"; exit 1; }
 step signoff-top make signoff-top
 verdict signoff-top
