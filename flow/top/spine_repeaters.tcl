@@ -248,12 +248,16 @@ foreach pin $outbound {
 utl::info FLW 411 "spine: [dict size $paired] of [llength $outbound] outbound trunks paired with their inbound trunk"
 
 # Place each register bit on its trunk rows
-# The bits of one row stand 8 um apart about the centre between tiles 3
-# and 4, each with its inverters beside it.
+# The bits stand on 16 columns 6 um apart about the centre between tiles 3
+# and 4, each with its inverters beside it, and the column steps with the
+# row so that a column holds a bit in about every fourth row. Bits in the
+# same few columns on every row (8 um and 24 um apart) took the horizontal
+# tracks that the trunks cross those columns on, and global routing
+# overflowed exactly there and detoured 886 spine nets.
 set rows_in_strip [expr {($strip_top - $strip_bottom) / $row_height}]
 set trunks [llength $trunk_order]
 set row_centre [expr {($tile_x(3) + [[[$block findInst u_tile3] getMaster] getWidth] + $tile_x(4)) / 2}]
-set bit_pitch [expr {8 * $dbu}]
+set column_pitch [expr {6 * $dbu}]
 array set row_bits {}
 set trunk 0
 foreach item $trunk_order {
@@ -263,7 +267,8 @@ foreach item $trunk_order {
   if {[llength $cells]} {
     set slot [expr {[info exists row_bits($row)] ? $row_bits($row) : 0}]
     set row_bits($row) [expr {$slot + 1}]
-    set x [expr {$row_centre + ($slot % 2 ? 1 : -1) * (($slot + 1) / 2) * $bit_pitch}]
+    set column [expr {($row * 5 + $slot * 13) % 16}]
+    set x [expr {$row_centre + int(($column - 7.5) * $column_pitch)}]
     foreach cell $cells {
       $cell setLocation $x [expr {$strip_bottom + $row * $row_height}]
       $cell setPlacementStatus PLACED
