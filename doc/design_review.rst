@@ -5,6 +5,10 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Every fault below was shown with a failing
 case, and the plan and this specification carry each fix. Entries 1 to 8 are
 serious, 9 to 15 minor. Entries 16 to 18 come from a second review of the plan.
+Entries 19 and 20 are faults of the top's first routed build, and 21 to 29
+come from a review of the top's new clock distribution, spine strip and
+grid in ``doc/spec.rst`` against the requirements, with concrete cases
+worked through each.
 The last column names the test or run that covers the entry, and says when
 that run does not exist yet.
 
@@ -169,3 +173,102 @@ that run does not exist yet.
      - Loads only while the sequencer is stopped and BIST is idle, else
        SLVERR and nothing written. START is refused during BIST.
      - bench runs ``regs`` and ``bist``
+   * - 19
+     - The top's tree builder clocked the registers 1,042 ps after the
+       ``clk`` port at SS, because every early branch was delayed to the
+       90th percentile of its latest gated branch. With 5% derate on each
+       unshared part, the cluster and SRF inputs missed hold by 120.3 ps at
+       FF on 5,085 endpoints, the ``aclk`` to ``clk`` paths missed setup by
+       about 60 ps, port skew was 98.5 ps and clock slew 207 ps at TT.
+     - serious
+     - A scripted trunk from the port to a tap at each tile pin, with local
+       trees below it, balanced to the tile's insertion after the latest
+       tile pin (target 820.3 ps at SS).
+     - runs ``signoff-top-2f04fd6`` (the fault) and ``top-route-c3d7294``
+       (the new tree; its sign-off is in the runs table)
+   * - 20
+     - The spine strip, sized at 80% of the raw M4 and M6 tracks, left
+       fewer tracks than trunks beside the centre register once the M6
+       power stripes and the cells' own wiring were counted. Global routing
+       detoured 3,026 of the 13,032 spine nets by more than 10%, up to 5.5
+       times, and the inbound spine missed setup by 717.3 ps.
+     - serious
+     - The strip is sized for 65% of the signal tracks (71.01 um), each
+       inbound trunk is paired with the outbound trunk of the same bit, and
+       ``flow/top/report_spine_route.tcl`` stops the flow ahead of detailed
+       routing on a detoured spine net.
+     - runs ``signoff-top-2f04fd6`` and ``top-route-c3d7294`` (886 nets
+       still detoured there, around the centre column; see entry 25)
+   * - 21
+     - The balance pass works at SS only. If the delay chains scaled from SS
+       to FF unlike the tile's tree, the top's registers would part from the
+       tiles' by up to 67 ps at FF.
+     - serious
+     - Measured, not assumed: both corners timed alone after the tree. The
+       top's registers lead the tiles' by 37 ps at SS and 41 ps at FF, so
+       the corners agree within 5 ps; the common 40 ps comes from the
+       flow's estimate and is left to the routed trim.
+     - run ``top-route-c3d7294`` (placement estimate, one corner a session)
+   * - 22
+     - Hold on the cluster and SRF inputs, with a zero minimum delay, needs
+       about 45 ps at FF beyond the tile's own input path, which the top's
+       70 ps share of the setup budget cannot give at SS.
+     - serious
+     - The hold delay is added at the top's ports by the repair after the
+       tree. A negative minimum input delay at the tile would move part of
+       it into the tile, and is not taken while the tile is signed off.
+     - run ``top-route-c3d7294``; sign-off of the routed top (open)
+   * - 23
+     - The spine hold promise and the zero minimum delays are stated at SS,
+       while hold is judged at FF.
+     - minor
+     - Hold figures are read at FF in every run record.
+     - sign-off runs (hold at FF)
+   * - 24
+     - ``aclk`` enters at its own port, so its paths to ``clk`` share no
+       clock path inside the unit and carry 5% of both trees, about 79 ps
+       of setup derate at SS and 47 ps of hold derate at FF, plus any skew
+       between the two pins outside.
+     - serious
+     - Kept as timed synchronous paths with the ``aclk`` tree balanced to
+       the ``clk`` registers; the integration notes state that the two
+       pins must arrive within the SDC's uncertainty. Running the register
+       port on ``clk`` with an enable would remove the crossing and is an
+       RTL change after the freeze.
+     - sign-off of the routed top (crossings and slack)
+   * - 25
+     - The strip's 65% target counts every M4 track, but the rows' rail
+       vias and the centre register's cells take part of them; with the
+       bits 8 um apart within 16 um of the centre the centre column
+       overflowed in global routing.
+     - serious
+     - The bits stand 24 um apart, and the routed-length check judges the
+       strip at global routing.
+     - runs ``top-route-c3d7294`` (886 detoured nets at 8 um) and the build
+       with 24 um in the runs table
+   * - 26
+     - Bits per row at the centre: about 4 bits a row need 256 of 263 rows,
+       fewer under the M6 power stripes.
+     - minor
+     - Every bit is placed on its trunk rows by script (1,040 of 1,040
+       paired), and detailed placement legalizes the rest.
+     - run ``top-route-c3d7294`` (FLW-0411)
+   * - 27
+     - Straps of both nets cannot all be centred on their own pads, so one
+       net would get four feed points a bump and the other nine.
+     - serious
+     - Each VDD and VSS pair is centred on its bump row or column, so each
+       net's nearest strap is 1.5 um off the pad centre and both nets have
+       three straps under every 16 um pad: 306 feed points on each rail.
+     - ``make bump-sources`` on the floorplan of ``top-route-c3d7294``
+   * - 28
+     - The new grid's drop is an estimate until a run measures it.
+     - minor
+     - Measured by the sign-off run of the routed top.
+     - sign-off of the routed top (ir)
+   * - 29
+     - A tile register fed from a port beside the clock pin would sit
+       outside the port-register window.
+     - minor
+     - The tile passes its own clocks check, which judges that window.
+     - ``signoff-tile-842faf1``

@@ -495,21 +495,29 @@ SRAM views:
 * a strip of at least 5 um of rows lies below the tile row for the south
   port buffers, and another above the band for the north ports;
 * the spine strip above the tile row is sized for one and a half trunks
-  per spine bit at 80% of the M4 and M6 tracks: beside the centre register
-  it carries every inbound trunk, which spans the row, and the outbound
-  trunks of one half of the row (sized for one trunk a bit, global routing
-  overflowed at the centre);
-* the centre register, with the inverters and buffers between it and the
-  spine nets, stands in the spine strip between tiles 3 and 4, spread over
-  15% of the strip's area (``flow/top/post_global_place.tcl``);
+  per spine bit, so that they take 65% of the M4 and M6 tracks left to
+  signals (the M6 power stripes take about 13% of M6): beside the centre
+  register it carries every inbound trunk, which spans the row, and the
+  outbound trunks of one half of the row. Sized at 80% of the raw tracks,
+  the strip was 53.7 um tall, global routing needed two rounds of extra
+  iterations at the centre and detoured 3,026 of the 13,032 spine nets by
+  more than 10% (up to 5.5 times their placed length, run
+  ``signoff-top-2f04fd6``), which cost the inbound spine 717 ps;
+* each inbound trunk takes the row next to the outbound trunk that ends on
+  the same centre register bit, and the bit, with the inverters between it
+  and its two trunks, stands on that row within 16 um of the centre
+  between tiles 3 and 4, the bits of one row 8 um apart
+  (``flow/top/spine_repeaters.tcl``). The rest of the centre register's
+  logic is gathered there at 15% of the strip's area
+  (``flow/top/post_global_place.tcl``);
 * the band above it is as tall as a spill SRAM, with each spill SRAM at the
   band's north edge over the west end of its tile, in R0, and the microcode
   SRAM and control logic at the centre.
 
-This gives a die of 875.07 x 198.18 um. Signals use M2 to M7, and M8 and M9
-carry only power. The package bumps sit on a 50 um grid, 25 um in from the die
-corner, VDD and VSS alternating, and each bump row and column has a VDD and a
-VSS strap on M8 and M9 under its 16 um pad.
+This gives a spine strip of 71.01 um, with 1,479 M4 and about 965 M6
+signal tracks, 1.57 tracks for each of the 1,560 trunks beside the centre
+register, and a die of 875.07 x 215.46 um. Signals use M2 to M7, and M8 and
+M9 carry only power.
 
 Clock trees
 ~~~~~~~~~~~
@@ -518,15 +526,85 @@ In the tile, the exchange root gate sits at the clock pin with the register
 that drives its enable, and the tree is built below it. The SRF lane gates
 are enabled straight from their valid inputs and stay with their registers.
 The SRF read lane's gate is the SLVT cell, which meets its enable setup
-under the 520 ps budget. At the top, the tree builder leads each tile clock
-pin by the tile's own insertion delay, which it reads from the tile's timing
-view, so that the registers of both levels share one mean arrival. A
-balancing pass after the tree then delays every early branch to one target,
-the 90th percentile of the register arrivals at SS, with each tile clock pin
-the tile's insertion ahead of it and the ``aclk`` registers at the same
-target as the ``clk`` registers. The two clocks enter at separate ports and
-share no clock path, so a path between them carries the derate of both
-whole trees.
+under the 520 ps budget.
+
+At the top, ``clk`` is distributed by a trunk that is built by script
+(``flow/top/clock_tree.tcl``) and local trees that the tree builder makes.
+A buffer beside the ``clk`` port at the north centre drives a repeated run
+to the middle of the tile row in the SRAM band, half a tile pitch west of
+the centre channel. From there a binary tree of equal branches, two pitches,
+one pitch and half a pitch long, reaches one tap in each channel west of a
+tile, so that every tap is three and a half pitches (376 um) of wire from
+the middle. From each tap a repeated run drops down the channel to the
+tile's clock pin. The trunk uses BUFx12f repeaters at most one tile pitch
+(108 um) apart, so every path from the port to a tile pin passes the same
+eight buffers over about 610 um of wire, and it is routed with double width
+and spacing. In the placement estimate, which takes clock wires as M5
+(19 ohm/um), a stage of one pitch takes about 60 ps at SS.
+
+Each tap also drives the local tree of the spill slice above its tile (the
+slice's gates and SRAM and the tile's hold gate), so a slice and its tile
+share the trunk down to the tap. The middle of the binary tree drives the
+local trees of the centre register and of the control logic (sequencer,
+register port, BIST and reset). ``aclk`` enters beside ``clk`` and its tree
+serves the register port's 94 registers at the north centre.
+
+The balance pass (``flow/top/clock_balance.tcl``) then delays each local
+tree, and the ``aclk`` tree, with chains of LVT buffers at its root, so that
+every register of the top is clocked the tile's insertion (297.3 ps at SS
+and 185.0 ps at FF, the mean of the rising minimum and maximum clock tree
+paths of the tile's views) after the latest tile pin at SS. The top's
+registers and the tiles' registers then share one mean arrival, and the
+``aclk`` registers meet the ``clk`` registers that they exchange data with.
+
+The first build of this structure (run ``top-route-c3d7294``, placement estimate
+after the tree and its repair, one corner a session) gives these arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - SS
+     - FF
+   * - middle of the binary tree, the last node that every branch shares
+     - 91 ps
+     - 55 ps
+   * - tile clock pins
+     - 505 to 523 ps
+     - 330 to 356 ps
+   * - tile registers (pins plus the tile's insertion)
+     - about 812 ps
+     - about 523 ps
+   * - top ``clk`` registers
+     - mean 775 ps (757 to 805)
+     - mean 482 ps (467 to 593)
+   * - ``aclk`` registers
+     - mean 800 ps
+     - mean 466 ps
+
+The top's registers came out about 40 ps ahead of the tiles' registers at
+both corners, because the balance pass works on the flow's own estimate,
+in which the local trees are slower than in a session of one corner. The
+balance holds across the corners to within about 5 ps.
+
+A path between two registers whose clock paths part at the middle of the
+tree carries 5% on each unshared part: about 70 ps of setup derate at SS
+and 45 ps of hold derate at FF for the top's registers against a tile's,
+less for a spill slice against its own tile, whose paths share the trunk
+down to the tap (about 47 ps and 29 ps). The ``aclk`` and ``clk`` trees
+share nothing inside the unit, so a path between them carries 5% of both
+whole trees, about 79 ps at SS and 47 ps at FF.
+
+Hold on a cluster or SRF input, whose minimum delay is zero, therefore
+needs about 45 ps at FF from the top's port to the tile's capture register
+beyond what the tile's own input path gives. The delay is added at the
+top, between each port's buffer and the tile pin, by the hold repair after
+the tree. At SS it costs about twice as much, which the top's 70 ps share
+of a cluster input's budget (330 ps against the tile's 400 ps) does not
+leave room for once the 70 ps of setup derate is counted. The flow's repair
+added 13,191 hold buffers. A negative minimum input delay at the tile, so
+that the tile itself holds part of the delay, would relieve this, and is
+not taken while the tile is signed off.
 
 Scan
 ~~~~
@@ -543,3 +621,15 @@ Static drop
 
 The limit is 3% of the supply at 1.25 times full-load power, which is 2.4% at
 full-load power. The top takes 2.0% and the tile 0.4%.
+
+The package bumps sit on a 50 um grid, 25 um in from the die corner, VDD and
+VSS alternating in both directions. The top's grid has M1 and M2 rails, M5
+and M6 stripes at 5.4 um in its own rows, M7 straps at 5.4 um over
+everything that land on the tiles' M6 supply pins, and M8 and M9 straps of
+2.0 um at 6.25 um, an eighth of the bump pitch (``flow/top/pdn.tcl``). Each
+16 um pad then covers three straps of its net on M8 and three on M9, and
+each of the nine crossings under it is a feed point in the drop analysis
+(``scripts/bump_sources.tcl``). With M8 at 12.5 um, M9 only under the bumps
+and one feed point a bump, the top dropped 5.21% on VDD, 71% of it in M8
+between same-net bumps 100 um apart along a row (``scripts/ir_split.py`` on
+run ``signoff-top-2f04fd6``).
