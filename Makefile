@@ -59,7 +59,7 @@ scan-top:
 
 # Floorplan and structural targets of both levels
 .PHONY: targets
-TARGETS_TILE_DB ?= $(TILE_RESULTS)/eco/6_final.odb
+TARGETS_TILE_DB ?= $(TILE_RESULTS)/base/6_final.odb
 TARGETS_TOP_DB ?= $(TOP_RESULTS)/base/6_final.odb
 TARGETS_BENCH_LOG ?=
 

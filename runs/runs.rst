@@ -209,6 +209,26 @@ does not give the figure.
      - 0 (drc passes)
      - 
      - top-route-66c11f9
+   * - ``top-route-c3d7294``
+     - top
+     - routed, whole sign-off run (``signoff-top-65ba645``, FAIL on stale drop rows; slack, clocks, electrical open)
+     - 0 (placed), -49.8 (tree, flow view), -334.8 (sign-off, sequencer reset)
+     - 0 (placed)
+     - -39.5 (sign-off, FF)
+     - 0 after 15 extra iterations; 886 spine nets detoured
+     - 0 (drc passes)
+     - 188,543 die
+     - top-route-c3d7294
+   * - ``top-route-ef7729d``
+     - top
+     - global routing (spine check failed)
+     - 0 (placed), -50.3 (tree, flow view)
+     - 
+     - 
+     - 0 after 9 extra iterations; 907 spine nets detoured, worst 2.1 times
+     - 
+     - 
+     - top-route-ef7729d
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.

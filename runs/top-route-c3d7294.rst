@@ -101,3 +101,91 @@ ef7729d staggers the bits over 16 columns.
 
 The database was routed as it stood, as a first judgement of the new clock
 and grid, with the 886 detours left in.
+
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing ended with no violations after 2 h 17 min on 8 threads
+(12,585, 2,082, 1,323, 137 ... 0; the routed top of ``top-route-66c11f9``
+took 1 h). The folder was then renamed to ``build/flow/icx``. Whole run,
+``signoff run signoff/icx.toml -j 14 --record`` at 65ba645
+(``build/signoff/icx``), named ``signoff-top-65ba645``::
+
+   SIGNOFF FAIL icx (not signed off): 25 passed; failed: ir; open: slack, clocks, electrical
+
+``ir`` fails only because its two pending rows now find nothing to cover:
+both rails pass. Every other miss is a row of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-top-2f04fd6``
+     - ``signoff-top-65ba645``
+   * - setup at SS
+     - -717.3 ps, detoured inbound spine
+     - -334.8 ps, the sequencer's reset to the hold registers (710 endpoints)
+   * - hold at FF
+     - -120.3 ps, cluster ports (5,085 endpoints)
+     - -39.5 ps, scan inputs (231 endpoints); the cluster ports pass
+   * - output setup at SS
+     - -87.4 ps, ``scan_out[34]``
+     - -16.8 ps, one north SRF output
+   * - static drop, VDD and VSS
+     - 5.21% and 4.52%
+     - 1.61% and 1.89%, both passing
+   * - port skew at SS
+     - 98.5 ps
+     - 51.2 ps (2 of 7 port registers)
+   * - clock slew at TT
+     - 207.3 ps on 47 pins
+     - 93.9 ps on 2 pins
+   * - mean ``clk`` arrival, SS and FF
+     - 949.6 and 601.4 ps
+     - 723.6 and 445.6 ps
+   * - mean ``aclk`` arrival, SS and FF
+     - 1,000.5 and 583.0 ps
+     - 793.8 and 463.2 ps
+   * - slew over the limit at SS
+     - 601 pins, worst 1.78 ns on the spine
+     - 613 pins, worst 1.158 ns at a delay chain's input
+   * - power
+     - 319.3 mW
+     - 311.7 mW
+   * - die
+     - 875.07 x 198.18 um
+     - 875.07 x 215.46 um
+
+The spine's 886 detoured segments cost no path its slack: the worst setup
+path is now the sequencer's reset. The scripted ECO (``make top-eco``) was
+not run on this database in this build.
+
+Own checks on this database: gate share passes (``make metrics-top``). The
+scan shift (``scripts/scan_shift.sh``) traces all 36 chains of the routed
+netlists and shifts 34 of them; chains 32 and 33 of the top lose two bits in
+the simulation (651 and 639 of about 1,312 bits differ, output known two
+shifts early). The likely cause, not proved, is a race in the zero-delay
+simulation between registers of local trees with different chain depths.
+The targets check reports one miss at the top, its latency-constant probe
+(``icx_tile 4+1, none in icx_pkg``). The power ratios and the IR maps
+were not run on this database.
+
+Flat timing (``make flat-timing`` with the eco tile's sign-off run, both
+routed netlists linked, each tile copy with its own parasitics; 2,361
+drivers were reported unannotated and were not examined) fails at both
+corners. It shows what the tile's Liberty view hides: the inbound spine
+misses by 313.5 ps at SS through the tiles' own capture paths, and the
+control ports by 415.3 ps::
+
+   Flat timing at the slow corner (SS), slack in ps
+     All paths                                -415.3      -44.3   FAIL
+     Spine, centre register to capture        -313.5       61.9   FAIL
+     Tile port srf_rd_in_*                    -130.7       69.7   FAIL
+     Tile port ctl_*                          -415.3       85.5   FAIL
+     aclk to clk                               -20.7       94.5   FAIL
+   Flat timing at the fast corner (FF), slack in ps
+     All paths                                 -48.2      -39.5   FAIL
+     Tile port clu_recv_*                      204.1      -24.1   FAIL
+     clk to aclk                               236.5      -10.2   FAIL
+
+The full tables are in ``build/own_checks/flat-timing.log`` (not kept).

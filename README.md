@@ -18,19 +18,21 @@ the north edge, the receive FIFO (green) filling the middle, SRF lanes
 (purple) and port registers towards the south edge, control (brown) by the
 west pins.
 
-![Top after routing at latency five: tiles along the south, spine repeaters in the strip above them, spill SRAMs at the north edge](runs/img/icx_final.png)
+![Top after routing at latency five: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final.png)
 
-The routed top at latency five (run `signoff-top-2f04fd6`), drawn with its
+The routed top at latency five (run `signoff-top-65ba645`), drawn with its
 fill cells.
 
 The design is not signed off. RTL freeze is declared at 2145acf (latency
 five, centre register, one hold gate a tile). The tile passes `signoff`
 after a scripted ECO on its routed database (`signoff-tile-842faf1`). The
-top at that RTL is placed within the timing bound, has a balanced clock
-tree, is routed with drc and lvs clean, and fails slack and electrical in
-its whole run (`signoff-top-2f04fd6`): routed detours of spine segments
-beside the centre register and hold on the cluster ports. What is missed is
-listed in `signoff/pending` and below.
+top is rebuilt with a scripted clock trunk, a taller spine strip and a
+denser supply mesh (`top-route-c3d7294`). It routes with drc and lvs clean,
+its static drop passes on both rails, and its whole run fails on slack,
+clocks and electrical (`signoff-top-65ba645`): the sequencer's reset fan-out,
+scan-input hold and a residue of port skew and slew. What is missed is listed
+in `signoff/pending` and below. The figures of the top come from commit
+65ba645 and its build `build/flow/icx`.
 
 ## Targets and results
 
@@ -40,7 +42,10 @@ listed in `signoff/pending` and below.
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +328.8 ps, inbound +177.4 ps at SS from the tile views | `top-place-6273e52` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -717.3 ps on detoured inbound spine segments (open); -38.5 ps after the balanced tree in the flow's view | `signoff-top-2f04fd6`, `top-route-66c11f9` |
+| Core clock at SS, top | 813.8 ps, met | -334.8 ps on the sequencer's reset fan-out (open); the spine inbound -313.5 ps in flat timing | `signoff-top-65ba645`, `top-route-c3d7294` |
+| Hold, top | met at every corner | -39.5 ps at FF on 231 scan inputs (open); the cluster ports, -120.3 ps before, pass | `signoff-top-65ba645` |
+| Spine routed length at global route | every segment within 10% of its placed estimate | 907 of 13,004 nets over, worst 2.1 times (open, three builds) | `top-route-ef7729d` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps and 93.9 ps on 2 pins (open); 98.5 and 207.3 ps before | `signoff-top-65ba645` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -48,9 +53,9 @@ listed in `signoff/pending` and below.
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
-| Static drop, top | 2.0% at full load | 5.21% VDD, 4.52% VSS (open) | `signoff-top-2f04fd6` |
-| Flops behind clock gates | at least 92% | tile 94.9%, top 93.9% | `make metrics-tile`, `make metrics-top` on `top-place-6273e52` |
-| SLVT share | at most 28% per level | tile 6.1%, top 0% | as above |
+| Static drop, top | 2.0% at full load | 1.61% VDD, 1.89% VSS | `signoff-top-65ba645` |
+| Flops behind clock gates | at least 92% | tile 94.9%, top passes (`gate_share: PASS icx`) | `make metrics-tile` on `top-place-6273e52`; `make metrics-top` on `top-route-c3d7294` |
+| SLVT share | at most 28% per level | tile 6.1%, top 4.73% | as above |
 | Idle and partial-load power | at most 15% and 40% of full load | 8.8% and 29.9% of 189.2 mW of standard cells, at latency four; not measured at latency five | `power-ratio` on the 275c916 netlists |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
@@ -107,6 +112,8 @@ cores. You can name the sets with `CI_FLOW_CPUS`, `CI_FUNCTION_CPUS` and
 | `make own-checks` | the project's own checks below, on the built levels |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the own checks |
 | `make bump-sources` | regenerates the top's bump feed points in `signoff/icx.sources.toml` |
+| `make top-eco` | a scripted ECO on the routed top (clock trim, setup resizing, hold buffers) to its final report and GDS |
+| `make handoff`, `make handoff-compare` | the hand-off views of both levels with a manifest, and the tile's Liberty against flat timing per interface |
 
 The project's own checks cover targets that `signoff` does not measure. Each
 one is seen to fail on a planted fault (run records and the scripts' own
@@ -137,25 +144,29 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Open items
 
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause
-(top rows from `signoff-top-2f04fd6`). In short:
+(top rows from `signoff-top-65ba645`). In short:
 
-- Inbound spine segments beside the centre register were detoured in
-  detailed routing (103 fF on a 108 um segment): setup -717.3 ps and 601
-  slew misses. Global routing needed two rounds of extra iterations at
-  x 444 um; the spine nets need protecting there.
-- Hold on the cluster ports into the tiles misses by up to 120 ps at FF:
-  the ports' zero minimum delay meets the derate of the tiles' 740 ps clock
-  path. The register port's aclk-to-clk paths carry about 125 ps of derate,
-  since the two trees share no clock path.
-- The top's static drop is 5.21% VDD, 4.52% VSS against 2.0%.
-- The top's shift simulation, which failed on chain 34 at latency four,
-  passes all 36 chains on the placed top of `top-place-6273e52` (1,245
-  flops on chain 34); the cause of the earlier failure was not found.
-- Flat timing, the power ratios and the IR maps were run at latency four
-  only (`signoff-top-275c916`, `power-ratio` on the 275c916 netlists,
-  `ir-maps-dd7b607`); they need the routed top at latency five. The IR maps
-  at 1.25 times full load failed there: tile 0.63% against 0.5%, top 7.0%
-  against 2.5%.
+- Setup at SS is -334.8 ps on the sequencer's reset, which fans out across
+  the die to the hold registers beside each tile. Flat timing, which the
+  tile's Liberty view does not replace, adds -313.5 ps on the inbound spine
+  and -415.3 ps on the tiles' control ports at SS.
+- Hold misses by up to 39.5 ps at FF on 231 scan inputs. The scripted ECO
+  (`make top-eco`) is written for it and was run only up to its repair on
+  the previous routed top.
+- Port skew is 51.2 ps against 40.7 ps (2 of 7 port registers), clock slew
+  93.9 ps at TT on 2 pins, 613 pins over the slew limit and one over its
+  capacitance.
+- The spine strip still needs extra iterations in global routing, and 907
+  spine nets come out more than 10% longer than placed, in three builds.
+  The next step is a taller strip at the centre only.
+- The shift simulation of the routed top loses two bits on chains 32 and 33
+  (34 of 36 chains pass); the likely cause, a zero-delay race between local
+  trees of different depth, is not proved.
+- The targets check reports the latency-constant probe at the top as a
+  miss (`icx_tile 4+1, none in icx_pkg`).
+- The power ratios and the IR maps were not run on the routed top at
+  latency five; they were run at latency four only (`power-ratio` on the
+  275c916 netlists, `ir-maps-dd7b607`).
 - Mutant survivors that no test kills, each reviewed from the RTL, not
   proved: top 6 (`passes_left_q` moves while stopped and START reloads it),
   25 and tile 97 (a spill request valid that misses a tile's local reset is
