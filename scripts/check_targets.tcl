@@ -414,7 +414,6 @@ proc check_latency {bench_log} {
   }
   foreach {label file pattern} {
     icx_sequencer rtl/top/icx_sequencer.sv {localparam\s+int\s+LATENCY\s*=\s*(\d+)\s*;}
-    icx_tile_recv rtl/tile/icx_tile_recv.sv {parameter\s+int\s+LATENCY\s*=\s*(\d+)}
     reference_model model/icx_ref_pkg.sv {localparam\s+int\s+LATENCY\s*=\s*(\d+)\s*;}
   } {
     set value [rtl_constant $file $pattern]
@@ -440,6 +439,14 @@ proc check_latency {bench_log} {
     if {$base + $stages != $wanted} {
       set good 0
     }
+  }
+  # The receive side takes the tile's figure, not its own default
+  set bound [rtl_constant rtl/tile/icx_tile.sv {icx_tile_recv\s*#\s*\([^;]*\.LATENCY\s*\(\s*(\w+)\s*\)}]
+  if {$bound eq "LATENCY"} {
+    lappend found "icx_tile_recv bound to icx_tile"
+  } else {
+    lappend found "icx_tile_recv [expr {$bound eq "" ? "not bound" : "bound to $bound"}]"
+    set good 0
   }
   if {$package eq ""} {
     lappend found "none in icx_pkg"
