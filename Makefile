@@ -60,7 +60,7 @@ scan-top:
 # Floorplan and structural targets of both levels
 .PHONY: targets
 TARGETS_TILE_DB ?= $(TILE_RESULTS)/base/6_final.odb
-TARGETS_TOP_DB ?= $(TOP_RESULTS)/base/6_final.odb
+TARGETS_TOP_DB ?= $(TOP_RESULTS)/eco/6_final.odb
 TARGETS_BENCH_LOG ?=
 
 targets:
@@ -73,12 +73,13 @@ targets:
 # They read the final databases and the sign-off runs' netlists and SPEF.
 .PHONY: metrics-tile metrics-top power-ratio ir-maps flat-timing
 METRICS_TILE_DB ?= $(TILE_RESULTS)/eco/6_final.odb
-METRICS_TOP_DB ?= $(TOP_RESULTS)/base/6_final.odb
+METRICS_TOP_DB ?= $(TOP_RESULTS)/eco/6_final.odb
 TILE_SIGNOFF ?= build/signoff/icx_tile
 TOP_SIGNOFF ?= build/signoff/icx
 TILE_FINAL_V = $(TILE_SIGNOFF)/layout/final.v
 TOP_FINAL_V = $(TOP_SIGNOFF)/layout/final.v
-POWER_WINDOW = build/power/sim/workload.window
+POWER_DIR ?= build/power
+IR_DIR ?= build/ir
 
 metrics-tile:
 	mkdir -p build/metrics
@@ -92,15 +93,16 @@ metrics-top:
 power-ratio:
 	bash scripts/power_ratio.sh --tile-netlist $(TILE_FINAL_V) \
 	  --tile-spef $(TILE_SIGNOFF)/parasitics/TT.spef \
-	  --top-netlist $(TOP_FINAL_V) --top-spef $(TOP_SIGNOFF)/parasitics/TT.spef
+	  --top-netlist $(TOP_FINAL_V) --top-spef $(TOP_SIGNOFF)/parasitics/TT.spef --out $(POWER_DIR)
 
+# The maps take each cell's full-load power from the last power-ratio run,
+# which must have read the netlists of these same databases.
 ir-maps:
 	status=0; \
 	for level in tile top; do \
-	  database=$(METRICS_TILE_DB); spef=$(TILE_SIGNOFF)/parasitics/TT.spef; \
-	  if [ $$level = top ]; then database=$(METRICS_TOP_DB); spef=$(TOP_SIGNOFF)/parasitics/TT.spef; fi; \
-	  LEVEL=$$level ODB=$$database SPEF=$$spef SAIF=build/power/sim/workload.saif \
-	    WINDOW_NS=$$(awk '{print $$2 - $$1}' $(POWER_WINDOW)) \
+	  database=$(METRICS_TILE_DB); \
+	  if [ $$level = top ]; then database=$(METRICS_TOP_DB); fi; \
+	  LEVEL=$$level ODB=$$database POWER=$(POWER_DIR)/full_load_instances.txt OUT_DIR=$(IR_DIR) \
 	    openroad -exit -no_init -no_splash -threads 1 scripts/ir_maps.tcl || status=1; \
 	done; \
 	exit $$status
@@ -187,8 +189,8 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_TILE_ODB ?= $(TILE_RESULTS)/eco/6_final.odb
 HANDOFF_TILE_GDS ?= $(TILE_RESULTS)/eco/6_final.gds
 HANDOFF_TILE_SIGNOFF ?= build/signoff/icx_tile_eco
-HANDOFF_TOP_ODB ?= $(TOP_RESULTS)/base/6_final.odb
-HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/base/6_final.gds
+HANDOFF_TOP_ODB ?= $(TOP_RESULTS)/eco/6_final.odb
+HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/eco/6_final.gds
 HANDOFF_TOP_SIGNOFF ?= build/signoff/icx
 
 handoff:

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Idle and partial-load power against full load
 #
-# Usage: scripts/power_ratio.sh --tile-netlist V [--tile-spef SPEF]
-#          [--top-netlist V --top-spef SPEF] [--out DIR]
+# Usage: scripts/power_ratio.sh --tile-netlist V --tile-spef SPEF
+#          --top-netlist V --top-spef SPEF [--out DIR]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -31,17 +31,18 @@ idle_target=15
 partial_target=40
 
 # Check the inputs
-if [ -z "$tile_netlist" ]; then
-  echo "power_ratio: FAIL no tile netlist (--tile-netlist)"
-  exit 1
-fi
-for file in "$tile_netlist" "$tile_spef" "$top_netlist" "$top_spef"; do
-  if [ -n "$file" ] && [ ! -s "$file" ]; then
-    echo "power_ratio: FAIL $file is missing or empty"
+for pair in "tile netlist:$tile_netlist" "tile parasitics:$tile_spef" "top netlist:$top_netlist" "top parasitics:$top_spef"; do
+  file=${pair#*:}
+  if [ -z "$file" ]; then
+    echo "power_ratio: FAIL no ${pair%%:*} given"
+    exit 1
+  fi
+  if [ ! -s "$file" ]; then
+    echo "power_ratio: FAIL ${pair%%:*} $file is missing or empty"
     exit 1
   fi
 done
-for tool in verilator sta jq; do
+for tool in verilator sta jq bc; do
   command -v $tool > /dev/null || { echo "power_ratio: FAIL $tool not found"; exit 1; }
 done
 sim=$out/sim
@@ -98,7 +99,7 @@ sources="$sim/cells.sv model/sram/fakeram_256x128.sv model/sram/fakeram7_256x32.
 sources="$sources $(jq -r '.files[], .bench.files[]' design.json | tr '\n' ' ') $sim/window.sv"
 bench=$sim/obj/bench
 if [ ! -x "$bench" ] || [ -n "$(find $sources -newer "$bench" 2>/dev/null)" ]; then
-  echo "power_ratio: building the RTL testbench (about 15 to 30 minutes on one core)"
+  echo "power_ratio: building the RTL testbench (about 8 minutes on one core)"
   rm -rf "$sim/obj"
   if ! verilator --binary --timing --timescale 1ns/1ps --trace-saif -Wno-fatal -Wno-lint -Wno-style \
       -Wno-MULTITOP -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j 1 \
@@ -144,52 +145,64 @@ for workload in workload idle partial; do
 done
 
 # Compute each window's power on the netlists
-sdc=constraints/icx_func.sdc
-if [ -z "$top_netlist" ]; then
-  sdc=constraints/icx_tile_func.sdc
-fi
+# The full-load run also lists every cell's power, which the IR maps read.
 declare -A standard
 rm -f "$out/results.txt.new"
 for workload in workload idle partial; do
   echo "power_ratio: $workload power on the netlists"
   log=$out/$workload.log
-  SAIF=$sim/$workload.saif WINDOW_NS=${window_ns[$workload]} WORKLOAD=$workload SDC=$sdc \
-    TILE_NETLIST=$tile_netlist TILE_SPEF=$tile_spef TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef \
+  instances=""
+  [ $workload = workload ] && instances=$out/full_load_instances.txt
+  SAIF=$sim/$workload.saif WINDOW_NS=${window_ns[$workload]} WORKLOAD=$workload SDC=constraints/icx_func.sdc \
+    TILE_NETLIST=$tile_netlist TILE_SPEF=$tile_spef TOP_NETLIST=$top_netlist TOP_SPEF=$top_spef INSTANCES=$instances \
     sta -no_init -no_splash -threads 1 -exit scripts/power_ratio.tcl > "$log" 2>&1
   status=$?
   grep "^power_ratio:" "$log"
   result=$(grep "^RESULT $workload " "$log")
-  if [ $status -ne 0 ] || [ -z "$result" ]; then
-    echo "power_ratio: FAIL $workload power (exit $status), see $log"
+  levels=$(grep -c "^LEVEL $workload " "$log")
+  if [ $status -ne 0 ] || [ -z "$result" ] || [ "$levels" -ne 9 ]; then
+    echo "power_ratio: FAIL $workload power (exit $status, $levels level lines), see $log"
     exit 1
   fi
   standard[$workload]=$(echo "$result" | awk '{print $4}')
+  grep "^LEVEL $workload " "$log" >> "$out/results.txt.new"
   echo "$result" >> "$out/results.txt.new"
 done
 mv "$out/results.txt.new" "$out/results.txt"
 
-# Report
+# Report each level
+echo
+echo "Power by level in mW, typical corner, from $top_netlist and $tile_netlist"
+echo "Standard cells are logic and clock network, leakage is part of them, and the SRAMs come from their typical view."
+printf "  %-9s %-8s %9s %9s %9s %9s %9s %9s\n" Workload Level logic clock standard leakage SRAMs total
+for workload in workload idle partial; do
+  awk -v workload=$workload '
+    $1 == "LEVEL" && $2 == workload {
+      printf "  %-9s %-8s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f\n", workload, $3, $5, $7, $9, $11, $13, $15
+      if ($3 != "top") {
+        for (field = 5; field <= 15; field += 2) tiles[field] += $field
+      }
+      for (field = 5; field <= 15; field += 2) unit[field] += $field
+    }
+    END {
+      printf "  %-9s %-8s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f\n", workload, "tiles", tiles[5], tiles[7], tiles[9], tiles[11], tiles[13], tiles[15]
+      printf "  %-9s %-8s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f\n", workload, "unit", unit[5], unit[7], unit[9], unit[11], unit[13], unit[15]
+    }' "$out/results.txt"
+done
+
+# Report the ratios
 idle_pct=$(echo "100 * ${standard[idle]} / ${standard[workload]}" | bc -l)
 partial_pct=$(echo "100 * ${standard[partial]} / ${standard[workload]}" | bc -l)
 idle_result=$(echo "$idle_pct <= $idle_target" | bc -l | sed 's/1/PASS/; s/0/FAIL/')
 partial_result=$(echo "$partial_pct <= $partial_target" | bc -l | sed 's/1/PASS/; s/0/FAIL/')
 echo
-echo "Standard-cell power, typical corner, SRAMs left out"
+echo "Standard-cell power of the unit against full load"
 printf "  %-10s %10s %10s %12s %8s %8s\n" Workload "window ns" "power mW" "of full load" target result
 printf "  %-10s %10.1f %10.4f %12s %8s %8s\n" workload "${window_ns[workload]}" "${standard[workload]}" "100.0%" "" ""
 printf "  %-10s %10.1f %10.4f %11.1f%% %8s %8s\n" idle "${window_ns[idle]}" "${standard[idle]}" "$idle_pct" "<=$idle_target%" "$idle_result"
 printf "  %-10s %10.1f %10.4f %11.1f%% %8s %8s\n" partial "${window_ns[partial]}" "${standard[partial]}" "$partial_pct" "<=$partial_target%" "$partial_result"
 echo
 
-missing=""
-[ -z "$top_netlist" ] && missing="$missing top netlist,"
-[ -z "$tile_spef" ] && missing="$missing tile parasitics,"
-[ -n "$top_netlist" ] && [ -z "$top_spef" ] && missing="$missing top parasitics,"
-if [ -n "$missing" ]; then
-  missing=${missing# }
-  echo "power_ratio: FAIL incomplete inputs (${missing%,}), so the targets are not judged"
-  exit 1
-fi
 if [ "$idle_result" != PASS ] || [ "$partial_result" != PASS ]; then
   echo "power_ratio: FAIL"
   exit 1

@@ -1,7 +1,6 @@
 # Testbench activity on a netlist
 
-# Sourced by scripts/power_ratio.tcl and scripts/ir_maps.tcl, in sta or
-# openroad, after the design and its SDC are loaded.
+# Sourced by scripts/power_ratio.tcl after the design and its SDC are loaded.
 
 # Read the toggle counts under icx_tb/dut from a Verilator SAIF file
 # Verilator's SAIF counts T0 and T1 from time zero but toggles only after the
@@ -54,12 +53,22 @@ proc rtl_path {name} {
   return [string map {. /} [regsub {\$[^/]*$} $name {}]]
 }
 
+# Tell an SRAM from a standard cell by its Liberty memory group
+proc is_memory {cell} {
+  global memory_cells
+  set reference [get_property $cell ref_name]
+  if {![info exists memory_cells($reference)]} {
+    set memory_cells($reference) [get_property [get_lib_cells -of_objects $cell] is_memory]
+  }
+  return $memory_cells($reference)
+}
+
 # Annotate input ports, flop outputs, clock gates and SRAMs under one scope
 # Clock gates and SRAMs are instances in the RTL, so their output pins match
 # by name. Every other pin is propagated by the tool from these.
 proc annotate_activity {scope} {
   global activity activity_scale
-  set counts [dict create ports 0 port_hits 0 flops 0 flop_hits 0 pins 0 pin_hits 0]
+  set counts [dict create ports 0 port_hits 0 flops 0 flop_hits 0 flop_misses {} pins 0 pin_hits 0]
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -86,6 +95,7 @@ proc annotate_activity {scope} {
       dict incr counts flops
       set key $scope/[rtl_path $name]
       if {![info exists activity($key)]} {
+        dict lappend counts flop_misses $name
         continue
       }
       lassign $activity($key) toggles duty
@@ -94,7 +104,7 @@ proc annotate_activity {scope} {
         set_power_activity -pins $pin -density [expr {$toggles * $activity_scale}] -duty $pin_duty
       }
       dict incr counts flop_hits
-    } elseif {[string match ICG* $reference] || [get_property $cell is_macro]} {
+    } elseif {[string match ICG* $reference] || [is_memory $cell]} {
       foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
         dict incr counts pins
         set key $scope/[rtl_path $name]/[get_property $pin lib_pin_name]
@@ -107,19 +117,4 @@ proc annotate_activity {scope} {
     }
   }
   return $counts
-}
-
-# Sum the standard cells
-# design_power gives internal, switching, leakage and total for the design,
-# then for sequential, combinational, clock, macro and pad cells.
-proc standard_power {} {
-  set figures [sta::design_power [sta::cmd_scene]]
-  if {[llength $figures] != 24} {
-    error "design_power gave [llength $figures] figures"
-  }
-  set standard 0.0
-  foreach group {1 2 3} {
-    set standard [expr {$standard + [lindex $figures [expr {$group * 4 + 3}]]}]
-  }
-  return [list $standard [lindex $figures 19] [lindex $figures 3]]
 }
