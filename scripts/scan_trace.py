@@ -17,6 +17,7 @@ TOKEN = re.compile(r"""
   | (?P<other>.)
 """, re.VERBOSE | re.DOTALL)
 
+FLOP = re.compile(r"^(SDF|DFF)")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)$")
 
 
@@ -503,11 +504,20 @@ def main():
         lines = ["module %s%s;" % (master, " (%s)" % ", ".join(ports) if ports else "")]
         for port in ports:
             lines.append("  %s %s;" % (cells[twin]["directions"][port], port))
+        # Flop outputs change 10 ps after the clock, since with zero delay a
+        # flop behind a deeper clock tree samples its neighbour's new value.
+        delayed = [port for port in ports
+                   if FLOP.match(master) and cells[twin]["directions"][port] == "output"]
+        for port in delayed:
+            lines.append("  wire %s_model;" % port)
+            lines.append("  assign #0.01 %s = %s_model;" % (port, port))
         if ports:
-            lines.append("  %s twin (%s);" % (twin, ", ".join(".%s(%s)" % (port, port) for port in ports)))
+            lines.append("  %s twin (%s);" % (twin, ", ".join(
+                ".%s(%s)" % (port, port + "_model" if port in delayed else port) for port in ports)))
         lines.append("endmodule")
         wrappers.append("\n".join(lines))
-    Path(args.wrappers).write_text("// Threshold voltage twins of the R cell models\n\n" + "\n\n".join(wrappers) + "\n")
+    Path(args.wrappers).write_text("// Threshold voltage twins of the R cell models\n\n`timescale 1ns/10ps\n\n"
+                                   + "\n\n".join(wrappers) + "\n")
     print("scan_trace: %d cell types, %d mapped to their R model" % (len(masters - set(modules)), len(wrappers)))
     if missing:
         print("scan_trace: cells without a Verilog model, left to the simulator's other sources: %s" % " ".join(missing))
