@@ -2,46 +2,52 @@
 # Top ECO on the routed database, to a final report and GDS
 #
 # Usage: scripts/top_eco.sh [TOP_WORK] [TOP_SIGNOFF]
-# Reads the base variant's routed top and the sign-off parasitics of it,
-# and writes the eco variant (flow/top/eco.tcl), its final report and GDS.
+# Reads the routed top of variant ICX_ECO_FROM (default base) and the
+# sign-off parasitics of it, and writes variant ICX_ECO_VARIANT (default eco)
+# with flow/top/eco.tcl, then its final report and GDS.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${1:-$root/build/flow/icx}")
 signoff_dir=$(realpath -m "${2:-$root/build/signoff/icx}")
 results=$work/results/asap7/icx
-log=$work/logs/asap7/icx/eco/eco.log
+from=${ICX_ECO_FROM:-base}
+variant=${ICX_ECO_VARIANT:-eco}
+log=$work/logs/asap7/icx/$variant/eco.log
 cores=${ORFS_CPUS:-0-7}
 
-for need in "$results/base/6_1_fill.odb" "$results/base/6_1_fill.sdc" \
+for need in "$results/$from/6_1_fill.odb" "$results/$from/6_1_fill.sdc" \
             "$signoff_dir/parasitics/SS.spef" "$signoff_dir/parasitics/FF.spef"; do
   if [ ! -s "$need" ]; then
     echo "top_eco: FAIL missing $need"
     exit 1
   fi
 done
-rm -rf "$results/eco" "$work/logs/asap7/icx/eco" "$work/reports/asap7/icx/eco"
+rm -rf "$results/$variant" "$work/logs/asap7/icx/$variant" "$work/reports/asap7/icx/$variant"
 mkdir -p "$(dirname "$log")"
 
 # The run target pipes through tee, so the log is checked here.
-echo "top_eco: ECO of $results/base on cores $cores"
+echo "top_eco: ECO of $results/$from to $variant on cores $cores"
 ORFS_CPUS=$cores "$root/flow/common/orfs.sh" "$root/flow/top/config.mk" "$work" \
-  FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/top/eco.tcl" RUN_LOG_NAME_STEM=eco \
+  FLOW_VARIANT=$variant RUN_SCRIPT="$root/flow/top/eco.tcl" RUN_LOG_NAME_STEM=eco ICX_ECO_FROM=$from \
   ICX_TOP_SIGNOFF_DIR="$signoff_dir" ICX_ECO_HOLD_MARGIN=${ICX_ECO_HOLD_MARGIN:-2} \
-  ICX_ECO_CLOCK_TOLERANCE=${ICX_ECO_CLOCK_TOLERANCE:-15} run
-if grep -q '^\[ERROR\|^Error' "$log" || [ ! -s "$results/eco/6_1_fill.odb" ]; then
+  ICX_ECO_CLOCK_TOLERANCE=${ICX_ECO_CLOCK_TOLERANCE:-15} ICX_ECO_FAR_SINK=${ICX_ECO_FAR_SINK:-150} \
+  ICX_ECO_PORT_TOLERANCE=${ICX_ECO_PORT_TOLERANCE:-25} ICX_ECO_CLOCK_SLEW=${ICX_ECO_CLOCK_SLEW:-55} ICX_ECO_MAX_WIRE=${ICX_ECO_MAX_WIRE:-100} \
+  ICX_ECO_SETUP_MOVES=${ICX_ECO_SETUP_MOVES:-sizeup,swap,buffer,vt_swap} \
+  ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} run
+if grep -q '^\[ERROR\|^Error' "$log" || [ ! -s "$results/$variant/6_1_fill.odb" ]; then
   grep '^\[ERROR\|^Error' "$log" || true
   echo "top_eco: FAIL the ECO run, see $log"
   exit 1
 fi
 grep 'FLW-090' "$log"
 
-# Final report and GDS of the eco variant
+# Final report and GDS of the new variant
 echo "top_eco: final report and GDS"
 ORFS_CPUS=$cores "$root/flow/common/orfs.sh" "$root/flow/top/config.mk" "$work" \
-  FLOW_VARIANT=eco do-6_report do-gds
+  FLOW_VARIANT=$variant do-6_report do-gds
 for file in 6_final.odb 6_final.gds 6_final.v; do
-  if [ ! -s "$results/eco/$file" ]; then
-    echo "top_eco: FAIL no $file in the eco variant"
+  if [ ! -s "$results/$variant/$file" ]; then
+    echo "top_eco: FAIL no $file in the $variant variant"
     exit 1
   fi
 done

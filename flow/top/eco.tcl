@@ -1,18 +1,9 @@
 # Top ECO on the routed database
 
-# Run by 'make top-eco' through the flow's run target with FLOW_VARIANT=eco.
-# Reads the routed top of the base variant with the sign-off parasitics of
-# it at both corners, and writes the eco variant's 6_1_fill.odb for the final
-# report and GDS.
-#
-# 1. Clock trim: each local tree whose registers arrive more than the
-#    tolerance ahead of the tiles' registers at SS gets delay buffers ahead
-#    of its root, since the balance pass before routing worked on estimates.
-# 2. Timing repair: setup by resizing, then hold at FF with ICX_ECO_HOLD_MARGIN, on the
-#    sign-off parasitics of every net that the ECO leaves alone.
-# Only the new and resized cells move; every touched net is routed again.
+# Only the new and resized cells move, and every touched net is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../base/6_1_fill.odb ../base/6_1_fill.sdc
+set from $::env(ICX_ECO_FROM)
+load_design ../$from/6_1_fill.odb ../$from/6_1_fill.sdc
 set ::clock_tree_built 1
 read_sdc $::env(ICX_SDC_FILE)
 foreach {corner tag} {slow SS fast FF} {
@@ -134,10 +125,300 @@ dict for {name values} $sums {
 }
 utl::info FLW 904 "eco: $trimmed trim buffers"
 
-# 2. Repair setup, then hold
-# Setup repair only resizes: removing buffers crashed in the resizer on
-# this database (UnbufferMove, signal 11).
-repair_timing -setup -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
+# 2. Clock sinks
+# The driving cell and the clock port that a clock pin is reached from
+proc eco_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc eco_clock_port {iterm} {
+  for {set level 0} {$level < 80} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [eco_driver $iterm]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc eco_origin {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc eco_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc eco_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock pins of the top's own registers, gates and SRAMs
+set clock_sinks {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  lappend clock_sinks $iterm
+}
+
+# The longest hop on a clock pin's way up its tree
+proc eco_longest_hop {iterm} {
+  set longest 0.0
+  for {set level 0} {$level < 80} {incr level} {
+    set driver [eco_driver $iterm]
+    if {$driver eq ""} {
+      break
+    }
+    set hop [eco_distance [eco_origin [$iterm getInst]] [eco_origin [$driver getInst]]]
+    set longest [expr {max($longest, $hop)}]
+    set inst [$driver getInst]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]] > 0} {
+      break
+    }
+  }
+  return $longest
+}
+
+# The clock gates on a clock pin's way up its tree
+proc eco_gates {iterm} {
+  set gates {}
+  for {set level 0} {$level < 80} {incr level} {
+    set driver [eco_driver $iterm]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]] > 0} {
+      break
+    }
+  }
+  return $gates
+}
+
+# Leaves: clock nets driven by a buffer that clock registers, with their clock
+set far_limit $::env(ICX_ECO_FAR_SINK)
+set leaves {}
+foreach iterm $clock_sinks {
+  set driver [eco_driver $iterm]
+  if {$driver eq "" || ![eco_is_buffer [$driver getInst]]} continue
+  set net [$iterm getNet]
+  if {[dict exists $leaves [$net getId]]} continue
+  set far [expr {[eco_longest_hop $iterm] > $far_limit}]
+  dict set leaves [$net getId] [list $net [eco_origin [$driver getInst]] [eco_clock_port $iterm] $far [eco_gates $iterm]]
+}
+
+# Far sinks to the nearest near leaf of their clock, behind the same gates
+set moved_far 0
+set emptied {}
+foreach iterm $clock_sinks {
+  set hop [eco_longest_hop $iterm]
+  if {$hop <= $far_limit} continue
+  set driver [eco_driver $iterm]
+  set here [eco_origin [$iterm getInst]]
+  set port [eco_clock_port $iterm]
+  set gates [eco_gates $iterm]
+  set best ""
+  set best_distance 1e9
+  dict for {id leaf} $leaves {
+    lassign $leaf net origin leaf_port far leaf_gates
+    if {$far || $leaf_port ne $port || $leaf_gates ne $gates || $net eq [$iterm getNet]} continue
+    set d [eco_distance $here $origin]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} continue
+  utl::info FLW 910 [format "eco: clock pin %s with a %.0f um hop moved from %s to %s (%.0f um)" \
+    [eco_pin_name $iterm] $hop [[$iterm getNet] getName] [$best getName] $best_distance]
+  $iterm disconnect
+  $iterm connect $best
+  lappend emptied [$driver getInst]
+  incr moved_far
+}
+
+# Buffers left without loads go, with their nets, up the chain
+while {[llength $emptied] > 0} {
+  set next {}
+  foreach inst [lsort -unique $emptied] {
+    set out [$inst findITerm Y]
+    set net [$out getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} continue
+    set input [$inst findITerm A]
+    set upper [eco_driver $input]
+    utl::info FLW 911 "eco: removed unloaded clock buffer [$inst getName]"
+    $out disconnect
+    odb::dbNet_destroy $net
+    $input disconnect
+    odb::dbInst_destroy $inst
+    if {$upper ne "" && [eco_is_buffer [$upper getInst]]} {
+      lappend next [$upper getInst]
+    }
+  }
+  set emptied $next
+}
+utl::info FLW 912 "eco: $moved_far far clock pins moved"
+
+# Port registers: the first or last register of a port's paths
+proc eco_port_registers {} {
+  set registers {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set input [expr {[get_property $port direction] eq "input"}]
+    if {$input} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 64 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 64 \
+        -endpoint_path_count 64 -unique_paths_to_endpoint]
+    }
+    foreach path $paths {
+      # A path's pins run from its end to its start
+      set pin [$path pin]
+      if {!$input} {
+        set pin ""
+        foreach candidate [lreverse [[$path path] pins]] {
+          if {[regexp {/QN?$} [get_full_name $candidate]]} {
+            set pin $candidate
+            break
+          }
+        }
+        if {$pin eq ""} continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL"} {
+        lappend registers $clock
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+set port_groups [dict create]
+foreach iterm [eco_port_registers] {
+  set value [get_property [get_pins [eco_pin_name $iterm]] arrival_max_rise]
+  if {$value eq "" || $value eq "INF"} continue
+  dict lappend port_groups [eco_clock_port $iterm] [list $iterm [expr {double($value)}]]
+}
+set moved_port 0
+dict for {port members} $port_groups {
+  set sum 0.0
+  foreach member $members {
+    set sum [expr {$sum + [lindex $member 1]}]
+  }
+  set mean [expr {$sum / [llength $members]}]
+  utl::info FLW 913 [format "eco: %d port registers of %s, mean %.1f ps at SS" [llength $members] $port $mean]
+  foreach member $members {
+    lassign $member iterm arrival
+    if {$arrival - $mean <= $::env(ICX_ECO_PORT_TOLERANCE)} continue
+    set driver [eco_driver $iterm]
+    if {$driver eq "" || ![eco_is_buffer [$driver getInst]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    utl::info FLW 914 [format "eco: port register %s at %.1f ps moved up from %s to %s" \
+      [eco_pin_name $iterm] $arrival [[$iterm getNet] getName] [$upper getName]]
+    $iterm disconnect
+    $iterm connect $upper
+    incr moved_port
+  }
+}
+utl::info FLW 915 "eco: $moved_port port registers moved up their tree"
+
+# Slow clock pins to the nearest leaf closer than their own
+# A buffer inserted on a clock net here was left off the site grid by the
+# legalizer, so the pin moves instead.
+set slew_limit $::env(ICX_ECO_CLOCK_SLEW)
+set moved_slow 0
+foreach iterm $clock_sinks {
+  set pin [get_pins [eco_pin_name $iterm]]
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || $slew eq "INF" || $slew <= $slew_limit} continue
+  set here [eco_origin [$iterm getInst]]
+  set driver [eco_driver $iterm]
+  set best ""
+  set best_distance [eco_distance $here [eco_origin [$driver getInst]]]
+  set port [eco_clock_port $iterm]
+  set gates [eco_gates $iterm]
+  dict for {id leaf} $leaves {
+    lassign $leaf net origin leaf_port far leaf_gates
+    if {$far || $leaf_port ne $port || $leaf_gates ne $gates || $net eq [$iterm getNet]} continue
+    set d [eco_distance $here $origin]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 918 [format "eco: clock pin %s at %.1f ps slew has no closer leaf" [eco_pin_name $iterm] $slew]
+    continue
+  }
+  utl::info FLW 916 [format "eco: clock pin %s at %.1f ps slew moved to %s (%.0f um)" \
+    [eco_pin_name $iterm] $slew [$best getName] $best_distance]
+  $iterm disconnect
+  $iterm connect $best
+  incr moved_slow
+}
+utl::info FLW 917 "eco: $moved_slow slow clock pins moved"
+
+report_worst_slack -max
+report_worst_slack -min
+if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "clock"} {
+  utl::info FLW 907 "eco: stopped after the clock stage, nothing written"
+  exit
+}
+
+# 3. Design repair
+# Long wires are split as well, since the placement buffering of the
+# control nets left hops of 150 um and more on the routed top.
+repair_design -max_wire_length $::env(ICX_ECO_MAX_WIRE) -verbose
+
+# 4. Repair setup, then hold
+# Setup repair resizes and buffers: removing buffers crashed in the resizer
+# on this database (UnbufferMove, signal 11).
+report_worst_slack -max
+repair_timing -setup -sequence $::env(ICX_ECO_SETUP_MOVES) -skip_last_gasp -verbose
 
 repair_timing -hold -hold_margin $::env(ICX_ECO_HOLD_MARGIN) -max_buffer_percent 20 -verbose
 
@@ -165,7 +446,7 @@ utl::info FLW 908 "eco: $scan_buffers hold buffers at scan inputs"
 
 report_worst_slack -max
 report_worst_slack -min
-if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP)} {
+if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "repair"} {
   utl::info FLW 907 "eco: stopped after repair, nothing written"
   exit
 }
@@ -174,6 +455,12 @@ if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP)} {
 set held {}
 foreach inst [$block getInsts] {
   set id [$inst getId]
+  if {![dict exists $before_cells $id]} {
+    if {[$inst getPlacementStatus] ne "NONE"} {
+      $inst setPlacementStatus PLACED
+    }
+    continue
+  }
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {![dict exists $before_cells $id] || [dict get $before_cells $id] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
@@ -220,4 +507,4 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file join [file dirname $::env(RESULTS_DIR)] base 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force [file join [file dirname $::env(RESULTS_DIR)] $from 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
