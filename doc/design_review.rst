@@ -8,7 +8,8 @@ serious, 9 to 15 minor. Entries 16 to 18 come from a second review of the plan.
 Entries 19 and 20 are faults of the top's first routed build, and 21 to 29
 come from a review of the top's new clock distribution, spine strip and
 grid in ``doc/spec.rst`` against the requirements, with concrete cases
-worked through each.
+worked through each. Entries 30 to 32 are faults of the routed top of
+c3d7294, found while its sign-off misses were traced to their causes.
 The last column names the test or run that covers the entry, and says when
 that run does not exist yet.
 
@@ -272,3 +273,36 @@ that run does not exist yet.
      - minor
      - The tile passes its own clocks check, which judges that window.
      - ``signoff-tile-842faf1``
+   * - 30
+     - Registers join a local clock tree by module, not by place. Two slice
+       registers and one hold-gate register placed at the centre were
+       clocked from slice 0's tap at the west end, over a 430 um wire with a
+       1,158 ps transition at its far buffer.
+     - serious
+     - The routed-top ECO moves every clock pin that hangs on a hop longer
+       than 150 um to the nearest short leaf behind the same gates, and
+       removes the buffers left without loads.
+     - ``make top-eco`` (FLW-0910) on the c3d7294 top; no sign-off run yet
+   * - 31
+     - The control and reset nets from the centre to the end tiles were
+       buffered on the placement estimate only, since the flow repairs
+       nothing after global routing. Routed, they keep hops of 150 um and
+       more, with transitions of up to 1,071 ps at the tile pins and
+       -334.8 ps of setup on the sequencer's reset.
+     - serious
+     - The routed-top ECO repairs slew, capacitance and every wire longer
+       than 100 um on the sign-off parasitics, then setup by resizing and
+       buffering.
+     - ``make top-eco`` on the c3d7294 top; no sign-off run yet
+   * - 32
+     - The tile's timing views give each input one scalar setup value,
+       measured behind the tile SDC's BUFx4 (a 14 ps transition), and no
+       transition limit. The top's sign-off therefore neither sees the slow
+       edges at the tile pins nor charges their delay inside the tile: the
+       control ports read 27 to 172 ps better than in flat timing at SS.
+     - serious
+     - Flat timing (``make flat-timing``) judges the tile port paths with
+       each tile read flat; it is the figure for those paths. Views with
+       transition-indexed setup and a transition limit on every input
+       would let sign-off judge them, and are not built.
+     - ``make flat-timing`` on the final top (own checks)

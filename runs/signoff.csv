@@ -24,6 +24,7 @@ icx_tile,bench_words_per_cycle,8
 icx_tile,cell_area_um2,3255.58
 icx_tile,core_area_um2,4414.1
 icx_tile,die_area_um2,4567.77
+icx_tile,die_aspect,2
 icx_tile,excepted_endpoints,0
 icx_tile,exceptions,4
 icx_tile,hold_slack_ns,0.002116

@@ -11,28 +11,22 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Tile after routing, cells coloured by unit](runs/img/icx_tile_final.png)
+![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final.png)
 
-The routed tile (run `signoff-tile-b086ae4`): spine capture (blue) under
-the north edge, the receive FIFO (green) filling the middle, SRF lanes
-(purple) and port registers towards the south edge, control (brown) by the
-west pins.
-
-![Top after routing at latency five: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final.png)
-
-The routed top at latency five (run `signoff-top-65ba645`), drawn with its
+The routed top (run `signoff-top-65ba645`, commit c3d7294), drawn with its
 fill cells.
 
-The design is not signed off. RTL freeze is declared at 2145acf (latency
-five, centre register, one hold gate a tile). The tile passes `signoff`
-after a scripted ECO on its routed database (`signoff-tile-842faf1`). The
-top is rebuilt with a scripted clock trunk, a taller spine strip and a
-denser supply mesh (`top-route-c3d7294`). It routes with drc and lvs clean,
-its static drop passes on both rails, and its whole run fails on slack,
-clocks and electrical (`signoff-top-65ba645`): the sequencer's reset fan-out,
-scan-input hold and a residue of port skew and slew. What is missed is listed
-in `signoff/pending` and below. The figures of the top come from commit
-65ba645 and its build `build/flow/icx`.
+The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
+after its scripted ECO (`signoff-tile-842faf1`). The top is not signed off.
+Its whole run `signoff-top-65ba645` passes drc, lvs, routing, power and the
+static drop, and fails on slack, clocks and electrical (setup -334.8 ps at
+SS, hold -39.5 ps at FF, port skew, clock slew and transitions). Flat
+timing, which reads every tile copy flat, is the figure for the tile port
+paths, where the tile's views are optimistic (see Open items). A scripted
+ECO of the routed top (`make top-eco`) is written and ran to detailed
+routing; it has no sign-off run yet. Every miss is a row of
+`signoff/pending`. The figures of the top come from commit c3d7294 and its
+build; RTL freeze is at 2145acf.
 
 ## Targets and results
 
@@ -42,10 +36,10 @@ in `signoff/pending` and below. The figures of the top come from commit
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +328.8 ps, inbound +177.4 ps at SS from the tile views | `top-place-6273e52` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -334.8 ps on the sequencer's reset fan-out (open); the spine inbound -313.5 ps in flat timing | `signoff-top-65ba645`, `top-route-c3d7294` |
-| Hold, top | met at every corner | -39.5 ps at FF on 231 scan inputs (open); the cluster ports, -120.3 ps before, pass | `signoff-top-65ba645` |
+| Core clock at SS, top | 813.8 ps, met | -334.8 ps on the sequencer's reset fan-out, -284.9 ps from the centre register into the end tiles, -312.4 ps on the control ports to the end tiles (open); flat timing -415.3 ps on the control ports and -313.5 ps on the spine into the tiles | `signoff-top-65ba645`, `make flat-timing` on it |
+| Hold, top | met at every corner | -39.5 ps at FF on 231 endpoints (121 SRAM inputs, mostly spill SRAM 7, 53 scan inputs, 32 register-port reads, 9 cluster-port inputs) (open) | `signoff-top-65ba645` |
 | Spine routed length at global route | every segment within 10% of its placed estimate | 907 of 13,004 nets over, worst 2.1 times (open, three builds) | `top-route-ef7729d` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps and 93.9 ps on 2 pins (open); 98.5 and 207.3 ps before | `signoff-top-65ba645` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps and 93.9 ps on 2 pins (open); 98.5 and 207.3 ps before the scripted trunk | `signoff-top-65ba645` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -54,9 +48,11 @@ in `signoff/pending` and below. The figures of the top come from commit
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
 | Static drop, top | 2.0% at full load | 1.61% VDD, 1.89% VSS | `signoff-top-65ba645` |
+| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.119% VDD, 1.918% VSS at the worst tile copy | `power-ir-c3d7294` |
 | Flops behind clock gates | at least 92% | tile 94.9%, top passes (`gate_share: PASS icx`) | `make metrics-tile` on `top-place-6273e52`; `make metrics-top` on `top-route-c3d7294` |
+| Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | `scan_shift.sh` on the c3d7294 top and the eco tile (`build/scan_q`) |
 | SLVT share | at most 28% per level | tile 6.1%, top 4.73% | as above |
-| Idle and partial-load power | at most 15% and 40% of full load | 8.8% and 29.9% of 189.2 mW of standard cells, at latency four; not measured at latency five | `power-ratio` on the 275c916 netlists |
+| Idle and partial-load power | at most 15% and 40% of full load | 7.5% and 31.5% of 217.18 mW of standard cells, each tile copy with its own activity | `power-ir-c3d7294` |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
 
@@ -112,7 +108,7 @@ cores. You can name the sets with `CI_FLOW_CPUS`, `CI_FUNCTION_CPUS` and
 | `make own-checks` | the project's own checks below, on the built levels |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the own checks |
 | `make bump-sources` | regenerates the top's bump feed points in `signoff/icx.sources.toml` |
-| `make top-eco` | a scripted ECO on the routed top (clock trim, setup resizing, hold buffers) to its final report and GDS |
+| `make top-eco` | a scripted ECO on the routed top (clock trim and clock-pin moves, slew, capacitance and long-wire repair, setup and hold repair on the sign-off parasitics) to its final report and GDS |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels with a manifest, and the tile's Liberty against flat timing per interface |
 
 The project's own checks cover targets that `signoff` does not measure. Each
@@ -146,27 +142,33 @@ Make `build/` a link to a folder outside the checkout (for example under
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 (top rows from `signoff-top-65ba645`). In short:
 
-- Setup at SS is -334.8 ps on the sequencer's reset, which fans out across
-  the die to the hold registers beside each tile. Flat timing, which the
-  tile's Liberty view does not replace, adds -313.5 ps on the inbound spine
-  and -415.3 ps on the tiles' control ports at SS.
-- Hold misses by up to 39.5 ps at FF on 231 scan inputs. The scripted ECO
-  (`make top-eco`) is written for it and was run only up to its repair on
-  the previous routed top.
-- Port skew is 51.2 ps against 40.7 ps (2 of 7 port registers), clock slew
-  93.9 ps at TT on 2 pins, 613 pins over the slew limit and one over its
-  capacitance.
+- Setup at SS misses by up to 334.8 ps on 711 endpoints. The control and
+  reset nets from the centre to the end tiles were buffered on the
+  placement estimate only, and routed they keep hops of 150 um and more.
+  The scripted ECO on the routed top (`make top-eco`) repairs slew,
+  capacitance and long wires on the sign-off parasitics, then setup and
+  hold. On the sign-off parasitics before its routing it took setup from
+  -334.8 to -107.4 ps and hold from -52.0 to -32.0 ps with both corners
+  loaded. Its detailed routing had 46,927 violations after the first pass
+  (57 minutes on 6 threads), and it has no sign-off run yet.
+- The tile's views give each input one setup value, measured behind a
+  BUFx4, and no transition limit. The top's sign-off therefore misses the
+  slow edges (up to 1,071 ps) that the long control nets deliver at the
+  tile pins, and reads those paths 27 to 172 ps better than flat timing.
+  Flat timing is the figure for the tile port paths. Views indexed by
+  transition, with a limit on every input, are not built.
+- Hold misses by up to 39.5 ps at FF on 231 endpoints, port skew is
+  51.2 ps against 40.7 ps, clock slew 93.9 ps at TT on 2 pins, 613 pins are
+  over the slew limit and one over its capacitance. The ECO addresses each
+  (far clock pins moved to near leaves, the late port registers moved up
+  their tree, slow clock pins moved to closer leaves).
 - The spine strip still needs extra iterations in global routing, and 907
   spine nets come out more than 10% longer than placed, in three builds.
   The next step is a taller strip at the centre only.
-- The shift simulation of the routed top loses two bits on chains 32 and 33
-  (34 of 36 chains pass); the likely cause, a zero-delay race between local
-  trees of different depth, is not proved.
-- The targets check reports the latency-constant probe at the top as a
-  miss (`icx_tile 4+1, none in icx_pkg`).
-- The power ratios and the IR maps were not run on the routed top at
-  latency five; they were run at latency four only (`power-ratio` on the
-  275c916 netlists, `ir-maps-dd7b607`).
+- Registers join local clock trees by module, so two slice registers and a
+  hold-gate register placed at the centre were clocked from a tap at the
+  west end over a 430 um wire (`doc/design_review.rst`, entry 30). The ECO
+  moves them; `flow/top/clock_tree.tcl` still assigns by module.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
   proved: top 6 (`passes_left_q` moves while stopped and START reloads it),
   25 and tile 97 (a spill request valid that misses a tile's local reset is
@@ -174,3 +176,6 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   only keeps an enable high), tile 105 (the root gate enable, power only)
   and tile 108 (the send register loads while ready is low with no visible
   effect).
+- A run of `make signoff` from a clean checkout takes longer than a working
+  session (the top's detailed routing alone took 2 h 17 min on 8 threads)
+  and has not been run on this commit.
