@@ -6,11 +6,15 @@ patience = 3
 # Clocks), so paths between them are timed as synchronous
 related_clocks = [["aclk", "clk"]]
 
+# The top's layout variant: eco after make top-eco, base before it
+[vars]
+variant = "eco"
+
 # Layout flow results (make top, then make top-eco)
 [files]
 synth = "build/flow/icx/results/asap7/icx/base/1_2_yosys.v"
-odb = "build/flow/icx/results/asap7/icx/eco/6_final.odb"
-gds = "build/flow/icx/results/asap7/icx/eco/6_final.gds"
+odb = "build/flow/icx/results/asap7/icx/$variant/6_final.odb"
+gds = "build/flow/icx/results/asap7/icx/$variant/6_final.gds"
 
 # Platform SRAMs, simulated with the project's own models
 [[macro]]

@@ -63,6 +63,20 @@ every cycle with the SRF lanes streaming both ways while four clusters are
 stalled, so four spill SRAMs are written every cycle, over a window that ends
 before they fill (spill-write duty 0.495).
 
+## Release 1.0
+
+Release 1.0 is the commit that the annotated tag `v1.0` marks. It is
+released from the best routed databases, and closure is not complete:
+
+| Level | Database | Run | Verdict |
+|---|---|---|---|
+| `icx_tile` | eco variant of the routed tile, commit 842faf1 | `signoff run --release` (`release-tile-30e8a2d`) | SIGNOFF PASS, 28 passed |
+| `icx` | base variant of the routed top, commit c3d7294 | whole run `signoff-top-65ba645` | SIGNOFF FAIL on slack, clocks and electrical; no release run |
+
+`make handoff` was run on these databases, and `make handoff-compare` fails on five paths that meet in the tile's Liberty view and miss flat (record `handoff-c3d7294`). A run
+of `make signoff` and `make handoff` from a clean checkout with an empty
+build link was not run: the top alone takes longer than a working session.
+
 ## Tools
 
 You need these on the machine, as installed:
