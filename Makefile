@@ -6,6 +6,9 @@ TILE_WORK := build/flow/icx_tile
 TOP_WORK := build/flow/icx
 TILE_RESULTS := $(TILE_WORK)/results/asap7/icx_tile
 TOP_RESULTS := $(TOP_WORK)/results/asap7/icx
+# The top's layout variant that sign-off and the checks read: base, or eco
+# once make top-eco has routed clean
+TOP_VARIANT ?= base
 
 .PHONY: help lock bench bench-tile mutants mutants-tile model \
         tile-synth tile-place tile-ci top-synth top-place \
@@ -60,7 +63,7 @@ scan-top:
 # Floorplan and structural targets of both levels
 .PHONY: targets
 TARGETS_TILE_DB ?= $(TILE_RESULTS)/base/6_final.odb
-TARGETS_TOP_DB ?= $(TOP_RESULTS)/eco/6_final.odb
+TARGETS_TOP_DB ?= $(TOP_RESULTS)/$(TOP_VARIANT)/6_final.odb
 TARGETS_BENCH_LOG ?=
 
 targets:
@@ -73,7 +76,7 @@ targets:
 # They read the final databases and the sign-off runs' netlists and SPEF.
 .PHONY: metrics-tile metrics-top power-ratio ir-maps flat-timing
 METRICS_TILE_DB ?= $(TILE_RESULTS)/eco/6_final.odb
-METRICS_TOP_DB ?= $(TOP_RESULTS)/eco/6_final.odb
+METRICS_TOP_DB ?= $(TOP_RESULTS)/$(TOP_VARIANT)/6_final.odb
 TILE_SIGNOFF ?= build/signoff/icx_tile
 TOP_SIGNOFF ?= build/signoff/icx
 TILE_FINAL_V = $(TILE_SIGNOFF)/layout/final.v
@@ -173,7 +176,7 @@ signoff-tile:
 	signoff run signoff/icx_tile.toml -j $(JOBS) --out build/signoff/icx_tile
 
 signoff-top:
-	signoff run signoff/icx.toml -j $(JOBS) --out build/signoff/icx
+	signoff run signoff/icx.toml -D variant=$(TOP_VARIANT) -j $(JOBS) --out build/signoff/icx
 
 # The project's own checks of targets that sign-off does not measure
 own-checks:
@@ -189,8 +192,8 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_TILE_ODB ?= $(TILE_RESULTS)/eco/6_final.odb
 HANDOFF_TILE_GDS ?= $(TILE_RESULTS)/eco/6_final.gds
 HANDOFF_TILE_SIGNOFF ?= build/signoff/icx_tile_eco
-HANDOFF_TOP_ODB ?= $(TOP_RESULTS)/eco/6_final.odb
-HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/eco/6_final.gds
+HANDOFF_TOP_ODB ?= $(TOP_RESULTS)/$(TOP_VARIANT)/6_final.odb
+HANDOFF_TOP_GDS ?= $(TOP_RESULTS)/$(TOP_VARIANT)/6_final.gds
 HANDOFF_TOP_SIGNOFF ?= build/signoff/icx
 
 handoff:

@@ -229,6 +229,16 @@ does not give the figure.
      - 
      - 
      - top-route-ef7729d
+   * - ``top-eco-c3d7294``
+     - top
+     - ECO to detailed routing (stopped in the third pass, DRT-1231)
+     - -107.4 (sign-off parasitics and estimates, before routing)
+     - 
+     - -32.0 (both corners loaded)
+     - 
+     - 3,700 after the second pass
+     - 
+     - top-eco-c3d7294
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.

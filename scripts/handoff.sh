@@ -16,8 +16,8 @@ tile_gds=${TILE_GDS:-$root/build/flow/icx_tile/results/asap7/icx_tile/eco/6_fina
 tile_signoff=${TILE_SIGNOFF:-$root/build/signoff/icx_tile_eco}
 tile_fallback=${TILE_SIGNOFF_FALLBACK:-$root/build/signoff/icx_tile}
 tile_config=${TILE_CONFIG:-$root/signoff/icx_tile.toml}
-top_odb=${TOP_ODB:-$root/build/flow/icx/results/asap7/icx/eco/6_final.odb}
-top_gds=${TOP_GDS:-$root/build/flow/icx/results/asap7/icx/eco/6_final.gds}
+top_odb=${TOP_ODB:-$root/build/flow/icx/results/asap7/icx/base/6_final.odb}
+top_gds=${TOP_GDS:-$root/build/flow/icx/results/asap7/icx/base/6_final.gds}
 top_signoff=${TOP_SIGNOFF:-$root/build/signoff/icx}
 top_config=${TOP_CONFIG:-$root/signoff/icx.toml}
 

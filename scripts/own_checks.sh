@@ -9,7 +9,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 tile_db=build/flow/icx_tile/results/asap7/icx_tile/eco/6_final.odb
-top_db=build/flow/icx/results/asap7/icx/eco/6_final.odb
+top_db=build/flow/icx/results/asap7/icx/${TOP_VARIANT:-base}/6_final.odb
 mkdir -p build/own_checks
 failed=()
 

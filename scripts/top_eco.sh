@@ -32,6 +32,7 @@ ORFS_CPUS=$cores "$root/flow/common/orfs.sh" "$root/flow/top/config.mk" "$work" 
   ICX_TOP_SIGNOFF_DIR="$signoff_dir" ICX_ECO_HOLD_MARGIN=${ICX_ECO_HOLD_MARGIN:-2} \
   ICX_ECO_CLOCK_TOLERANCE=${ICX_ECO_CLOCK_TOLERANCE:-15} ICX_ECO_FAR_SINK=${ICX_ECO_FAR_SINK:-150} \
   ICX_ECO_PORT_TOLERANCE=${ICX_ECO_PORT_TOLERANCE:-25} ICX_ECO_CLOCK_SLEW=${ICX_ECO_CLOCK_SLEW:-55} ICX_ECO_MAX_WIRE=${ICX_ECO_MAX_WIRE:-100} \
+  ICX_ECO_NEIGHBOUR=${ICX_ECO_NEIGHBOUR:-0.5} \
   ICX_ECO_SETUP_MOVES=${ICX_ECO_SETUP_MOVES:-sizeup,swap,buffer,vt_swap} \
   ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} run
 if grep -q '^\[ERROR\|^Error' "$log" || [ ! -s "$results/$variant/6_1_fill.odb" ]; then

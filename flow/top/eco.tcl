@@ -191,30 +191,9 @@ foreach pin [sta::all_registers -clock_pins] {
   lappend clock_sinks $iterm
 }
 
-# The longest hop on a clock pin's way up its tree
-proc eco_longest_hop {iterm} {
+# The longest hop and the clock gates on a clock pin's way up its tree
+proc eco_tree_path {iterm} {
   set longest 0.0
-  for {set level 0} {$level < 80} {incr level} {
-    set driver [eco_driver $iterm]
-    if {$driver eq ""} {
-      break
-    }
-    set hop [eco_distance [eco_origin [$iterm getInst]] [eco_origin [$driver getInst]]]
-    set longest [expr {max($longest, $hop)}]
-    set inst [$driver getInst]
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} {
-      set iterm [$inst findITerm CLK]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]] > 0} {
-      break
-    }
-  }
-  return $longest
-}
-
-# The clock gates on a clock pin's way up its tree
-proc eco_gates {iterm} {
   set gates {}
   for {set level 0} {$level < 80} {incr level} {
     set driver [eco_driver $iterm]
@@ -222,6 +201,8 @@ proc eco_gates {iterm} {
       break
     }
     set inst [$driver getInst]
+    set hop [eco_distance [eco_origin [$iterm getInst]] [eco_origin $inst]]
+    set longest [expr {max($longest, $hop)}]
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
       lappend gates [$inst getName]
     }
@@ -233,7 +214,15 @@ proc eco_gates {iterm} {
       break
     }
   }
-  return $gates
+  return [list $longest $gates]
+}
+
+proc eco_longest_hop {iterm} {
+  return [lindex [eco_tree_path $iterm] 0]
+}
+
+proc eco_gates {iterm} {
+  return [lindex [eco_tree_path $iterm] 1]
 }
 
 # Leaves: clock nets driven by a buffer that clock registers, with their clock
@@ -248,27 +237,34 @@ foreach iterm $clock_sinks {
   dict set leaves [$net getId] [list $net [eco_origin [$driver getInst]] [eco_clock_port $iterm] $far [eco_gates $iterm]]
 }
 
-# Far sinks to the nearest near leaf of their clock, behind the same gates
+# The nearest short leaf of a clock pin's clock, behind the same gates and
+# closer than the given distance, as a net and its distance
+proc eco_nearest_leaf {iterm leaves within} {
+  set here [eco_origin [$iterm getInst]]
+  set port [eco_clock_port $iterm]
+  set gates [eco_gates $iterm]
+  set best ""
+  set best_distance $within
+  dict for {id leaf} $leaves {
+    lassign $leaf net origin leaf_port far leaf_gates
+    if {$far || $leaf_port ne $port || $leaf_gates ne $gates || $net eq [$iterm getNet]} continue
+    set distance [eco_distance $here $origin]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Far sinks to the nearest short leaf of their clock
 set moved_far 0
 set emptied {}
 foreach iterm $clock_sinks {
   set hop [eco_longest_hop $iterm]
   if {$hop <= $far_limit} continue
   set driver [eco_driver $iterm]
-  set here [eco_origin [$iterm getInst]]
-  set port [eco_clock_port $iterm]
-  set gates [eco_gates $iterm]
-  set best ""
-  set best_distance 1e9
-  dict for {id leaf} $leaves {
-    lassign $leaf net origin leaf_port far leaf_gates
-    if {$far || $leaf_port ne $port || $leaf_gates ne $gates || $net eq [$iterm getNet]} continue
-    set d [eco_distance $here $origin]
-    if {$d < $best_distance} {
-      set best $net
-      set best_distance $d
-    }
-  }
+  lassign [eco_nearest_leaf $iterm $leaves 1e9] best best_distance
   if {$best eq ""} continue
   utl::info FLW 910 [format "eco: clock pin %s with a %.0f um hop moved from %s to %s (%.0f um)" \
     [eco_pin_name $iterm] $hop [[$iterm getNet] getName] [$best getName] $best_distance]
@@ -375,21 +371,9 @@ foreach iterm $clock_sinks {
   set pin [get_pins [eco_pin_name $iterm]]
   set slew [get_property $pin slew_max_rise]
   if {$slew eq "" || $slew eq "INF" || $slew <= $slew_limit} continue
-  set here [eco_origin [$iterm getInst]]
   set driver [eco_driver $iterm]
-  set best ""
-  set best_distance [eco_distance $here [eco_origin [$driver getInst]]]
-  set port [eco_clock_port $iterm]
-  set gates [eco_gates $iterm]
-  dict for {id leaf} $leaves {
-    lassign $leaf net origin leaf_port far leaf_gates
-    if {$far || $leaf_port ne $port || $leaf_gates ne $gates || $net eq [$iterm getNet]} continue
-    set d [eco_distance $here $origin]
-    if {$d < $best_distance} {
-      set best $net
-      set best_distance $d
-    }
-  }
+  set own [eco_distance [eco_origin [$iterm getInst]] [eco_origin [$driver getInst]]]
+  lassign [eco_nearest_leaf $iterm $leaves $own] best best_distance
   if {$best eq ""} {
     utl::warn FLW 918 [format "eco: clock pin %s at %.1f ps slew has no closer leaf" [eco_pin_name $iterm] $slew]
     continue
@@ -472,9 +456,46 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# Cells beside a new or resized cell in its row
+# A routed pin beside a new cell can lose its access point, which stopped
+# detailed routing in its third pass (DRT-1231), so the nets of those cells
+# are routed again too.
+set reach [expr {round($::env(ICX_ECO_NEIGHBOUR) * $dbu)}]
+set bin [expr {10 * $dbu}]
+set buckets [dict create]
+set changed_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set id [$inst getId]
+  if {![dict exists $before_cells $id] || [dict get $before_cells $id] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend buckets "[$box yMin],$x" $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set low [expr {[$box xMin] - $reach}]
+  set high [expr {[$box xMax] + $reach}]
+  for {set x [expr {max(0, $low) / $bin}]} {$x <= $high / $bin} {incr x} {
+    set key "[$box yMin],$x"
+    if {![dict exists $buckets $key]} continue
+    foreach other [dict get $buckets $key] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $low && [$other_box xMin] <= $high} {
+        dict set neighbours [$other getId] 1
+      }
+    }
+  }
+}
+utl::info FLW 919 "eco: [llength $changed_insts] new or resized cells, [dict size $neighbours] cells beside them or themselves"
+
 # Route the touched nets again
-# A net is touched when its pins changed, or when one of its cells was
-# resized or is new.
+# A net is touched when its pins changed, or when one of its cells is new,
+# resized or beside a new or resized cell.
 set touched 0
 foreach net [$block getNets] {
   set pins {}
@@ -482,7 +503,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     lappend pins [$iterm getId]
     set id [[$iterm getInst] getId]
-    if {![dict exists $before_cells $id] || [dict get $before_cells $id] ne [[[$iterm getInst] getMaster] getName]} {
+    if {[dict exists $neighbours $id]} {
       set changed 1
     }
   }
@@ -500,6 +521,10 @@ foreach net [$block getNets] {
 utl::info FLW 905 "eco: $touched nets routed again"
 global_connect
 global_route -end_incremental
+if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "route"} {
+  utl::info FLW 907 "eco: stopped before detailed routing, nothing written"
+  exit
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 filler_placement $::env(FILL_CELLS)

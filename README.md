@@ -23,8 +23,10 @@ static drop, and fails on slack, clocks and electrical (setup -334.8 ps at
 SS, hold -39.5 ps at FF, port skew, clock slew and transitions). Flat
 timing, which reads every tile copy flat, is the figure for the tile port
 paths, where the tile's views are optimistic (see Open items). A scripted
-ECO of the routed top (`make top-eco`) is written and ran to detailed
-routing; it has no sign-off run yet. Every miss is a row of
+ECO of the routed top (`make top-eco`) repairs most of these misses on the
+sign-off parasitics, but its detailed routing stopped in the third pass on a
+pin left without an access point, so it has no routed database and no
+sign-off run. Every miss is a row of
 `signoff/pending`. The figures of the top come from commit c3d7294 and its
 build; RTL freeze is at 2145acf.
 
@@ -120,7 +122,7 @@ cores. You can name the sets with `CI_FLOW_CPUS`, `CI_FUNCTION_CPUS` and
 | `make tile-abstract` | the routed tile's LEF and one Liberty view per corner, each in a session of its own |
 | `make signoff-tile`, `make signoff-top` | a full `signoff run` of each level |
 | `make own-checks` | the project's own checks below, on the built levels |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the own checks; with `TOP_VARIANT=eco` the top's ECO too |
 | `make bump-sources` | regenerates the top's bump feed points in `signoff/icx.sources.toml` |
 | `make top-eco` | a scripted ECO on the routed top (clock trim and clock-pin moves, slew, capacitance and long-wire repair, setup and hold repair on the sign-off parasitics) to its final report and GDS |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels with a manifest, and the tile's Liberty against flat timing per interface |
@@ -163,8 +165,12 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   capacitance and long wires on the sign-off parasitics, then setup and
   hold. On the sign-off parasitics before its routing it took setup from
   -334.8 to -107.4 ps and hold from -52.0 to -32.0 ps with both corners
-  loaded. Its detailed routing had 46,927 violations after the first pass
-  (57 minutes on 6 threads), and it has no sign-off run yet.
+  loaded. Its detailed routing of 12,081 nets went from 46,927 violations
+  after the first pass (57 minutes on 6 threads) to 3,700 after the second,
+  and stopped in the third on `g_slice[4].u_slice.request_data_q[11]/SI`
+  (DRT-1231, no access point) after 2 h 45 min. The ECO now also routes
+  again every net of the cells beside a new or resized cell; that run has
+  been taken to global routing only.
 - The tile's views give each input one setup value, measured behind a
   BUFx4, and no transition limit. The top's sign-off therefore misses the
   slow edges (up to 1,071 ps) that the long control nets deliver at the
