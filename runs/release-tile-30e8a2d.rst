@@ -40,6 +40,4 @@ with ``--release`` in one run is refused by the command.
    * - Lines, branches, mutants, control mutants
      - 100%, 100%, 100%, 85%
 
-The top has no release run: its whole run ``signoff-top-65ba645`` fails on
-slack, clocks and electrical, so a release run of it would fail on the same
-items, and the routed ECO of the top has no whole run yet.
+The top's release run is ``release-top-a50d6ad``.

@@ -6,9 +6,9 @@ patience = 3
 # Clocks), so paths between them are timed as synchronous
 related_clocks = [["aclk", "clk"]]
 
-# The top's layout variant: eco after make top-eco, base before it
+# The top's layout variant: base, or eco once make top-eco has routed clean
 [vars]
-variant = "eco"
+variant = "base"
 
 # Layout flow results (make top, then make top-eco)
 [files]

@@ -52,8 +52,9 @@ build; RTL freeze is at 2145acf.
 | Static drop, top | 2.0% at full load | 1.61% VDD, 1.89% VSS | `signoff-top-65ba645` |
 | Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.119% VDD, 1.918% VSS at the worst tile copy | `power-ir-c3d7294` |
 | Flops behind clock gates | at least 92% | tile 94.9%, top passes (`gate_share: PASS icx`) | `make metrics-tile` on `top-place-6273e52`; `make metrics-top` on `top-route-c3d7294` |
-| Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | `scan_shift.sh` on the c3d7294 top and the eco tile (`build/scan_q`) |
 | SLVT share | at most 28% per level | tile 6.1%, top 4.73% | as above |
+| Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | `make targets` on the base tile and the c3d7294 top (commit 3da73b0) |
+| Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | `scan_shift.sh` on the c3d7294 top and the eco tile (`build/scan_q`) |
 | Idle and partial-load power | at most 15% and 40% of full load | 7.5% and 31.5% of 217.18 mW of standard cells, each tile copy with its own activity | `power-ir-c3d7294` |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
@@ -73,10 +74,12 @@ released from the best routed databases, and closure is not complete:
 | Level | Database | Run | Verdict |
 |---|---|---|---|
 | `icx_tile` | eco variant of the routed tile, commit 842faf1 | `signoff run --release` (`release-tile-30e8a2d`) | SIGNOFF PASS, 28 passed |
-| `icx` | base variant of the routed top, commit c3d7294 | whole run `signoff-top-65ba645` | SIGNOFF FAIL on slack, clocks and electrical; no release run |
+| `icx` | base variant of the routed top, commit c3d7294 | `signoff run --release` (`release-top-a50d6ad`) | SIGNOFF FAIL, 27 passed; slack, clocks and electrical fail |
 
-`make handoff` was run on these databases, and `make handoff-compare` fails on five paths that meet in the tile's Liberty view and miss flat (record `handoff-c3d7294`). A run
-of `make signoff` and `make handoff` from a clean checkout with an empty
+`make handoff` was run on these databases, and `make handoff-compare`
+fails on five paths that meet in the tile's Liberty view and miss flat
+(record `handoff-c3d7294`). A run of `make signoff` and `make handoff` from
+a clean checkout with an empty
 build link was not run: the top alone takes longer than a working session.
 
 ## Tools
