@@ -68,7 +68,7 @@ before they fill (spill-write duty 0.495).
 
 ## Release 1.0
 
-Release 1.0 is the commit that the annotated tag `v1.0` marks. It is
+Release 1.0 is commit 076dcdb, which the annotated tag `v1.0` marks. It is
 released from the best routed databases, and closure is not complete:
 
 | Level | Database | Run | Verdict |
