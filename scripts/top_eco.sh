@@ -22,25 +22,38 @@ for need in "$results/$from/6_1_fill.odb" "$results/$from/6_1_fill.sdc" \
     exit 1
   fi
 done
-rm -rf "$results/$variant" "$work/logs/asap7/icx/$variant" "$work/reports/asap7/icx/$variant"
+# ICX_ECO_RESUME names a checkpoint in the variant's results (such as
+# 5_eco_grt.odb) to resume at detailed routing; the variant is kept then.
+if [ -n "${ICX_ECO_RESUME:-}" ]; then
+  if [ ! -s "$results/$variant/$ICX_ECO_RESUME" ]; then
+    echo "top_eco: FAIL missing checkpoint $results/$variant/$ICX_ECO_RESUME"
+    exit 1
+  fi
+  log=$work/logs/asap7/icx/$variant/eco_resume.log
+  mv -f "$work/logs/asap7/icx/$variant/eco.log" "$work/logs/asap7/icx/$variant/eco_before_resume.log" 2>/dev/null || true
+else
+  rm -rf "$results/$variant" "$work/logs/asap7/icx/$variant" "$work/reports/asap7/icx/$variant"
+fi
 mkdir -p "$(dirname "$log")"
 
 # The run target pipes through tee, so the log is checked here.
 echo "top_eco: ECO of $results/$from to $variant on cores $cores"
 ORFS_CPUS=$cores "$root/flow/common/orfs.sh" "$root/flow/top/config.mk" "$work" \
-  FLOW_VARIANT=$variant RUN_SCRIPT="$root/flow/top/eco.tcl" RUN_LOG_NAME_STEM=eco ICX_ECO_FROM=$from \
+  FLOW_VARIANT=$variant RUN_SCRIPT="$root/flow/top/eco.tcl" ICX_ECO_FROM=$from \
   ICX_TOP_SIGNOFF_DIR="$signoff_dir" ICX_ECO_HOLD_MARGIN=${ICX_ECO_HOLD_MARGIN:-2} \
   ICX_ECO_CLOCK_TOLERANCE=${ICX_ECO_CLOCK_TOLERANCE:-15} ICX_ECO_FAR_SINK=${ICX_ECO_FAR_SINK:-150} \
   ICX_ECO_PORT_TOLERANCE=${ICX_ECO_PORT_TOLERANCE:-25} ICX_ECO_CLOCK_SLEW=${ICX_ECO_CLOCK_SLEW:-55} ICX_ECO_MAX_WIRE=${ICX_ECO_MAX_WIRE:-100} \
   ICX_ECO_NEIGHBOUR=${ICX_ECO_NEIGHBOUR:-0.5} \
   ICX_ECO_SETUP_MOVES=${ICX_ECO_SETUP_MOVES:-sizeup,swap,buffer,vt_swap} \
-  ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} run
+  ICX_ECO_REROUTE_ALL=${ICX_ECO_REROUTE_ALL:-1} ICX_ECO_ROUTE_ROUNDS=${ICX_ECO_ROUTE_ROUNDS:-64} \
+  ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} ${ICX_ECO_RESUME:+ICX_ECO_RESUME=$ICX_ECO_RESUME} \
+  RUN_LOG_NAME_STEM=$(basename "$log" .log) run
 if grep -q '^\[ERROR\|^Error' "$log" || [ ! -s "$results/$variant/6_1_fill.odb" ]; then
   grep '^\[ERROR\|^Error' "$log" || true
   echo "top_eco: FAIL the ECO run, see $log"
   exit 1
 fi
-grep 'FLW-090' "$log"
+grep 'FLW-90\|FLW-92' "$log" || true
 
 # Final report and GDS of the new variant
 echo "top_eco: final report and GDS"

@@ -3,6 +3,58 @@
 # Only the new and resized cells move, and every touched net is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 set from $::env(ICX_ECO_FROM)
+
+# Detailed routing in rounds
+# Each round ends in a checkpoint, so that a stop in a later pass (DRT-1231,
+# a pin without access point) costs one round: the nets of that pin's cell
+# lose their wires, and the round runs again from the checkpoint.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  set rounds [split $::env(ICX_ECO_ROUTE_ROUNDS) ,]
+  set round 0
+  set retries 0
+  while {$round < [llength $rounds]} {
+    set end_iter [lindex $rounds $round]
+    utl::info FLW 920 "eco: detailed routing round [expr {$round + 1}], to pass $end_iter"
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $end_iter -verbose 1} message]
+    if {!$failed} {
+      orfs_write_db $::env(RESULTS_DIR)/5_eco_route_[expr {$round + 1}].odb
+      incr round
+      continue
+    }
+    if {![regexp {Pin (\S+)/[^/ ]+ does not have access point} $message -> inst_name] || [incr retries] > 3} {
+      utl::error FLW 921 "eco: detailed routing stopped: $message"
+    }
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 922 "eco: no cell $inst_name after DRT-1231"
+    }
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr nets
+    }
+    utl::warn FLW 923 "eco: DRT-1231 on [$inst getName], $nets of its nets lose their wires, round [expr {$round + 1}] again"
+  }
+}
+
+if {[info exists ::env(ICX_ECO_RESUME)]} {
+  # Resume at detailed routing from a checkpoint of an earlier run
+  load_design $::env(ICX_ECO_RESUME) ../$from/6_1_fill.sdc
+  eco_detailed_route
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force [file join [file dirname $::env(RESULTS_DIR)] $from 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
 load_design ../$from/6_1_fill.odb ../$from/6_1_fill.sdc
 set ::clock_tree_built 1
 read_sdc $::env(ICX_SDC_FILE)
@@ -495,7 +547,10 @@ utl::info FLW 919 "eco: [llength $changed_insts] new or resized cells, [dict siz
 
 # Route the touched nets again
 # A net is touched when its pins changed, or when one of its cells is new,
-# resized or beside a new or resized cell.
+# resized or beside a new or resized cell. With ICX_ECO_REROUTE_ALL every
+# signal net loses its wires and is routed from its guides: on this top the
+# router's first pass over the kept wires took longer (57 min, 46,927
+# violations) than the whole top's first pass (38 min, 9,918).
 set touched 0
 foreach net [$block getNets] {
   set pins {}
@@ -508,6 +563,9 @@ foreach net [$block getNets] {
     }
   }
   if {![dict exists $before_pins [$net getId]] || [dict get $before_pins [$net getId]] ne [lsort -integer $pins]} {
+    set changed 1
+  }
+  if {$::env(ICX_ECO_REROUTE_ALL)} {
     set changed 1
   }
   if {$changed && [$net getSigType] ni {POWER GROUND}} {
@@ -525,8 +583,10 @@ if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "route"} {
   utl::info FLW 907 "eco: stopped before detailed routing, nothing written"
   exit
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+
+# 5. Detailed routing in rounds
+eco_detailed_route
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
