@@ -290,6 +290,7 @@ for pair in $corners; do
     grep '^\[ERROR\|^Error' "$log"
     fail "tile Liberty $corner, see $log"
   fi
+  grep -q "^abstract: $corner done in" "$log" || fail "tile Liberty $corner ended without finishing, see $log"
   mv "$out/work/icx_tile_$corner.lib" "$out/lib/icx_tile_$corner.lib" || fail "no Liberty written at $corner"
   grep -q "library *( *icx_tile_$corner *)" "$out/lib/icx_tile_$corner.lib" || fail "icx_tile_$corner.lib has no library icx_tile_$corner"
   grep -q 'cell *( *"\?icx_tile"\? *)' "$out/lib/icx_tile_$corner.lib" || fail "icx_tile_$corner.lib has no cell icx_tile"

@@ -34,6 +34,11 @@ for corner in slow typical fast; do
     echo "tile_abstract: FAIL $corner"
     exit 1
   fi
+  if ! grep "^abstract: $corner done in" "$dir/abstract_$corner.log"; then
+    tail -20 "$dir/abstract_$corner.log"
+    echo "tile_abstract: FAIL $corner session ended without finishing"
+    exit 1
+  fi
 done
 for file in icx_tile.lef icx_tile_slow.lib icx_tile_typical.lib icx_tile_fast.lib; do
   if [ ! -s "$dir/$file" ]; then
