@@ -301,8 +301,12 @@ that run does not exist yet.
        edges at the tile pins nor charges their delay inside the tile: the
        control ports read 27 to 172 ps better than in flat timing at SS.
      - serious
-     - Flat timing (``make flat-timing``) judges the tile port paths with
-       each tile read flat; it is the figure for those paths. Views with
-       transition-indexed setup and a transition limit on every input
-       would let sign-off judge them, and are not built.
-     - ``make flat-timing`` on the final top (own checks)
+     - Each view now gives every input setup and hold tables over its
+       transition (14, 40, 80, 160 and 320 ps), taken from the tile
+       session's own derated slack with no driving cell, and a 320 ps limit
+       (``flow/tile/abstract.tcl``). ``write_timing_model`` had also left
+       out the derates and folded in the SDC's driver, so the old scalars
+       were 17.7 ps optimistic to 24.4 ps pessimistic at SS. Read through a
+       small top, the new views give the tile's own slack within 0.57 ps at
+       14, 100 and 300 ps on all 1,829 constrained pins.
+     - views of commit d21e2ec; the top's ECO and its sign-off read them

@@ -46,8 +46,10 @@ that differs from what the named sign-off run read.
        set of extraction rules.
    * - Tile abstract
      - ``lef/icx_tile.lef``, ``lib/icx_tile_{slow,typical,fast}.lib``
-     - Each Liberty view is written in a session of its own, with the clock
-       port's driving cell left out.
+     - Each Liberty view is written in a session of its own. Setup and
+       hold are tables over the input transition (14 to 320 ps), taken from
+       the tile's derated timing with no driving cell, and every input
+       carries a 320 ps transition limit.
    * - Constraints
      - ``sdc/icx_func.sdc``, ``icx_shift.sdc``, ``icx_tile_func.sdc``,
        ``icx_tile_shift.sdc``

@@ -547,10 +547,7 @@ utl::info FLW 919 "eco: [llength $changed_insts] new or resized cells, [dict siz
 
 # Route the touched nets again
 # A net is touched when its pins changed, or when one of its cells is new,
-# resized or beside a new or resized cell. With ICX_ECO_REROUTE_ALL every
-# signal net loses its wires and is routed from its guides: on this top the
-# router's first pass over the kept wires took longer (57 min, 46,927
-# violations) than the whole top's first pass (38 min, 9,918).
+# resized or beside a new or resized cell.
 set touched 0
 foreach net [$block getNets] {
   set pins {}
@@ -565,9 +562,6 @@ foreach net [$block getNets] {
   if {![dict exists $before_pins [$net getId]] || [dict get $before_pins [$net getId]] ne [lsort -integer $pins]} {
     set changed 1
   }
-  if {$::env(ICX_ECO_REROUTE_ALL)} {
-    set changed 1
-  }
   if {$changed && [$net getSigType] ni {POWER GROUND}} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -579,6 +573,24 @@ foreach net [$block getNets] {
 utl::info FLW 905 "eco: $touched nets routed again"
 global_connect
 global_route -end_incremental
+
+# Route every signal net from its guides
+# On this top the router's first pass over the kept wires took longer
+# (57 min, 46,927 violations) than the whole top's first pass (38 min,
+# 9,918). The wires go after the global route, since destroying them before
+# it makes every net dirty there (over an hour of maze routing).
+if {$::env(ICX_ECO_REROUTE_ALL)} {
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  utl::info FLW 924 "eco: wires of $stripped more signal nets removed, every net routed from its guides"
+}
 if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "route"} {
   utl::info FLW 907 "eco: stopped before detailed routing, nothing written"
   exit
