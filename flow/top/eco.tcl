@@ -56,8 +56,17 @@ if {[info exists ::env(ICX_ECO_RESUME)]} {
   exit
 }
 load_design ../$from/6_1_fill.odb ../$from/6_1_fill.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(ICX_SDC_FILE)
+
+# Estimate every net, then annotate the routed ones
+# Without an estimate the resizer times the nets that it creates or splits
+# with wire load models, which here means no wire at all (EST-0027): the
+# first routed ECO left HB1xp67 buffers on 400 um wires and -2,085 ps. The
+# sign-off parasitics then replace the estimate on every net they name,
+# and each net that the repair changes is estimated again.
+estimate_parasitics -placement
 foreach {corner tag} {slow SS fast FF} {
   set spef [file join $::env(ICX_TOP_SIGNOFF_DIR) parasitics $tag.spef]
   if {![file readable $spef]} {
