@@ -703,13 +703,15 @@ Open items
 * The port misses in Port budgets take time out of your budgets, and the
   cluster, reset and scan inputs need a minimum delay at FF, until they are
   closed.
-* The tile's Liberty views give each input one scalar setup and hold value,
-  measured behind a ``BUFx4_ASAP7_75t_R`` (13 to 16 ps of transition at the
-  tile's pins at SS in the tile's sign-off), and carry no transition limit.
-  Sign-off of the top therefore does not see the slow edges that the top's
-  long control nets deliver at the tile pins, up to 1,071 ps at the first
-  cell behind ``u_tile0``'s ``ctl_step_valid`` pin in flat timing at SS.
-  For paths through a tile pin the figure is flat timing
+* The tile's Liberty views now give setup and hold tables over the input
+  transition, taken from the tile's derated timing, and a 320 ps limit on
+  every input. The figures of the top on this page come from
+  ``signoff-top-65ba645``, which read the older views: one scalar value an
+  input, nominal and measured behind a ``BUFx4_ASAP7_75t_R``, and no
+  transition limit. Those views missed the slow edges that the top's long
+  control nets deliver at the tile pins (up to 1,071 ps at SS in flat
+  timing) and were up to 24.4 ps off the tile's own slack. For paths
+  through a tile pin on that run the figure is flat timing
   (``make flat-timing``), not sign-off.
 * Flat timing misses by 415.3 ps at SS on the tiles' ``ctl_*`` inputs and by
   313.5 ps on the inbound spine, 102.9 ps and 28.6 ps worse than sign-off on

@@ -239,6 +239,26 @@ does not give the figure.
      - 3,700 after the second pass
      - 
      - top-eco-c3d7294
+   * - ``tile-views-d21e2ec``
+     - tile
+     - views with transition-indexed setup and hold from the derated session
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tile-views-d21e2ec
+   * - ``top-eco-4c4c0ff``
+     - top
+     - ECO routed from guides, whole sign-off run (``signoff-top-4c4c0ff``, eco variant, FAIL: ir, slack, clocks, record; electrical open)
+     - -139.4 (before routing, new nets unestimated), -2,085.7 (sign-off, SS)
+     - 
+     - -108.1 (sign-off, FF)
+     - 
+     - 0 after 16 passes (drc passes)
+     - 188,543 die
+     - top-eco-4c4c0ff
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.

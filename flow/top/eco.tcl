@@ -44,15 +44,20 @@ proc eco_detailed_route {} {
   }
 }
 
-if {[info exists ::env(ICX_ECO_RESUME)]} {
-  # Resume at detailed routing from a checkpoint of an earlier run
-  load_design $::env(ICX_ECO_RESUME) ../$from/6_1_fill.sdc
+# Route, fill and write the variant
+proc eco_finish {from} {
   eco_detailed_route
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force [file join [file dirname $::env(RESULTS_DIR)] $from 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+if {[info exists ::env(ICX_ECO_RESUME)]} {
+  # Resume at detailed routing from a checkpoint of an earlier run
+  load_design $::env(ICX_ECO_RESUME) ../$from/6_1_fill.sdc
+  eco_finish $from
   exit
 }
 load_design ../$from/6_1_fill.odb ../$from/6_1_fill.sdc
@@ -606,11 +611,5 @@ if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "route"} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_eco_grt.odb
 
-# 5. Detailed routing in rounds
-eco_detailed_route
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file join [file dirname $::env(RESULTS_DIR)] $from 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
+# 5. Detailed routing in rounds, fill and the final database
+eco_finish $from

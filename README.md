@@ -23,10 +23,11 @@ static drop, and fails on slack, clocks and electrical (setup -334.8 ps at
 SS, hold -39.5 ps at FF, port skew, clock slew and transitions). Flat
 timing, which reads every tile copy flat, is the figure for the tile port
 paths, where the tile's views are optimistic (see Open items). A scripted
-ECO of the routed top (`make top-eco`) repairs most of these misses on the
-sign-off parasitics, but its detailed routing stopped in the third pass on a
-pin left without an access point, so it has no routed database and no
-sign-off run. Every miss is a row of
+ECO of the routed top (`make top-eco`) now routes clean, but the routed
+result of its first complete run was worse than the base top (setup
+-2,085.7 ps in `signoff-top-4c4c0ff`), because its repair timed the nets
+that it created without any wire. That is fixed and not yet routed, so the
+base top stays the judged one. Every miss is a row of
 `signoff/pending`. The figures of the top come from commit c3d7294 and its
 build; RTL freeze is at 2145acf.
 
@@ -164,27 +165,32 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 - Setup at SS misses by up to 334.8 ps on 711 endpoints. The control and
   reset nets from the centre to the end tiles were buffered on the
   placement estimate only, and routed they keep hops of 150 um and more.
-  The scripted ECO on the routed top (`make top-eco`) repairs slew,
-  capacitance and long wires on the sign-off parasitics, then setup and
-  hold. On the sign-off parasitics before its routing it took setup from
-  -334.8 to -107.4 ps and hold from -52.0 to -32.0 ps with both corners
-  loaded. Its detailed routing of 12,081 nets went from 46,927 violations
-  after the first pass (57 minutes on 6 threads) to 3,700 after the second,
-  and stopped in the third on `g_slice[4].u_slice.request_data_q[11]/SI`
-  (DRT-1231, no access point) after 2 h 45 min. The ECO now also routes
-  again every net of the cells beside a new or resized cell; that run has
-  been taken to global routing only.
-- The tile's views give each input one setup value, measured behind a
-  BUFx4, and no transition limit. The top's sign-off therefore misses the
-  slow edges (up to 1,071 ps) that the long control nets deliver at the
-  tile pins, and reads those paths 27 to 172 ps better than flat timing.
-  Flat timing is the figure for the tile port paths. Views indexed by
-  transition, with a limit on every input, are not built.
+  The scripted ECO on the routed top (`make top-eco`) now routes clean
+  (0 violations after 2 h 2 min of detailed routing on 8 threads, every net
+  from its guides), but its repair timed the nets that it created without
+  any wire and used cells of the dont-use list. Its routed result misses
+  setup by 2,085.7 ps and hold by 108.1 ps (`signoff-top-4c4c0ff`, eco variant,
+  `runs/top-eco-4c4c0ff.rst`), so the judged top stays the base variant.
+  The ECO now applies the dont-use list and estimates every net under the
+  sign-off parasitics. Taken to its repair stop it gives setup -125.8 ps
+  and hold -30.6 ps with both corners loaded. That version has not been
+  routed.
+- The tile's views now give setup and hold tables over the input
+  transition, from the tile's own derated timing, and a 320 ps limit on
+  every input (`doc/design_review.rst`, entry 32). Read through a small top
+  they give the tile's slack within 0.57 ps. The base top's figures above
+  come from the older scalar views, which were up to 24.4 ps off. With the
+  new views and the sign-off parasitics of the base top, the ECO's timing
+  session reads setup -420.7 ps at the start (both corners loaded).
 - Hold misses by up to 39.5 ps at FF on 231 endpoints, port skew is
   51.2 ps against 40.7 ps, clock slew 93.9 ps at TT on 2 pins, 613 pins are
   over the slew limit and one over its capacitance. The ECO addresses each
   (far clock pins moved to near leaves, the late port registers moved up
-  their tree, slow clock pins moved to closer leaves).
+  their tree, slow clock pins moved to closer leaves). The cluster inputs
+  run from a port with a zero minimum delay straight to a tile pin, and
+  with the new views hold repair stops on them (-48.0 ps on
+  `u_tile3/clu_recv_ready`), since the delay that their hold needs breaks
+  their setup (`doc/spec.rst`, Clock distribution).
 - The spine strip still needs extra iterations in global routing, and 907
   spine nets come out more than 10% longer than placed, in three builds.
   The next step is a taller strip at the centre only.
