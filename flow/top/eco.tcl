@@ -88,18 +88,24 @@ proc eco_arrival {pin corner} {
   return [expr {double($value)}]
 }
 
-# Record each net's pins and each instance's cell
-set before_pins [dict create]
-foreach net [$block getNets] {
+# Record each net's pins and each instance's cell, by name
+# The database gives a removed object's id to the next new one: keyed by id,
+# a trim buffer took a removed balance buffer's id and cell and was held in
+# place on top of a clock buffer (DPL-0005).
+proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [$iterm getId]
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  dict set before_pins [$net getId] [lsort -integer $pins]
+  return [lsort $pins]
+}
+set before_pins [dict create]
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [eco_net_pins $net]
 }
 set before_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getId] [[$inst getMaster] getName]
+  dict set before_cells [$inst getName] [[$inst getMaster] getName]
 }
 
 report_worst_slack -max
@@ -109,7 +115,8 @@ global_route -start_incremental
 
 # 1. Trim the local trees at SS
 # The target is the tiles' registers: the mean tile pin plus the tile's
-# insertion, the mean of the rising clock tree paths of its slow view.
+# insertion, the mean of the rising clock tree paths of its slow view. An
+# early tree gets trim buffers at its root; a late one loses balance buffers.
 proc eco_tile_insertion {lib_file} {
   set channel [open $lib_file r]
   set text [read $channel]
@@ -170,12 +177,70 @@ foreach pin [sta::all_registers -clock_pins] {
   if {$value eq "" || $value eq "INF"} continue
   dict lappend sums [$root getName] [expr {double($value)}]
 }
+# A late local tree loses balance buffers from the chain at its root
+# The chain is the run of single-load clock_balance buffers right above the
+# tree's root buffer. Each buffer's delay is the chain's delay at SS over its
+# length; the buffers nearest the root go, as many as the lateness takes,
+# rounded to the nearest.
+proc eco_shorten_chain {root_name late} {
+  set block [ord::get_db_block]
+  set root [$block findInst $root_name]
+  set chain {}
+  set input [$root findITerm A]
+  while {1} {
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} break
+    lappend chain $driver
+    set input [$driver findITerm A]
+  }
+  if {[llength $chain] == 0} {
+    return 0
+  }
+  set top [lindex $chain end]
+  set chain_delay [expr {[eco_arrival $root_name/A slow] - [eco_arrival [$top getName]/A slow]}]
+  set step [expr {$chain_delay / [llength $chain]}]
+  set count [expr {min([llength $chain], int(round($late / $step)))}]
+  utl::info FLW 926 [format "eco: %s, chain of %d balance buffers, %.1f ps each at SS" \
+    $root_name [llength $chain] $step]
+  for {set i 0} {$i < $count} {incr i} {
+    # The buffer nearest the root: its load goes to its input net
+    set buffer [lindex $chain $i]
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm Y] getNet]
+    foreach load [$out_net getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $in_net
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbNet_destroy $out_net
+    odb::dbInst_destroy $buffer
+  }
+  return $count
+}
+
 set trim_cell BUFx4_ASAP7_75t_L
 set trim_step 25.0
 set tolerance $::env(ICX_ECO_CLOCK_TOLERANCE)
 set trimmed 0
+set shortened 0
 dict for {name values} $sums {
   set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {$arrival - $target > $tolerance} {
+    set removed [eco_shorten_chain $name [expr {$arrival - $target}]]
+    utl::info FLW 925 [format "eco: %s, %d registers at %.1f ps, %d balance buffers removed" \
+      $name [llength $values] $arrival $removed]
+    incr shortened $removed
+    continue
+  }
   set buffers [expr {int(floor(($target - $arrival - $tolerance) / $trim_step)) + 1}]
   set buffers [expr {$target - $arrival > $tolerance ? max(1, $buffers) : 0}]
   utl::info FLW 903 [format "eco: %s, %d registers at %.1f ps, %d trim buffers" $name [llength $values] $arrival $buffers]
@@ -189,7 +254,69 @@ dict for {name values} $sums {
     incr trimmed
   }
 }
-utl::info FLW 904 "eco: $trimmed trim buffers"
+# The aclk registers to the same target, at each chain below the aclk port
+# They exchange data with the register port's clk side in the control tree.
+# The balance pass gave the port two chains; each tree below one is judged
+# by the mean arrival of its own register clock pins.
+proc eco_first_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc eco_tree_sinks {root} {
+  set sinks {}
+  set nets [list [[$root findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend sinks "[$inst getName]/CLK"
+        }
+      }
+    }
+    set nets [lsearch -all -inline -not $next NULL]
+  }
+  return $sinks
+}
+
+foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set root [$iterm getInst]
+  while {$root ne "" && [string match clock_balance_* [$root getName]]} {
+    set root [eco_first_load [[$root findITerm Y] getNet]]
+  }
+  if {$root eq ""} {
+    utl::error FLW 928 "eco: no tree root below the aclk port"
+  }
+  set values {}
+  foreach name [eco_tree_sinks $root] {
+    set value [get_property [get_pins $name] arrival_max_rise]
+    if {$value eq "" || $value eq "INF"} continue
+    lappend values [expr {double($value)}]
+  }
+  if {[llength $values] == 0} continue
+  set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set removed 0
+  if {$arrival - $target > $tolerance} {
+    set removed [eco_shorten_chain [$root getName] [expr {$arrival - $target}]]
+    incr shortened $removed
+  }
+  utl::info FLW 925 [format "eco: aclk tree below %s, %d registers at %.1f ps, %d balance buffers removed" \
+    [$root getName] [llength $values] $arrival $removed]
+}
+utl::info FLW 904 "eco: $trimmed trim buffers, $shortened balance buffers removed"
 
 # 2. Clock sinks
 # The driving cell and the clock port that a clock pin is reached from
@@ -496,6 +623,8 @@ utl::info FLW 908 "eco: $scan_buffers hold buffers at scan inputs"
 
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
 if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "repair"} {
   utl::info FLW 907 "eco: stopped after repair, nothing written"
   exit
@@ -504,7 +633,7 @@ if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "repair"} {
 # Legalize the new and resized cells only
 set held {}
 foreach inst [$block getInsts] {
-  set id [$inst getId]
+  set id [$inst getName]
   if {![dict exists $before_cells $id]} {
     if {[$inst getPlacementStatus] ne "NONE"} {
       $inst setPlacementStatus PLACED
@@ -512,7 +641,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $before_cells $id] || [dict get $before_cells $id] ne [[$inst getMaster] getName]} continue
+  if {[dict get $before_cells $id] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
@@ -521,6 +650,10 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "place"} {
+  utl::info FLW 907 "eco: stopped after legalization, nothing written"
+  exit
+}
 
 # Cells beside a new or resized cell in its row
 # A routed pin beside a new cell can lose its access point, which stopped
@@ -532,7 +665,7 @@ set buckets [dict create]
 set changed_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  set id [$inst getId]
+  set id [$inst getName]
   if {![dict exists $before_cells $id] || [dict get $before_cells $id] ne [[$inst getMaster] getName]} {
     lappend changed_insts $inst
   }
@@ -564,16 +697,13 @@ utl::info FLW 919 "eco: [llength $changed_insts] new or resized cells, [dict siz
 # resized or beside a new or resized cell.
 set touched 0
 foreach net [$block getNets] {
-  set pins {}
   set changed 0
   foreach iterm [$net getITerms] {
-    lappend pins [$iterm getId]
-    set id [[$iterm getInst] getId]
-    if {[dict exists $neighbours $id]} {
+    if {[dict exists $neighbours [[$iterm getInst] getId]]} {
       set changed 1
     }
   }
-  if {![dict exists $before_pins [$net getId]] || [dict get $before_pins [$net getId]] ne [lsort -integer $pins]} {
+  if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne [eco_net_pins $net]} {
     set changed 1
   }
   if {$changed && [$net getSigType] ni {POWER GROUND}} {
