@@ -310,3 +310,27 @@ that run does not exist yet.
        small top, the new views give the tile's own slack within 0.57 ps at
        14, 100 and 300 ps on all 1,829 constrained pins.
      - views of commit d21e2ec; the top's ECO and its sign-off read them
+   * - 33
+     - The balance pass aims every top register at the latest tile clock pin
+       plus the tile's insertion from the old scalar views. With the new
+       views the tiles' registers sit at 753.1 ps at SS, and the centre
+       register (815.1 ps), the control tree (813.3 ps) and both ``aclk``
+       trees (844.0 and 840.1 ps) are 60 to 90 ps late. A late centre
+       register costs that much on every inbound spine path, and a late
+       control tree on every control port.
+     - serious
+     - The routed-top ECO measures each local tree and each tree below the
+       ``aclk`` port against the tiles' registers and removes balance
+       buffers from the chain at its root (about 27 ps each at SS): 2 from
+       the centre and control trees, 3 from each ``aclk`` chain, 1 from
+       slice 3. At the repair stop the worst setup moves from -125.8 ps to
+       -74.4 ps.
+     - ``make top-eco`` of commit 3ef14c6 (FLW-0925)
+   * - 34
+     - The ECO recorded cells and nets by database id, which the database
+       gives to the next new object after a removal. A trim buffer took a
+       removed balance buffer's id and cell, was taken for an old cell and
+       held in place on top of a clock buffer (DPL-0005, DPL-0006).
+     - serious
+     - Cells and nets are recorded by name.
+     - ``make top-eco`` of commit 3ef14c6 (check_placement passes)

@@ -587,6 +587,44 @@ both corners, because the balance pass works on the flow's own estimate,
 in which the local trees are slower than in a session of one corner. The
 balance holds across the corners to within about 5 ps.
 
+The routed-top ECO (``flow/top/eco.tcl``, step 1) balances again on the
+sign-off parasitics and the tile's transition-indexed views. It takes the
+tiles' registers as the target (mean tile pin plus the view's insertion,
+753.1 ps at SS on the c3d7294 top), gives each early local tree trim
+buffers at its root, and takes balance buffers out of the chain at the root
+of each late one. On the c3d7294 top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Registers
+     - Before, SS
+     - Change
+   * - slices 0 and 7
+     - 289 each
+     - 727.8 and 724.6 ps
+     - one trim buffer each
+   * - slice 3
+     - 289
+     - 775.8 ps
+     - one balance buffer (43.1 ps) out
+   * - control
+     - 346
+     - 813.3 ps
+     - two balance buffers (27.6 ps each) out
+   * - centre register
+     - 1,075
+     - 815.1 ps
+     - two balance buffers (27.8 ps each) out
+   * - ``aclk``, two chains from the port
+     - 47 and 47
+     - 844.0 and 840.1 ps
+     - three balance buffers (26 ps each) out of each
+
+After it the ``clk`` port registers read a mean of 746.7 ps and the
+``aclk`` port registers 764.6 ps at SS (ECO log, FLW-0913).
+
 A path between two registers whose clock paths part at the middle of the
 tree carries 5% on each unshared part: about 70 ps of setup derate at SS
 and 45 ps of hold derate at FF for the top's registers against a tile's,
