@@ -644,6 +644,36 @@ added 13,191 hold buffers. A negative minimum input delay at the tile, so
 that the tile itself holds part of the delay, would relieve this, and is
 not taken while the tile is signed off.
 
+A delay at the top's side of a tile pin reaches every register behind the
+pin, but in the tile the paths that set a pin's hold and those that set
+its setup often end at different registers. Timed alone (eco tile of
+commit 842faf1, sign-off parasitics, one corner a session), the tile gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Hold at FF, least, and where
+     - Setup at SS of those registers
+     - Setup at SS, least, and where
+   * - ``clu_recv_ready``
+     - 48.5 ps, ``u_recv.clu_recv_valid``; 48.7 ``ready_q``, 51.8 port
+       gate enable, 52.4 ``fifo_tail_q[0]``
+     - 224.0, 235.9, 221.9 and 126.8 ps
+     - 75.5 ps, ``u_recv.fifo_filled_q[7]``
+   * - ``clu_send_valid``
+     - 45.3 ps, send gate enable; 50.8 ``spine_out_valid``
+     - 226.8 and 205.1 ps
+     - 174.8 ps, ``spine_out_cond``
+   * - ``srf_rd_in_valid``
+     - 10.6 ps, read-lane gate enable
+     - 212.7 ps
+     - 86.2 ps, ``out_valid``
+
+A hold buffer in front of those registers costs only their own setup, of
+which they have 127 ps and more. Each data input ends at one register, so
+there the place of the delay makes no difference.
+
 Scan
 ~~~~
 
