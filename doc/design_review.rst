@@ -334,3 +334,14 @@ that run does not exist yet.
      - serious
      - Cells and nets are recorded by name.
      - ``make top-eco`` of commit 3ef14c6 (check_placement passes)
+   * - 35
+     - The routed-top ECO routes every signal net again from its guides. At
+       the centre of the spine strip the detailed router detours the nets
+       that cross the strip (the centre register's inputs, the ECO's
+       long-wire buffers, tile 4's spill requests): about 100 fF on nets of
+       50 to 100 um, slews up to 2.6 ns and -960.6 ps of setup.
+     - serious
+     - Open. The strip's centre needs tracks for the crossing nets before
+       the ECO is routed again; the spine's own segments already come out
+       longer than placed there (``runs/top-route-ef7729d.rst``).
+     - ``signoff-top-11a041f`` (``runs/top-eco-3ef14c6.rst``)

@@ -14,8 +14,9 @@ in ``doc/spec.rst``.
 The top is not signed off. Its figures come from the routed top built at
 commit c3d7294 and judged by sign-off run ``signoff-top-65ba645`` (reports in
 ``build/signoff/icx_c3d7294``), and each figure names that run. A scripted
-ECO of this database (``make top-eco``) is in progress, and its sign-off run
-will replace the figures that it changes. The tile is final, and its figures
+ECO of this database (``make top-eco``, run ``signoff-top-11a041f``) meets
+port skew and clock slew but misses setup by 960.6 ps, so the figures on
+this page stay those of the base top. The tile is final, and its figures
 come from its signed-off ECO (``signoff-tile-842faf1``, SIGNOFF PASS).
 
 Views
@@ -698,8 +699,11 @@ Open items
 * 613 pins exceed the 320 ps slew limit at SS, one pin its capacitance
   limit, two clock pins the 60 ps clock slew at TT (93.9 ps), and the
   ``rst_n`` entry register the port skew limit.
-* The scripted ECO in progress (clock trim, setup resizing and hold
-  buffers) may change any figure of the top on this page.
+* The scripted ECO (clock balance against the tiles' registers, setup
+  resizing and hold buffers) met port skew (32.3 ps) and clock slew
+  (42.3 ps) in ``signoff-top-11a041f``, but its routing detoured the nets
+  that cross the spine strip at the centre, and it misses setup by
+  960.6 ps. A later ECO may change any figure of the top on this page.
 * The port misses in Port budgets take time out of your budgets, and the
   cluster, reset and scan inputs need a minimum delay at FF, until they are
   closed.

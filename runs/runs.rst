@@ -259,6 +259,16 @@ does not give the figure.
      - 0 after 16 passes (drc passes)
      - 188,543 die
      - top-eco-4c4c0ff
+   * - ``top-eco-3ef14c6``
+     - top
+     - ECO with the second clock balance, routed from guides, whole sign-off run (``signoff-top-11a041f``, eco variant, FAIL: slack, clocks (stale pending rows), record; electrical open)
+     - -74.4 (repair stop), -960.6 (sign-off, SS)
+     - -158,100 (sign-off, SS)
+     - -30.6 (repair stop), -145.3 (sign-off, FF)
+     - 
+     - 0 after 18 passes (drc passes)
+     - 188,543 die, 8,773.8 cells
+     - top-eco-3ef14c6
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.

@@ -23,11 +23,11 @@ static drop, and fails on slack, clocks and electrical (setup -334.8 ps at
 SS, hold -39.5 ps at FF, port skew, clock slew and transitions). Flat
 timing, which reads every tile copy flat, is the figure for the tile port
 paths, where the tile's views are optimistic (see Open items). A scripted
-ECO of the routed top (`make top-eco`) now routes clean, but the routed
-result of its first complete run was worse than the base top (setup
--2,085.7 ps in `signoff-top-4c4c0ff`), because its repair timed the nets
-that it created without any wire. That is fixed and not yet routed, so the
-base top stays the judged one. Every miss is a row of
+ECO of the routed top (`make top-eco`) routes clean and meets port skew
+and clock slew, but its routed result misses setup by 960.6 ps
+(`signoff-top-11a041f`), because detailed routing detoured the nets that
+cross the spine strip at the centre. The base top stays the judged one.
+Every miss is a row of
 `signoff/pending`. The figures of the top come from commit c3d7294 and its
 build; RTL freeze is at 2145acf.
 
@@ -42,7 +42,7 @@ build; RTL freeze is at 2145acf.
 | Core clock at SS, top | 813.8 ps, met | -334.8 ps on the sequencer's reset fan-out, -284.9 ps from the centre register into the end tiles, -312.4 ps on the control ports to the end tiles (open); flat timing -415.3 ps on the control ports and -313.5 ps on the spine into the tiles | `signoff-top-65ba645`, `make flat-timing` on it |
 | Hold, top | met at every corner | -39.5 ps at FF on 231 endpoints (121 SRAM inputs, mostly spill SRAM 7, 53 scan inputs, 32 register-port reads, 9 cluster-port inputs) (open) | `signoff-top-65ba645` |
 | Spine routed length at global route | every segment within 10% of its placed estimate | 907 of 13,004 nets over, worst 2.1 times (open, three builds) | `top-route-ef7729d` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps and 93.9 ps on 2 pins (open); 98.5 and 207.3 ps before the scripted trunk | `signoff-top-65ba645` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps and 93.9 ps on 2 pins (open); 98.5 and 207.3 ps before the scripted trunk; the routed ECO meets both, 32.3 and 42.3 ps, with setup -960.6 ps | `signoff-top-65ba645`; ECO `signoff-top-11a041f` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -128,7 +128,7 @@ cores. You can name the sets with `CI_FLOW_CPUS`, `CI_FUNCTION_CPUS` and
 | `make own-checks` | the project's own checks below, on the built levels |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the own checks; with `TOP_VARIANT=eco` the top's ECO too |
 | `make bump-sources` | regenerates the top's bump feed points in `signoff/icx.sources.toml` |
-| `make top-eco` | a scripted ECO on the routed top (clock trim and clock-pin moves, slew, capacitance and long-wire repair, setup and hold repair on the sign-off parasitics) to its final report and GDS |
+| `make top-eco` | a scripted ECO on the routed top (clock balance against the tiles' registers and clock-pin moves, slew, capacitance and long-wire repair, setup and hold repair on the sign-off parasitics) to its final report and GDS |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels with a manifest, and the tile's Liberty against flat timing per interface |
 
 The project's own checks cover targets that `signoff` does not measure. Each
@@ -165,16 +165,17 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 - Setup at SS misses by up to 334.8 ps on 711 endpoints. The control and
   reset nets from the centre to the end tiles were buffered on the
   placement estimate only, and routed they keep hops of 150 um and more.
-  The scripted ECO on the routed top (`make top-eco`) now routes clean
-  (0 violations after 2 h 2 min of detailed routing on 8 threads, every net
-  from its guides), but its repair timed the nets that it created without
-  any wire and used cells of the dont-use list. Its routed result misses
-  setup by 2,085.7 ps and hold by 108.1 ps (`signoff-top-4c4c0ff`, eco variant,
-  `runs/top-eco-4c4c0ff.rst`), so the judged top stays the base variant.
-  The ECO now applies the dont-use list and estimates every net under the
-  sign-off parasitics. Taken to its repair stop it gives setup -125.8 ps
-  and hold -30.6 ps with both corners loaded. That version has not been
-  routed.
+  The scripted ECO on the routed top (`make top-eco`) repairs them on the
+  sign-off parasitics and balances the clock again against the tiles'
+  registers (`runs/top-eco-3ef14c6.rst`). At its repair stop it reads
+  setup -74.4 ps and hold -30.6 ps. Routed (every net from its guides, 0
+  violations after 18 passes) and signed off (`signoff-top-11a041f`, eco
+  variant), it meets port skew (32.3 ps) and clock slew (42.3 ps) at every
+  corner, but setup reads -960.6 ps, hold -145.3 ps and 683 pins miss
+  slew: detailed routing detoured the nets that cross the spine strip at
+  the centre register (about 100 fF on nets of 50 to 100 um). The judged
+  top stays the base variant. The ECO needs the centre of the strip to
+  have tracks for those nets first.
 - The tile's views now give setup and hold tables over the input
   transition, from the tile's own derated timing, and a 320 ps limit on
   every input (`doc/design_review.rst`, entry 32). Read through a small top
@@ -184,13 +185,14 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   session reads setup -420.7 ps at the start (both corners loaded).
 - Hold misses by up to 39.5 ps at FF on 231 endpoints, port skew is
   51.2 ps against 40.7 ps, clock slew 93.9 ps at TT on 2 pins, 613 pins are
-  over the slew limit and one over its capacitance. The ECO addresses each
-  (far clock pins moved to near leaves, the late port registers moved up
-  their tree, slow clock pins moved to closer leaves). The cluster inputs
-  run from a port with a zero minimum delay straight to a tile pin, and
-  with the new views hold repair stops on them (-48.0 ps on
-  `u_tile3/clu_recv_ready`), since the delay that their hold needs breaks
-  their setup (`doc/spec.rst`, Clock distribution).
+  over the slew limit and one over its capacitance (base top). The routed
+  ECO meets both clock checks. Hold repair stops on the cluster inputs
+  (-30.6 ps on `u_tile4/clu_recv_ready`), since a delay at the top's side
+  of the tile pin also delays the pin's setup paths. In the tile, the
+  registers that set those pins' hold are not the ones that set their
+  setup, and have 127 ps and more of setup (`doc/spec.rst`, Clock trees),
+  so a negative minimum input delay on the tile's cluster and SRF inputs,
+  with hold repair in the tile, is the next step.
 - The spine strip still needs extra iterations in global routing, and 907
   spine nets come out more than 10% longer than placed, in three builds.
   The next step is a taller strip at the centre only.
