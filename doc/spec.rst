@@ -647,7 +647,8 @@ not taken while the tile is signed off.
 A delay at the top's side of a tile pin reaches every register behind the
 pin, but in the tile the paths that set a pin's hold and those that set
 its setup often end at different registers. Timed alone (eco tile of
-commit 842faf1, sign-off parasitics, one corner a session), the tile gives:
+commit 842faf1, sign-off parasitics, propagated clocks, one corner a
+session), the tile gives:
 
 .. list-table::
    :header-rows: 1
@@ -657,22 +658,33 @@ commit 842faf1, sign-off parasitics, one corner a session), the tile gives:
      - Setup at SS of those registers
      - Setup at SS, least, and where
    * - ``clu_recv_ready``
-     - 48.5 ps, ``u_recv.clu_recv_valid``; 48.7 ``ready_q``, 51.8 port
-       gate enable, 52.4 ``fifo_tail_q[0]``
-     - 224.0, 235.9, 221.9 and 126.8 ps
-     - 75.5 ps, ``u_recv.fifo_filled_q[7]``
+     - 5.5 ps, ``u_recv.fifo_read_select_q[0]``; 6.5 ``ready_q``, 8.8
+       ``clu_recv_valid``, 13.4 ``fifo_tail_q[0]``
+     - 108.7, 198.1, 183.9 and 86.0 ps
+     - 30.5 ps, receive port gate enable; 37.6 ``fifo_filled_q[11]``
    * - ``clu_send_valid``
-     - 45.3 ps, send gate enable; 50.8 ``spine_out_valid``
-     - 226.8 and 205.1 ps
-     - 174.8 ps, ``spine_out_cond``
+     - 8.3 ps, ``spine_out_valid``; 21.2 ``spine_out_cond``
+     - 167.1 and 136.6 ps
+     - 34.5 ps, send gate enable
    * - ``srf_rd_in_valid``
-     - 10.6 ps, read-lane gate enable
-     - 212.7 ps
-     - 86.2 ps, ``out_valid``
+     - 11.9 ps, ``out_valid``
+     - 49.9 ps
+     - 24.1 ps, read-lane gate enable
+   * - ``srf_wr_in_valid``
+     - 21.2 ps, ``out_valid``
+     - 119.4 ps
+     - 13.2 ps, write-lane gate enable
 
 A hold buffer in front of those registers costs only their own setup, of
-which they have 127 ps and more. Each data input ends at one register, so
-there the place of the delay makes no difference.
+which they have 50 ps and more, while a delay at the pin also delays the
+gate enables, which have 13 to 35 ps. The resizer's hold repair does not
+make that choice: with a minimum input delay of -50 ps on these five
+inputs it fixed three of them in a trial session, but on
+``clu_recv_ready`` it stopped at -31.1 ps with 3.1 ps of setup left at the
+pin, and ``srf_rd_in_valid`` it left at -32.8 ps. The buffers must go
+in front of the hold registers by script, as the tile ECO already places
+them at scan inputs. Each data input ends at one register (hold 2.6 to
+25.7 ps at FF), so there the place of the delay makes no difference.
 
 Scan
 ~~~~

@@ -189,10 +189,11 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   ECO meets both clock checks. Hold repair stops on the cluster inputs
   (-30.6 ps on `u_tile4/clu_recv_ready`), since a delay at the top's side
   of the tile pin also delays the pin's setup paths. In the tile, the
-  registers that set those pins' hold are not the ones that set their
-  setup, and have 127 ps and more of setup (`doc/spec.rst`, Clock trees),
-  so a negative minimum input delay on the tile's cluster and SRF inputs,
-  with hold repair in the tile, is the next step.
+  registers that set those pins' hold are not the gate enables that set
+  their setup, and have 50 ps and more of setup (`doc/spec.rst`, Clock
+  trees), so a negative minimum input delay on the tile's cluster and SRF
+  control inputs, with hold buffers placed by script in front of those
+  registers, is the next step.
 - The spine strip still needs extra iterations in global routing, and 907
   spine nets come out more than 10% longer than placed, in three builds.
   The next step is a taller strip at the centre only.
