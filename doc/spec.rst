@@ -495,18 +495,24 @@ SRAM views:
 * a strip of at least 5 um of rows lies below the tile row for the south
   port buffers, and another above the band for the north ports;
 * the spine strip above the tile row is sized for one and a half trunks
-  per spine bit, so that they take 65% of the M4 and M6 tracks left to
+  per spine bit, so that they take 42% of the M4 and M6 tracks left to
   signals (the M6 power stripes take about 13% of M6): beside the centre
   register it carries every inbound trunk, which spans the row, and the
-  outbound trunks of one half of the row. Sized at 80% of the raw tracks,
-  the strip was 53.7 um tall, global routing needed two rounds of extra
-  iterations at the centre and detoured 3,026 of the 13,032 spine nets by
-  more than 10% (up to 5.5 times their placed length, run
-  ``signoff-top-2f04fd6``), which cost the inbound spine 717 ps;
+  outbound trunks of one half of the row. The share comes from the global
+  routes of three builds at 65% (``top-route-c3d7294`` and
+  ``top-route-ef7729d``), in which the centre register's own wires and the
+  control nets beside the trunks loaded the centre's horizontal tracks to
+  80% to 100% over about 90 um, 1.54 times the trunks' own share at the
+  peak. 65% over 1.54 gives 42%. Sized at 80% of the raw tracks, the strip
+  was 53.7 um tall and detoured 3,026 of the 13,032 spine nets by more than
+  10% (``signoff-top-2f04fd6``), which cost the inbound spine 717 ps;
+* every net over 100 um is split by the placement repair, since the
+  control and reset nets keep their routed hops otherwise;
 * each inbound trunk takes the row next to the outbound trunk that ends on
   the same centre register bit, and the bit, with the inverters between it
-  and its two trunks, stands on that row within 16 um of the centre
-  between tiles 3 and 4, the bits of one row 8 um apart
+  and its two trunks, stands on that row in one of 16 columns 6 um apart
+  about the centre between tiles 3 and 4, and the column steps with the
+  row, so that a column holds a bit in about every fourth row
   (``flow/top/spine_repeaters.tcl``). The rest of the centre register's
   logic is gathered there at 15% of the strip's area
   (``flow/top/post_global_place.tcl``);
@@ -514,9 +520,10 @@ SRAM views:
   band's north edge over the west end of its tile, in R0, and the microcode
   SRAM and control logic at the centre.
 
-This gives a spine strip of 71.01 um, with 1,479 M4 and about 965 M6
-signal tracks, 1.57 tracks for each of the 1,560 trunks beside the centre
-register, and a die of 875.07 x 215.46 um. Signals use M2 to M7, and M8 and
+This gives a spine strip of 109.89 um, with about 2,290 M4 and 1,490 M6
+signal tracks, 2.4 tracks for each of the 1,560 trunks beside the centre
+register, and a die of 875.07 x 254.34 um (``flow/top/outline.tcl``,
+FLW-0103 and FLW-0104 of the floorplan log). Signals use M2 to M7, and M8 and
 M9 carry only power.
 
 Clock trees

@@ -52,6 +52,10 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/pre_floorplan.tcl
 export SCAN_SWAP_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+# The spine trunks' share of the strip's signal tracks beside the centre
+# register, where the centre's own load came to 1.54 times the trunks' at
+# 65% (doc/spec.rst, Top)
+export ICX_SPINE_FILL ?= 0.42
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1.08
@@ -73,6 +77,7 @@ export SCAN_AVOID_TAIL = *entry_q* *reset_n_q*
 # Spine repeaters are planned after global placement and kept from repair.
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/spine_repeaters.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
+export ICX_MAX_WIRE = 100
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl
 
 # Clock tree
@@ -95,6 +100,7 @@ export HOLD_SLACK_MARGIN = 0
 # timed alone, without converging.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
+export ICX_SPINE_ROUTE_STOP ?= 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final_report.tcl

@@ -102,10 +102,12 @@ set core_inset [expr {4 * $row_height}]
 # Every inbound spine net runs the whole row from the centre register, and
 # the outbound nets of one half of the row run to it, so beside the centre
 # the strip carries one and a half trunks for each spine bit on M4 and M6.
-# The strip is sized so that these trunks take 65% of the tracks left to
-# signals. The M6 power stripes, a pair every 5.4 um, take about 13% of M6.
-# Sized at 80% of the raw tracks, the strip overflowed at the centre, and
-# global routing detoured spine segments there onto M2.
+# The strip is sized so that these trunks take ICX_SPINE_FILL of the tracks
+# left to signals. The M6 power stripes, a pair every 5.4 um, take about 13%
+# of M6. Sized at 80% of the raw tracks, the strip overflowed at the centre,
+# and global routing detoured spine segments there onto M2. At 65%, the
+# centre register's own wires and the control nets beside the trunks still
+# loaded the centre's horizontal tracks to 80-100% over about 90 um.
 set trunks 0
 foreach inst $tiles {
   foreach iterm [$inst getITerms] {
@@ -115,7 +117,7 @@ foreach inst $tiles {
   }
 }
 set trunks [expr {$trunks * 3 / 2}]
-set spine_fill 0.65
+set spine_fill $::env(ICX_SPINE_FILL)
 set m6_signal_share 0.87
 set tracks_per_um [expr {double($dbu) / [$m4 getPitchY] + $m6_signal_share * double($dbu) / [$m6 getPitchY]}]
 set spine_min [expr {int(ceil($trunks / ($spine_fill * $tracks_per_um) * $dbu))}]

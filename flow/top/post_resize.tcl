@@ -3,6 +3,13 @@
 # Connect the supplies of the buffers that resizing added
 source $::env(COMMON_FLOW_DIR)/connect_supplies.tcl
 
+# Split wires over 100 um
+# The control and reset nets were buffered for slew on the placement
+# estimate only, and their routed hops of 150 um and more cost the routed
+# top 335 ps at SS. The spine nets are do-not-touch and keep their repeaters.
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(ICX_MAX_WIRE) -verbose
+
 # Repair setup with ideal clocks
 # The BIST controller's busy register selects the request data of all eight
 # spill slices, 1,100 loads spread over the die. Design repair buffers it

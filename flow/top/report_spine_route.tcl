@@ -33,6 +33,7 @@ if {[dict size $nets] < 2080} {
 # Measure each net
 set rows {}
 set detoured 0
+set detours {}
 set unrouted 0
 dict for {id net} $nets {
   set driver ""
@@ -77,9 +78,11 @@ dict for {id net} $nets {
   lappend rows [list $ratio [$net getName] [expr {double($estimate) / $dbu}] [expr {double($routed) / $dbu}]]
   if {$ratio > $limit && $slack_um > 5.0} {
     incr detoured
+    lappend detours [list $slack_um [$net getName] [expr {double($estimate) / $dbu}] [expr {double($routed) / $dbu}] $ratio]
   }
 }
 set rows [lsort -real -decreasing -index 0 $rows]
+set detours [lsort -real -decreasing -index 0 $detours]
 
 # Write the report
 set out [open $report_file w]
@@ -89,6 +92,21 @@ puts $out [format "%-60s %10s %10s %7s" net "placed um" "routed um" ratio]
 foreach row [lrange $rows 0 39] {
   lassign $row ratio name estimate routed
   puts $out [format "%-60s %10.1f %10.1f %7.3f" $name $estimate $routed $ratio]
+}
+puts $out ""
+puts $out "Detoured nets, longest detour first"
+puts $out [format "%-60s %10s %10s %7s %20s" net "placed um" "routed um" ratio "driver at (um)"]
+foreach row [lrange $detours 0 199] {
+  lassign $row extra name estimate routed ratio
+  set net [$block findNet $name]
+  set where ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [spine_route_pin $iterm] x y
+      set where [format "%.1f %.1f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  puts $out [format "%-60s %10.1f %10.1f %7.3f %20s" $name $estimate $routed $ratio $where]
 }
 close $out
 utl::info FLW 802 [format "spine route: %d nets, %d unrouted, %d over %.0f%% of their placed length, worst ratio %.3f" \
