@@ -1,11 +1,15 @@
 include = "signoff/icx_tile.limits.toml"
 design = "designs/icx_tile.json"
 
+# Flow folder of the tile, which -D work=NAME points at a copy
+[vars]
+work = "icx_tile"
+
 # Layout flow results (make tile, then make tile-eco)
 [files]
-synth = "build/flow/icx_tile/results/asap7/icx_tile/base/1_2_yosys.v"
-odb = "build/flow/icx_tile/results/asap7/icx_tile/eco/6_final.odb"
-gds = "build/flow/icx_tile/results/asap7/icx_tile/eco/6_final.gds"
+synth = "build/flow/$work/results/asap7/icx_tile/base/1_2_yosys.v"
+odb = "build/flow/$work/results/asap7/icx_tile/eco/6_final.odb"
+gds = "build/flow/$work/results/asap7/icx_tile/eco/6_final.gds"
 
 # Tile 0 in the top's full-load window
 [power]
