@@ -648,8 +648,8 @@ the tree. At SS it costs about twice as much, which the top's 70 ps share
 of a cluster input's budget (330 ps against the tile's 400 ps) does not
 leave room for once the 70 ps of setup derate is counted. The flow's repair
 added 13,191 hold buffers. A negative minimum input delay at the tile, so
-that the tile itself holds part of the delay, would relieve this, and is
-not taken while the tile is signed off.
+that the tile itself holds part of the delay, relieves this for the control
+inputs (below).
 
 A delay at the top's side of a tile pin reaches every register behind the
 pin, but in the tile the paths that set a pin's hold and those that set
@@ -688,9 +688,16 @@ gate enables, which have 13 to 35 ps. The resizer's hold repair does not
 make that choice: with a minimum input delay of -50 ps on these five
 inputs it fixed three of them in a trial session, but on
 ``clu_recv_ready`` it stopped at -31.1 ps with 3.1 ps of setup left at the
-pin, and ``srf_rd_in_valid`` it left at -32.8 ps. The buffers must go
-in front of the hold registers by script, as the tile ECO already places
-them at scan inputs. Each data input ends at one register (hold 2.6 to
+pin, and ``srf_rd_in_valid`` it left at -32.8 ps. The tile ECO therefore
+places the delay by script, as it places the scan-input buffers: a chain of
+SLVT buffers at the data pin of each hold register, under a minimum input
+delay of -40 ps on ``clu_recv_ready``, -50 ps on ``clu_send_valid``,
+``clu_send_cond`` and ``srf_wr_in_valid``, and -25 ps on
+``srf_rd_in_valid`` (``constraints/icx_tile_eco_hold.sdc``). Each buffer
+costs about twice its hold gain at FF in setup at SS, so the budget of each
+input is what its hold registers' setup allows. With 56 buffers in 20
+chains the tile's views ask 18 to 44 ps less hold at these pins, and the
+tile still passes (``runs/signoff-tile-edbc3d8.rst``). Each data input ends at one register (hold 2.6 to
 25.7 ps at FF), so there the place of the delay makes no difference.
 
 Scan

@@ -179,6 +179,16 @@ does not give the figure.
      - 0 (drc passes)
      - 3,255.6 cells
      - signoff-tile-842faf1
+   * - ``signoff-tile-edbc3d8``
+     - tile
+     - routed, ECO with control-input delay chains, whole sign-off run (PASS)
+     - +4.6
+     - 0
+     - +2.1
+     - 0
+     - 0 (drc passes)
+     - 3,259.7 cells
+     - signoff-tile-edbc3d8
    * - ``top-place-6273e52``
      - top
      - global route (overflow)
