@@ -239,6 +239,16 @@ does not give the figure.
      - 
      - 
      - top-route-ef7729d
+   * - ``top-route-bfba812``
+     - top
+     - detailed routing; sign-off partial (cut off before routing, antenna, record)
+     - -90.9 (tree, flow view), -225.7 (final report and sign-off, SS)
+     - -14,000 (final report)
+     - -60.7 (tree, flow view), -216.0 (sign-off, FF)
+     - 0 after 3 extra iterations; 94 spine nets detoured, worst +23.6 um
+     - 0 after 5 passes
+     - 222,565 die
+     - top-route-bfba812
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)
