@@ -79,6 +79,60 @@ foreach iterm [$clock_net getITerms] {
     dict lappend groups control $iterm
   }
 }
+# Move each register that lies far from its group to the nearest group
+# Module grouping leaves some registers where the placer pulled them, up to
+# 300 um from their group: a BIST tail beside the centre, a sequencer stage
+# between the slices. Each hung on a long leaf wire behind balance chains,
+# with a clock path that its neighbours do not share. A register further
+# than ICX_CLOCK_FAR um from its group's median moves to the group whose
+# median is nearest, when that is nearer. Every group is balanced to the
+# same target, so the move changes no timing relation.
+proc clock_median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc clock_sink_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set far_limit [expr {$::env(ICX_CLOCK_FAR) * $dbu}]
+dict for {key iterms} $groups {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [clock_sink_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set median($key) [list [clock_median $xs] [clock_median $ys]]
+}
+set regrouped [dict create]
+set moved 0
+dict for {key iterms} $groups {
+  foreach iterm $iterms {
+    lassign [clock_sink_xy $iterm] x y
+    set best $key
+    lassign $median($key) mx my
+    set best_distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$best_distance > $far_limit} {
+      foreach other [array names median] {
+        lassign $median($other) ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne $key} {
+      incr moved
+    }
+    dict lappend regrouped $best $iterm
+  }
+}
+set groups $regrouped
+utl::info FLW 707 "clock groups: $moved registers further than $::env(ICX_CLOCK_FAR) um from their group's median moved to a nearer group"
+
 foreach key [lsort [dict keys $groups]] {
   utl::info FLW 703 "clock group $key: [llength [dict get $groups $key]] sinks"
 }
@@ -181,9 +235,9 @@ proc clock_centroid {iterms} {
   set x 0.0
   set y 0.0
   foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $iterms]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $iterms]}]
+    lassign [clock_sink_xy $iterm] sink_x sink_y
+    set x [expr {$x + $sink_x / [llength $iterms]}]
+    set y [expr {$y + $sink_y / [llength $iterms]}]
   }
   return [list $x $y]
 }

@@ -87,6 +87,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl
 # after the latest tile pin.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export ICX_BALANCE_TARGET = tile
+# A register further than this from its clock group's median (um) joins the
+# group whose median is nearest: half a tile pitch, past which it lies nearer
+# another tap's column than its own.
+export ICX_CLOCK_FAR ?= 54
 export SKIP_CTS_REPAIR_TIMING = 1
 export ICX_SDC_FILE = $(SDC_FILE)
 export COMMON_FLOW_DIR
