@@ -34,6 +34,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Keep the per-tile and per-slice register copies apart (synth_keep.tcl)
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_keep.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 813.8
 
 # Timing corners
