@@ -508,6 +508,13 @@ SRAM views:
   10% (``signoff-top-2f04fd6``), which cost the inbound spine 717 ps;
 * every net over 100 um is split by the placement repair, since the
   control and reset nets keep their routed hops otherwise;
+* synthesis keeps each copy of the per-tile and per-slice registers that
+  the RTL writes out (the sequencer's control pipeline and hold resets, the
+  reset stage's slice, sequencer, register and BIST resets, the centre
+  register's step valids and modes, and each slice's BIST tail; 91
+  registers, ``flow/top/synth_keep.tcl``), so that each copy can sit
+  beside the unit that it feeds. Left to itself, synthesis folds each set
+  into one register that drives the whole row;
 * each inbound trunk takes the row next to the outbound trunk that ends on
   the same centre register bit, and the bit, with the inverters between it
   and its two trunks, stands on that row in one of 16 columns 6 um apart
@@ -555,6 +562,14 @@ share the trunk down to the tap. The middle of the binary tree drives the
 local trees of the centre register and of the control logic (sequencer,
 register port, BIST and reset). ``aclk`` enters beside ``clk`` and its tree
 serves the register port's 94 registers at the north centre.
+
+The local groups are first taken by module, then each register further
+than half a tile pitch (54 um, ``ICX_CLOCK_FAR``) from its group's median
+joins the group with the nearest median. Without this step, registers that
+the placer pulled away from their module (a slice's BIST tail beside the
+centre, a sequencer stage between slices) hung on long leaf wires behind
+balance chains: 179 ps of clock slew at TT and -216 ps of hold at FF in
+``top-route-bfba812``.
 
 The balance pass (``flow/top/clock_balance.tcl``) then delays each local
 tree, and the ``aclk`` tree, with chains of LVT buffers at its root, so that
