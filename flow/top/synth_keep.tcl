@@ -34,9 +34,9 @@ foreach {module wires} $icx_kept_registers {
       error "synth_keep: $module/$wire has no one-bit register after the split"
     }
     setattr -set keep 1 @icx_bits
-    log "synth_keep: $module/$wire: $words words, $bits one-bit registers kept"
+    puts "synth_keep: $module/$wire: $words words, $bits one-bit registers kept"
     incr icx_kept_total $bits
   }
 }
-log "synth_keep: $icx_kept_total registers kept"
+puts "synth_keep: $icx_kept_total registers kept"
 select -clear
