@@ -110,5 +110,35 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 utl::info FLW 421 [format "spine centre register: %d cells within %.1f um of x %.1f um" \
   [llength $centre_cells] [expr {$width / 2000.0}] [expr {$centre_x / 1000.0}]]
 
+# Move the reset entry register to the middle of the tile row
+# It feeds every tile's rst_n pin, on the tiles' north edges, within the
+# tiles' half-period budget, and its own input from the rst_n port at the
+# north centre has most of a cycle. Placed beside that port it drove the
+# end tiles over about 570 um of wire (-138 ps at the tree, estimate); on
+# the tiles' edge between tiles 3 and 4 the farthest pin is 3.5 pitches
+# (376 um) away. The inverter on its output goes with it.
+set entry [lsearch -inline -all -glob [lmap inst [$block getInsts] {$inst getName}] u_reset.entry_q*]
+if {[llength $entry] != 1} {
+  utl::error FLW 422 "reset entry register: expected one u_reset.entry_q cell, found [llength $entry]"
+}
+set entry [$block findInst [lindex $entry 0]]
+set entry_cells [list $entry]
+foreach iterm [$entry getITerms] {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal] && [centre_chain_cell [$other getInst]]} {
+      lappend entry_cells [$other getInst]
+    }
+  }
+}
+set x [expr {$centre_x - 4 * $row_height}]
+foreach inst $entry_cells {
+  $inst setLocation $x [expr {$strip_bottom + $row_height}]
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + [[$inst getMaster] getWidth] + 2 * $row_height}]
+}
+utl::info FLW 423 [format "reset entry register: %d cells at x %.1f um, y %.1f um" \
+  [llength $entry_cells] [expr {$centre_x / 1000.0}] [expr {($strip_bottom + $row_height) / 1000.0}]]
+
 # Stitch the top's own scan chains
 source $::env(SCAN_STITCH_TCL)
