@@ -511,10 +511,14 @@ SRAM views:
 * synthesis keeps each copy of the per-tile and per-slice registers that
   the RTL writes out (the sequencer's control pipeline and hold resets, the
   reset stage's slice, sequencer, register and BIST resets, the centre
-  register's step valids and modes, and each slice's BIST tail; 91
+  register's step valids and modes, and each slice's BIST tail; 107
   registers, ``flow/top/synth_keep.tcl``), so that each copy can sit
   beside the unit that it feeds. Left to itself, synthesis folds each set
   into one register that drives the whole row;
+* the reset entry register stands on the tiles' north edge between tiles
+  3 and 4, so that the farthest tile ``rst_n`` pin is 3.5 pitches away; its
+  own input from the ``rst_n`` port has most of a cycle
+  (``flow/top/post_global_place.tcl``);
 * each inbound trunk takes the row next to the outbound trunk that ends on
   the same centre register bit, and the bit, with the inverters between it
   and its two trunks, stands on that row in one of 16 columns 6 um apart
