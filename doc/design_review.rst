@@ -345,3 +345,38 @@ that run does not exist yet.
        the ECO is routed again; the spine's own segments already come out
        longer than placed there (``runs/top-route-ef7729d.rst``).
      - ``signoff-top-11a041f`` (``runs/top-eco-3ef14c6.rst``)
+   * - 36
+     - The RTL gives each tile its own copy of the control pipeline
+       (``stage_*_q[k]``, ``ctl_*[k]``), each slice its own reset and BIST
+       tail, and the centre register a step valid and mode per tile, so
+       that each copy sits beside the unit that it feeds. Synthesis folds
+       each set into one register (wreduce on the replicated bits of one
+       word, opt_merge on equal one-bit registers): one ``ctl_en`` register
+       fed all eight tiles across the row.
+     - serious
+     - ``flow/top/synth_keep.tcl`` splits the named registers into one-bit
+       cells and keeps them (107 registers since 9bca7ad); it stops
+       synthesis if a named register is missing.
+     - ``runs/top-route-a1b4cd3.rst``
+   * - 37
+     - The clock tree script groups the top's registers by module. A
+       register that the placer pulled away from its module (a slice's
+       BIST tail beside the centre, a sequencer stage between slices)
+       hangs on a long leaf wire behind balance chains, with a clock path
+       that its neighbours do not share: 179 ps of clock slew at TT and
+       -216 ps of hold at FF in ``top-route-bfba812``.
+     - serious
+     - A register further than half a tile pitch from its group's median
+       joins the group with the nearest median (``flow/top/clock_tree.tcl``,
+       FLW-0707).
+     - ``runs/top-route-a1b4cd3.rst``
+   * - 38
+     - The reset entry register stands beside the ``rst_n`` port at the
+       north centre and drives every tile's ``rst_n`` pin within the tile's
+       half-period budget, about 570 um to an end tile: -138.3 ps after the
+       tree.
+     - serious
+     - The register and its output inverter stand on the tiles' north
+       edge between tiles 3 and 4 (``flow/top/post_global_place.tcl``,
+       FLW-0423); its input from the port has most of a cycle.
+     - ``runs/top-route-a1b4cd3.rst`` (judged after the tree)
