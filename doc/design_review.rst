@@ -368,7 +368,7 @@ that run does not exist yet.
      - serious
      - A register further than half a tile pitch from its group's median
        joins the group with the nearest median (``flow/top/clock_tree.tcl``,
-       FLW-0707).
+       FLW-0708).
      - ``runs/top-route-a1b4cd3.rst``
    * - 38
      - The reset entry register stands beside the ``rst_n`` port at the

@@ -131,7 +131,7 @@ dict for {key iterms} $groups {
   }
 }
 set groups $regrouped
-utl::info FLW 707 "clock groups: $moved registers further than $::env(ICX_CLOCK_FAR) um from their group's median moved to a nearer group"
+utl::info FLW 708 "clock groups: $moved registers further than $::env(ICX_CLOCK_FAR) um from their group's median moved to a nearer group"
 
 foreach key [lsort [dict keys $groups]] {
   utl::info FLW 703 "clock group $key: [llength [dict get $groups $key]] sinks"
