@@ -249,6 +249,16 @@ does not give the figure.
      - 0 after 5 passes
      - 222,565 die
      - top-route-bfba812
+   * - ``top-route-a1b4cd3``
+     - top
+     - whole sign-off run (``signoff-top-0e07dda``, FAIL: electrical (stale capacitance row); open: slack, clocks)
+     - -120.8 (tree, flow view), -235.9 (final report and sign-off, SS)
+     - -12,748 (final report), -15,440 (sign-off, SS)
+     - -5.2 (tree, flow view), -38.3 (sign-off, FF)
+     - 0 after 4 extra iterations; 33 spine nets detoured, worst +39.2 um
+     - 0 after 5 passes (drc passes)
+     - 222,565 die
+     - top-route-a1b4cd3
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

@@ -3,10 +3,12 @@ Top with kept register copies and regrouped clock sinks, a1b4cd3
 
 The top at RTL 2145acf with the flow of a1b4cd3, from a clean build folder
 (``build/flow/icx``, 6 threads to the tree, 8 from global routing), on the
-tile views of this session's tile build (``make tile`` and ``make
-tile-eco`` at fe0186e, the flow of edbc3d8: 56 delay buffers in 20 chains;
-``make signoff-tile`` gave SIGNOFF PASS, 28 passed). Two changes against
-``top-route-bfba812``:
+views of a tile rebuilt from a clean folder with the tile flow of edbc3d8
+(``make tile``, 20 minutes, and ``make tile-eco`` as ``make signoff`` runs
+it, 10 minutes: 56 delay buffers in 20 chains, as in
+``signoff-tile-edbc3d8``). ``make signoff-tile`` on that tile at 0cba2aa
+(``signoff-tile-0cba2aa``, not recorded) gave SIGNOFF PASS, 28 passed. Two
+changes against ``top-route-bfba812``:
 
 - Synthesis keeps the per-tile and per-slice register copies that the RTL
   writes out (``flow/top/synth_keep.tcl``). In every earlier build, wreduce
@@ -87,6 +89,92 @@ horizontal share of the signal tracks reads mean 0.20, 99th percentile
 
 The check stopped the flow (FLW-0803), and the build was routed with
 ``ICX_SPINE_ROUTE_STOP=0``.
+
+Detailed routing and final report
+---------------------------------
+
+Detailed routing ended with no violations after 5 passes in 1 h 32 min on
+8 threads, with a peak of 37.4 GB::
+
+   pass 0: 9,437    pass 1: 1,226    pass 2: 534    pass 3: 3    pass 4: 0
+
+The flow's final report reads setup -235.9 ps (TNS -12.7 ns) at SS, on
+``u_reset.entry_q`` to ``u_tile0/rst_n``, and the flow's own drop analysis
+1.81%. Synthesis to GDS took about 2 h 50 min, with one global route that
+the spine check stopped.
+
+.. image:: img/icx_final_a1b4cd3.png
+
+Sign-off
+--------
+
+``signoff run signoff/icx.toml -D variant=base -j 14 --record`` at 0e07dda
+on this build (``build/signoff/icx``), named ``signoff-top-0e07dda``::
+
+   SIGNOFF FAIL icx (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+``electrical`` fails only because its capacitance row in ``signoff/pending``
+found nothing to cover: capacitance passes, and the row is removed. Every
+other miss is a row of ``signoff/pending``, rewritten with this run's
+figures. The run took 61 minutes on 14 cores, most of it in ``ir`` and
+``routing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-bfba812`` (partial run)
+     - ``signoff-top-0e07dda``
+   * - setup at SS
+     - -225.7 ps, 902 endpoints, ``u_sequencer.ctl_en[0]`` to
+       ``u_tile7/ctl_en``
+     - -235.9 ps, 619 endpoints (15.44 ns in all), ``u_reset.entry_q`` to
+       ``u_tile0/rst_n``
+   * - setup at TT
+     - -16.3 ps, 2 endpoints
+     - -14.4 ps, 1 endpoint, the same reset path
+   * - hold at FF
+     - -216.0 ps, 430 endpoints
+     - -38.3 ps, 475 endpoints (4.34 ns in all), scan path from
+       ``g_slice[4].u_slice.spill_rsp_data[19]`` to
+       ``u_spine_centre.step_mode_q[13]/SI``
+   * - hold at SS and TT
+     - -49.3 ps (SS, 52), -154.9 ps (TT, 68)
+     - -50.0 ps (SS, 43), -43.0 ps (TT, 51), scan path from
+       ``g_slice[4].u_slice.u_collar.bist_fail`` to
+       ``u_sequencer.ctl_step_src[19]/SI``
+   * - output setup
+     - -10.8 ps, 3 endpoints
+     - -30.1 ps, 9 endpoints, ``srf_wr_out_data[1034]``
+   * - slew at SS
+     - 54 pins, worst 1.424 ns at a balance chain
+     - 121 pins, worst 0.602 ns at ``_08436_/A``; 35 of them inbound
+       spine tile pins up to 0.41 ns
+   * - capacitance
+     - passes
+     - passes
+   * - clock slew at TT
+     - 179.1 ps on 10 pins
+     - 160.5 ps on 12 pins, ``u_sequencer.g_hold[1].hold_reset_q``
+   * - port skew
+     - passes
+     - 51.2 ps against 40.7 ps, ``u_regs.state_q[0]``, 3 of 7 port
+       registers
+   * - ir
+     - passes
+     - passes
+
+Keeping the register copies removed the merged control register from the
+list, and the regrouping took hold at FF from -216.0 to -38.3 ps. The
+worst setup path is now the reset entry register, which the flow since
+72e3c70 places at the centre of the tiles' edge (judged below, not routed).
+The clock slew misses are the sequencer's per-slice hold registers, which
+stand in the channels beside the tile clock pins (``g_hold[1].hold_reset_q``
+at x 114.9 um, y 31.6 um, on slice 1's local tree): no local tree starts
+near them, so the regrouping keeps them where they were. The port skew
+miss is new and its cause is not read yet: ``u_regs.state_q[0]`` sits on
+the control group's tree, 51 ps after the mean of the seven port
+registers.
 
 Two more builds, judged after the tree
 --------------------------------------

@@ -11,25 +11,25 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final.png)
+![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_a1b4cd3.png)
 
-The routed top (run `signoff-top-65ba645`, commit c3d7294), drawn with its
-fill cells.
+The routed top (build `top-route-a1b4cd3`, sign-off run
+`signoff-top-0e07dda`), drawn with its fill cells.
 
 The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
-after its scripted ECO (`signoff-tile-842faf1`). The top is not signed off.
-Its whole run `signoff-top-65ba645` passes drc, lvs, routing, power and the
-static drop, and fails on slack, clocks and electrical (setup -334.8 ps at
-SS, hold -39.5 ps at FF, port skew, clock slew and transitions). Flat
-timing, which reads every tile copy flat, is the figure for the tile port
-paths, where the tile's views are optimistic (see Open items). A scripted
-ECO of the routed top (`make top-eco`) routes clean and meets port skew
-and clock slew, but its routed result misses setup by 960.6 ps
-(`signoff-top-11a041f`), because detailed routing detoured the nets that
-cross the spine strip at the centre. The base top stays the judged one.
-Every miss is a row of
-`signoff/pending`. The figures of the top come from commit c3d7294 and its
-build; RTL freeze is at 2145acf.
+after its scripted ECO (`signoff-tile-842faf1`, and again on this
+session's rebuild of the tile with its control-input delay chains,
+`signoff-tile-0cba2aa`, 28 passed). The top is not signed off. Its whole
+run `signoff-top-0e07dda` passes drc, lvs, routing, power, the grid and
+the static drop (1.91% VDD, 1.93% VSS), and fails on slack, clocks and
+electrical: setup -235.9 ps at SS on the reset entry register's path to
+the west end tile, hold -38.3 ps at FF, clock slew on the sequencer's
+per-slice hold registers, port skew and 121 slow transitions. Every miss
+is a row of `signoff/pending`. The top's figures come from the build of
+commit a1b4cd3 (flow) and its sign-off at 0e07dda; the flow since
+9bca7ad also places the reset entry register at the centre of the tiles'
+edge and keeps the `ctl_step_mode` copies, judged after the tree only
+(`runs/top-route-a1b4cd3.rst`). RTL freeze is at 2145acf.
 
 ## Targets and results
 
@@ -37,12 +37,12 @@ build; RTL freeze is at 2145acf.
 |---|---|---|---|
 | Core clock at SS, tile | 813.8 ps, met | met, +4.6 ps; SIGNOFF PASS after the routed-tile ECO | `signoff-tile-842faf1` |
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
-| Spine, placed top | two cycles through the centre register | outbound least slack +328.8 ps, inbound +177.4 ps at SS from the tile views | `top-place-6273e52` |
+| Spine, placed top | two cycles through the centre register | outbound least slack +267.1 ps, inbound +6.1 ps at SS from the tile views, in the 109.89 um strip | `top-route-a1b4cd3` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -334.8 ps on the sequencer's reset fan-out, -284.9 ps from the centre register into the end tiles, -312.4 ps on the control ports to the end tiles (open); flat timing -415.3 ps on the control ports and -313.5 ps on the spine into the tiles | `signoff-top-65ba645`, `make flat-timing` on it |
-| Hold, top | met at every corner | -39.5 ps at FF on 231 endpoints (121 SRAM inputs, mostly spill SRAM 7, 53 scan inputs, 32 register-port reads, 9 cluster-port inputs) (open) | `signoff-top-65ba645` |
-| Spine routed length at global route | every segment within 10% of its placed estimate | 907 of 13,004 nets over, worst 2.1 times (open, three builds) | `top-route-ef7729d` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps and 93.9 ps on 2 pins (open); 98.5 and 207.3 ps before the scripted trunk; the routed ECO meets both, 32.3 and 42.3 ps, with setup -960.6 ps | `signoff-top-65ba645`; ECO `signoff-top-11a041f` |
+| Core clock at SS, top | 813.8 ps, met | -235.9 ps on the reset entry register to the west end tile (619 endpoints; open). The merged control register of earlier builds (-225.7 ps) is gone; the entry register moves to the centre since 72e3c70 (-92.4 ps after the tree, not routed) | `signoff-top-0e07dda` |
+| Hold, top | met at every corner | -38.3 ps at FF on 475 endpoints, -50.0 ps at SS on 43, mostly scan paths between local clock groups (open); -216.0 ps before the far clock sinks were regrouped | `signoff-top-0e07dda` |
+| Spine routed length at global route | every segment within 10% of its placed estimate | 33 of 13,031 nets over 10% and 5 um, up to 36%, all at the strip's lowest rows; 4 extra iterations, no overflow (open) | `top-route-a1b4cd3` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps (3 of 7 port registers) and 160.5 ps on 12 pins, the sequencer's per-slice hold registers in the tile channels (open) | `signoff-top-0e07dda` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -50,7 +50,7 @@ build; RTL freeze is at 2145acf.
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
-| Static drop, top | 2.0% at full load | 1.61% VDD, 1.89% VSS | `signoff-top-65ba645` |
+| Static drop, top | 2.0% at full load | 1.91% VDD, 1.93% VSS | `signoff-top-0e07dda` |
 | Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.119% VDD, 1.918% VSS at the worst tile copy | `power-ir-c3d7294` |
 | Flops behind clock gates | at least 92% | tile 94.9%, top passes (`gate_share: PASS icx`) | `make metrics-tile` on `top-place-6273e52`; `make metrics-top` on `top-route-c3d7294` |
 | SLVT share | at most 28% per level | tile 6.1%, top 4.73% | as above |
@@ -160,47 +160,37 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Open items
 
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause
-(top rows from `signoff-top-65ba645`). In short:
+(top rows from `signoff-top-0e07dda`). In short:
 
-- Setup at SS misses by up to 334.8 ps on 711 endpoints. The control and
-  reset nets from the centre to the end tiles were buffered on the
-  placement estimate only, and routed they keep hops of 150 um and more.
-  The scripted ECO on the routed top (`make top-eco`) repairs them on the
-  sign-off parasitics and balances the clock again against the tiles'
-  registers (`runs/top-eco-3ef14c6.rst`). At its repair stop it reads
-  setup -74.4 ps and hold -30.6 ps. Routed (every net from its guides, 0
-  violations after 18 passes) and signed off (`signoff-top-11a041f`, eco
-  variant), it meets port skew (32.3 ps) and clock slew (42.3 ps) at every
-  corner, but setup reads -960.6 ps, hold -145.3 ps and 683 pins miss
-  slew: detailed routing detoured the nets that cross the spine strip at
-  the centre register (about 100 fF on nets of 50 to 100 um). The judged
-  top stays the base variant. The ECO needs the centre of the strip to
-  have tracks for those nets first.
-- The tile's views now give setup and hold tables over the input
-  transition, from the tile's own derated timing, and a 320 ps limit on
-  every input (`doc/design_review.rst`, entry 32). Read through a small top
-  they give the tile's slack within 0.57 ps. The base top's figures above
-  come from the older scalar views, which were up to 24.4 ps off. With the
-  new views and the sign-off parasitics of the base top, the ECO's timing
-  session reads setup -420.7 ps at the start (both corners loaded).
-- Hold misses by up to 39.5 ps at FF on 231 endpoints, port skew is
-  51.2 ps against 40.7 ps, clock slew 93.9 ps at TT on 2 pins, 613 pins are
-  over the slew limit and one over its capacitance (base top). The routed
-  ECO meets both clock checks. Hold repair stops on the cluster inputs
-  (-30.6 ps on `u_tile4/clu_recv_ready`), since a delay at the top's side
-  of the tile pin also delays the pin's setup paths. In the tile, the
-  registers that set those pins' hold are not the gate enables that set
-  their setup, and have 50 ps and more of setup (`doc/spec.rst`, Clock
-  trees), so a negative minimum input delay on the tile's cluster and SRF
-  control inputs, with hold buffers placed by script in front of those
-  registers, is the next step.
-- The spine strip still needs extra iterations in global routing, and 907
-  spine nets come out more than 10% longer than placed, in three builds.
-  The next step is a taller strip at the centre only.
-- Registers join local clock trees by module, so two slice registers and a
-  hold-gate register placed at the centre were clocked from a tap at the
-  west end over a 430 um wire (`doc/design_review.rst`, entry 30). The ECO
-  moves them; `flow/top/clock_tree.tcl` still assigns by module.
+- Setup at SS misses by up to 235.9 ps on 619 endpoints. The worst path is
+  the reset entry register, which stood beside the `rst_n` port at the
+  north centre and drives every tile's `rst_n` pin within the tile's
+  half-period budget. The flow since 72e3c70 places it on the tiles' north
+  edge at the centre, and since 9bca7ad synthesis keeps the eight
+  `ctl_step_mode` copies as well; judged after the tree, not routed
+  (`runs/top-route-a1b4cd3.rst`). The next misses there are registers
+  behind the sequencer's program gate and the hold gates, which a
+  one-corner session clocks about 80 ps ahead of the balance target while
+  the balance pass's own session saw them on target. That difference is not
+  explained yet.
+- Hold misses by up to 38.3 ps at FF on 475 endpoints and 50.0 ps at SS,
+  mostly scan paths between registers of different local clock groups.
+- Clock slew is 160.5 ps at TT on 12 pins: the sequencer's per-slice hold
+  registers stand in the channels beside the tile clock pins, where no
+  local tree starts. A local tree from each tile pin's drop would serve
+  them. Port skew is 51.2 ps against 40.7 ps on 3 of 7 port registers, and
+  its cause has not been read yet.
+- 121 pins are over the slew limit (worst 0.602 ns), 35 of them inbound
+  spine tile pins up to 0.41 ns, and 9 north SRF outputs miss their budget
+  by up to 30.1 ps.
+- Global routing detours 33 spine nets by 10% to 36% at the strip's lowest
+  rows, where every trunk drops to the tiles' north pins. The check stops
+  the flow by default, and these builds were routed with
+  `ICX_SPINE_ROUTE_STOP=0`.
+- The scripted ECO on the routed top (`make top-eco`) was last run on the
+  c3d7294 top, where detailed routing detoured the nets that cross the
+  spine strip (`signoff-top-11a041f`). It has not been run on the 42%
+  strip.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
   proved: top 6 (`passes_left_q` moves while stopped and START reloads it),
   25 and tile 97 (a spill request valid that misses a tile's local reset is
@@ -208,6 +198,7 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   only keeps an enable high), tile 105 (the root gate enable, power only)
   and tile 108 (the send register loads while ready is low with no visible
   effect).
-- A run of `make signoff` from a clean checkout takes longer than a working
-  session (the top's detailed routing alone took 2 h 17 min on 8 threads)
-  and has not been run on this commit.
+- `make signoff` as one command from a clean checkout has not been run.
+  This session rebuilt both levels from an empty build folder with the
+  same steps run by hand (tile, tile ECO, tile sign-off, top, top
+  sign-off): about 3 h 20 min to the top's verdict.
