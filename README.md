@@ -200,5 +200,7 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   effect).
 - `make signoff` as one command from a clean checkout has not been run.
   This session rebuilt both levels from an empty build folder with the
-  same steps run by hand (tile, tile ECO, tile sign-off, top, top
-  sign-off): about 3 h 20 min to the top's verdict.
+  same steps run by hand (tile, tile ECO, tile sign-off beside the top's
+  placement, top, top sign-off): 4 h 22 min from the tile's synthesis to
+  the top's verdict, with one global route that the spine check stopped
+  and the top's sign-off taking 61 minutes.
