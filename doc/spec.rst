@@ -221,8 +221,9 @@ registered ``ctl_empty`` AND no step for it in the top's control pipeline, so
 Resets
 ------
 
-``rst_n`` is registered once where it enters the top, and that register
-feeds the tiles directly. Each tile has a port-reset register, loaded with
+``rst_n`` is registered once as it enters the top, and that register
+feeds the tiles directly (it stands on the tiles' north edge at the
+centre; see Top). Each tile has a port-reset register, loaded with
 the incoming reset or the first stage, and a logic-reset register one stage
 later. Its handshake registers (``clu_send_ready``, ``clu_recv_valid`` and
 the SRF valids) use the port reset, so they clear one edge before the logic
