@@ -80,8 +80,10 @@ released from the best routed databases, and closure is not complete:
 `make handoff` was run on these databases, and `make handoff-compare`
 fails on five paths that meet in the tile's Liberty view and miss flat
 (record `handoff-c3d7294`). A run of `make signoff` and `make handoff` from
-a clean checkout with an empty
-build link was not run: the top alone takes longer than a working session.
+a clean checkout with an empty build link has not been run as one command;
+the steps of `make signoff` were run by hand on an empty build folder for
+`signoff-top-0e07dda` (see Open items), and `make handoff` was not run on
+that build.
 
 ## Tools
 
