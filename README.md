@@ -52,10 +52,10 @@ edge and keeps the `ctl_step_mode` copies, judged after the tree only
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
 | Static drop, top | 2.0% at full load | 1.91% VDD, 1.93% VSS | `signoff-top-0e07dda` |
 | Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.119% VDD, 1.918% VSS at the worst tile copy | `power-ir-c3d7294` |
-| Flops behind clock gates | at least 92% | tile 94.9%, top passes (`gate_share: PASS icx`) | `make metrics-tile` on `top-place-6273e52`; `make metrics-top` on `top-route-c3d7294` |
-| SLVT share | at most 28% per level | tile 6.1%, top 4.73% | as above |
-| Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | `make targets` on the base tile and the c3d7294 top (commit 3da73b0) |
-| Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | `scan_shift.sh` on the c3d7294 top and the eco tile (`build/scan_q`) |
+| Flops behind clock gates | at least 92% | tile 94.91%; top 92.02% of its own 3,910 flops, 94.60% with the tile copies | `make own-checks` on the a1b4cd3 top and this session's tile (`build/own_checks`) |
+| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.75% with the tile copies | as above |
+| Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
+| Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | as above |
 | Idle and partial-load power | at most 15% and 40% of full load | 7.5% and 31.5% of 217.18 mW of standard cells, each tile copy with its own activity | `power-ir-c3d7294` |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
