@@ -56,7 +56,7 @@ edge and keeps the `ctl_step_mode` copies, judged after the tree only
 | SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.75% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
 | Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | as above |
-| Idle and partial-load power | at most 15% and 40% of full load | 7.5% and 31.5% of 217.18 mW of standard cells, each tile copy with its own activity | `power-ir-c3d7294` |
+| Idle and partial-load power | at most 15% and 40% of full load | 7.1% and 29.6% of 235.64 mW of standard cells, each tile copy with its own activity | `make own-checks` on the a1b4cd3 top (`build/own_checks/power-ratio.log`); 7.5% and 31.5% of 217.18 mW on the c3d7294 top (`power-ir-c3d7294`) |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
 
