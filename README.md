@@ -51,7 +51,7 @@ edge and keeps the `ctl_step_mode` copies, judged after the tree only
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
 | Static drop, top | 2.0% at full load | 1.91% VDD, 1.93% VSS | `signoff-top-0e07dda` |
-| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.119% VDD, 1.918% VSS at the worst tile copy | `power-ir-c3d7294` |
+| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.109% VDD at `u_tile2`, 1.959% VSS at `u_tile7`; top alone 2.381% and 2.283% against its 2.5% share | `make own-checks` on the a1b4cd3 top (`runs/img/ir_*_a1b4cd3.png`) |
 | Flops behind clock gates | at least 92% | tile 94.91%; top 92.02% of its own 3,910 flops, 94.60% with the tile copies | `make own-checks` on the a1b4cd3 top and this session's tile (`build/own_checks`) |
 | SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.75% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
