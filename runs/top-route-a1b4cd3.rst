@@ -234,3 +234,42 @@ in the flow's own session, and the setup repair after it saw the same
 -176.4 ps. Why the two views of these gated registers differ by about
 80 ps is not found yet; it is the next cause to settle. Neither build was
 routed.
+
+Own checks
+----------
+
+``make own-checks`` on this build, this session's tile and their sign-off
+runs (``build/own_checks``, ``build/power``, ``build/ir``); it fails on
+flat timing only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset
+     - PASS, 4 cases
+   * - scan shift
+     - PASS, top 36 of 36 chains, tile 4 of 4
+   * - targets
+     - PASS, tile 11 of 11, top 24 of 24
+   * - gate and SLVT shares
+     - tile 94.91% gated, 6.33% SLVT; top 92.02% of its 3,910 flops gated,
+       0% SLVT; 94.60% and 4.75% with the tile copies (PASS)
+   * - power ratios
+     - full load 235.64 mW of standard cells, idle 7.1%, partial 29.6%
+       (PASS)
+   * - IR maps at 1.25 times full load
+     - top alone 2.381% VDD and 2.283% VSS against 2.5%; with the tile,
+       2.109% VDD at ``u_tile2`` and 1.959% VSS at ``u_tile7`` against 3%
+       (PASS)
+   * - flat timing
+     - FAIL. At SS, setup -232.0 ps in all; inbound spine -68.1 ps, tile
+       control ports -170.0 ps, SRF read inputs -78.9 ps, SRF write
+       outputs -21.7 ps, cluster receive -4.9 ps; hold -50.0 ps in all and
+       -40.1 ps from ``clk`` to ``aclk``. At FF, hold -38.3 ps in all,
+       -8.7 ps on the outbound spine and -4.5 ps on the SRF write inputs;
+       ``aclk`` to ``clk`` passes at both corners
+
+.. image:: img/ir_top_VDD_a1b4cd3.png
+.. image:: img/ir_top_VSS_a1b4cd3.png
