@@ -39,7 +39,7 @@ edge and keeps the `ctl_step_mode` copies, judged after the tree only
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +267.1 ps, inbound +6.1 ps at SS from the tile views, in the 109.89 um strip | `top-route-a1b4cd3` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -235.9 ps on the reset entry register to the west end tile (619 endpoints; open). The merged control register of earlier builds (-225.7 ps) is gone; the entry register moves to the centre since 72e3c70 (-92.4 ps after the tree, not routed) Flat timing, every tile copy flat: -232.0 ps in all, -170.0 ps on the tile control ports, -68.1 ps on the inbound spine | `signoff-top-0e07dda`, `make flat-timing` on it |
+| Core clock at SS, top | 813.8 ps, met | -235.9 ps on the reset entry register to the west end tile (619 endpoints; open). The merged control register of earlier builds (-225.7 ps) is gone; the entry register moves to the centre since 72e3c70 (-92.4 ps after the tree, not routed). Flat timing, every tile copy flat: -232.0 ps in all, -170.0 ps on the tile control ports, -68.1 ps on the inbound spine | `signoff-top-0e07dda`, `make flat-timing` on it |
 | Hold, top | met at every corner | -38.3 ps at FF on 475 endpoints, -50.0 ps at SS on 43, mostly scan paths between local clock groups (open); -216.0 ps before the far clock sinks were regrouped | `signoff-top-0e07dda` |
 | Spine routed length at global route | every segment within 10% of its placed estimate | 33 of 13,031 nets over 10% and 5 um, up to 36%, all at the strip's lowest rows; 4 extra iterations, no overflow (open) | `top-route-a1b4cd3` |
 | Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps (3 of 7 port registers) and 160.5 ps on 12 pins, the sequencer's per-slice hold registers in the tile channels (open) | `signoff-top-0e07dda` |
