@@ -4,7 +4,11 @@
 # middle of the tile row, and from there along the SRAM band as a binary
 # tree of equal branches to one tap in each channel west of a tile. Each tap
 # drives its tile's clock pin and the local tree of the spill slice above
-# that tile. The centre register and the control logic take local trees
+# that tile. The sequencer's hold gate and reset register for each tile sit
+# in the tile row beside the tile's clock pin, about 170 um below the slice:
+# on the slice's tree they hung on a long leaf wire (160.5 ps of clock slew
+# at TT), so they take a local tree of their own from the drop at the tile
+# pin. The centre register and the control logic take local trees
 # from the root of the binary tree. The tree builder builds only the local
 # trees (and those behind clock gates), and the balance pass after it
 # delays each local tree so that the top's registers are clocked the tile's
@@ -70,9 +74,10 @@ foreach iterm [$clock_net getITerms] {
   set name [$inst getName]
   if {[[$inst getMaster] getName] eq "icx_tile"} {
     continue
-  } elseif {[regexp {^g_slice\\?\[(\d+)\\?\]} $name -> index] ||
-            [regexp {^u_sequencer\.g_hold\\?\[(\d+)\\?\]} $name -> index]} {
+  } elseif {[regexp {^g_slice\\?\[(\d+)\\?\]} $name -> index]} {
     dict lappend groups slice$index $iterm
+  } elseif {[regexp {^u_sequencer\.g_hold\\?\[(\d+)\\?\]} $name -> index]} {
+    dict lappend groups hold$index $iterm
   } elseif {[string match u_spine_centre* $name]} {
     dict lappend groups centre $iterm
   } else {
@@ -136,8 +141,8 @@ utl::info FLW 708 "clock groups: $moved registers further than $::env(ICX_CLOCK_
 foreach key [lsort [dict keys $groups]] {
   utl::info FLW 703 "clock group $key: [llength [dict get $groups $key]] sinks"
 }
-if {[dict size $groups] != 10} {
-  utl::error FLW 704 "expected 10 clock groups, found [dict size $groups]"
+if {[dict size $groups] != 18} {
+  utl::error FLW 704 "expected 18 clock groups, found [dict size $groups]"
 }
 
 # Lead a net along a path through repeaters
@@ -246,6 +251,8 @@ set local_nets {}
 dict for {key iterms} $groups {
   if {[regexp {^slice(\d+)$} $key -> index]} {
     set source $tap_net($index)
+  } elseif {[regexp {^hold(\d+)$} $key -> index]} {
+    set source $pin_net($index)
   } else {
     set source $middle_net
   }

@@ -72,6 +72,7 @@ export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 # The top's own chains: three on clk and one on aclk. The reset entry
 # registers take an outside input, so no chain ends on one.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SCAN_STITCH_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:32,33,34 aclk:35

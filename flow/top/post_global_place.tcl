@@ -1,5 +1,15 @@
 # After global placement
 
+# Release the split hold registers held at the decision
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_sequencer\.hold_(high|low)_q} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 433 "split hold registers: $released released for legalization"
+
 # Gather the spine centre register at the middle of the spine strip
 # The placer pulls each centre flop towards the one tile that drives it, so
 # the bank is spread along the row. It goes back to the centre, between tiles

@@ -1,0 +1,59 @@
+# Before global placement
+
+# Hold the sequencer's split hold registers at the decision
+# hold_high_q and hold_low_q load every cycle from the collection registers
+# beside the tiles, and feed the step decision in the same cycle as the
+# fetch and the microcode SRAM's address. Left to the placer, they sat with
+# the collection registers in the tile row, about 170 um below the decision,
+# and in one placement in the channels of tiles 3 and 5: the path from
+# hold_high_q through the decision to step_q then took 848 ps of data in an
+# 814 ps cycle. They are fixed here beside the microcode SRAM's pins, so
+# that the placer builds the decision around them and the long wire falls
+# on the collection-to-split path, which has the whole cycle for it. They
+# are released for legalization after global placement.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::icx_split_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_sequencer\.hold_(high|low)_q} [$inst getName]]} {
+    lappend ::icx_split_registers $inst
+  }
+}
+set split_count [llength $::icx_split_registers]
+if {$split_count < 16} {
+  utl::error FLW 430 "split hold registers: found $split_count, expected at least 16"
+}
+set ucode [$block findInst u_sequencer.u_sram.u_sram]
+if {$ucode eq "NULL"} {
+  utl::error FLW 431 "split hold registers: microcode SRAM u_sequencer.u_sram.u_sram not found"
+}
+set ucode_box [$ucode getBBox]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set row_origin_y [lindex [$row getOrigin] 1]
+# Eight to a row, on every second row, west of the SRAM's pin edge and
+# level with its bottom
+set columns 8
+set pitch_x [expr {2 * $dbu}]
+set x0 [expr {[$ucode_box xMin] - 4 * $dbu - $columns * $pitch_x}]
+set y0 [expr {[$ucode_box yMin] - (($split_count + $columns - 1) / $columns) * 2 * $row_height}]
+set y0 [expr {$row_origin_y + (($y0 - $row_origin_y) / $row_height) * $row_height}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $::icx_split_registers] {
+  set x [expr {$x0 + ($index % $columns) * $pitch_x}]
+  set x [expr {($x / $site_width) * $site_width}]
+  set y [expr {$y0 + ($index / $columns) * 2 * $row_height}]
+  foreach candidate [$block getRows] {
+    if {[lindex [$candidate getOrigin] 1] == $y} {
+      $inst setOrient [$candidate getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+utl::info FLW 432 [format "split hold registers: %d held at x %.1f to %.1f um, y %.1f um" \
+  $split_count [expr {double($x0) / $dbu}] [expr {double($x0 + $columns * $pitch_x) / $dbu}] \
+  [expr {double($y0) / $dbu}]]
