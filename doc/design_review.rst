@@ -380,3 +380,32 @@ that run does not exist yet.
        edge between tiles 3 and 4 (``flow/top/post_global_place.tcl``,
        FLW-0423); its input from the port has most of a cycle.
      - ``runs/top-route-a1b4cd3.rst`` (judged after the tree)
+   * - 39
+     - The sequencer's split hold registers (``hold_high_q``,
+       ``hold_low_q``) feed the step decision, the fetch and the microcode
+       SRAM's address in the same cycle, but the placer put them with the
+       collection registers in the tile row, about 170 um below the
+       decision, and in one placement in the channels of tiles 3 and 5: the
+       path from ``hold_high_q`` to ``step_q`` took 848 ps of data in the
+       813.8 ps cycle (-178.7 ps after the tree, ``icx_b4``). The 80 ps by
+       which a one-corner session clocked the capture registers ahead of
+       the balance target is the 5% derate of the two unshared clock
+       branches (late 770.0 ps at launch, early 662.8 ps at capture, 11.4 ps
+       of common path), not an error of the balance pass, which reads late
+       arrivals.
+     - serious
+     - The split registers are held beside the microcode SRAM's pins for
+       global placement and released for legalization
+       (``flow/top/pre_global_place.tcl``, FLW-0432, FLW-0433); the long
+       wire falls on the collection-to-split path, which has the cycle.
+     - ``runs/top-route-435a5b6.rst``
+   * - 40
+     - The sequencer's per-tile hold gate and reset register stand in the
+       tile row beside each tile's clock pin, but were clocked from the
+       spill slice's local tree about 170 um above: 160.5 ps of clock slew
+       at TT on 12 pins in ``signoff-top-0e07dda``.
+     - serious
+     - Each tile's hold gate and reset register take a local tree of their
+       own from the drop at the tile's clock pin (``flow/top/clock_tree.tcl``,
+       groups ``hold0`` to ``hold7``).
+     - ``runs/top-route-435a5b6.rst``

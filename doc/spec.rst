@@ -520,6 +520,14 @@ SRAM views:
   3 and 4, so that the farthest tile ``rst_n`` pin is 3.5 pitches away; its
   own input from the ``rst_n`` port has most of a cycle
   (``flow/top/post_global_place.tcl``);
+* the sequencer's split hold registers (``hold_high_q``, ``hold_low_q``),
+  which feed the step decision, the fetch and the microcode SRAM's address
+  in the same cycle, are held beside the microcode SRAM's pins during
+  global placement, so that the decision is built around them; the long
+  wire then falls on the path from the collection registers in the tile
+  row, which has the whole cycle (``flow/top/pre_global_place.tcl``).
+  Placed freely, they sat in the tile row about 170 um below the decision
+  and took -178.7 ps after the tree in ``icx_b4``;
 * each inbound trunk takes the row next to the outbound trunk that ends on
   the same centre register bit, and the bit, with the inverters between it
   and its two trunks, stands on that row in one of 16 columns 6 um apart
@@ -562,8 +570,12 @@ and spacing. In the placement estimate, which takes clock wires as M5
 (19 ohm/um), a stage of one pitch takes about 60 ps at SS.
 
 Each tap also drives the local tree of the spill slice above its tile (the
-slice's gates and SRAM and the tile's hold gate), so a slice and its tile
-share the trunk down to the tap. The middle of the binary tree drives the
+slice's gates and SRAM), so a slice and its tile share the trunk down to
+the tap. The sequencer's hold gate and hold reset register for each tile
+stand in the tile row beside the tile's clock pin, so they take a local
+tree of their own (``hold0`` to ``hold7``) from the drop at that pin; on
+the slice's tree, about 170 um above, they had 160.5 ps of clock slew at TT
+in ``signoff-top-0e07dda``. The middle of the binary tree drives the
 local trees of the centre register and of the control logic (sequencer,
 register port, BIST and reset). ``aclk`` enters beside ``clk`` and its tree
 serves the register port's 94 registers at the north centre.
@@ -608,6 +620,15 @@ after the tree and its repair, one corner a session) gives these arrivals:
    * - ``aclk`` registers
      - mean 800 ps
      - mean 466 ps
+
+Every path between two local trees pays the derate of the constraints
+(5% late at launch, 5% early at capture) on the part of both clock paths
+that it does not share: with about 730 ps of insertion and only the root
+shared, that is about 70 ps. The balance pass reads late arrivals, so a
+one-corner session that reports a setup check shows such a capture register
+about 80 ps ahead of the target (``u_sequencer.step_q`` in ``icx_b4``: late
+770.0 ps at launch, early 662.8 ps at capture, 11.4 ps of common path). The
+budget of each path between local trees carries this.
 
 The top's registers came out about 40 ps ahead of the tiles' registers at
 both corners, because the balance pass works on the flow's own estimate,

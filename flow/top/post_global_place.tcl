@@ -1,14 +1,14 @@
 # After global placement
 
-# Release the split hold registers held at the decision
+# Release the registers held during global placement
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_sequencer\.hold_(high|low)_q} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {[regexp {^u_sequencer\.(hold_(high|low)_q|not_ready_q|ctl_)} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-utl::info FLW 433 "split hold registers: $released released for legalization"
+utl::info FLW 433 "held registers: $released released for legalization"
 
 # Gather the spine centre register at the middle of the spine strip
 # The placer pulls each centre flop towards the one tile that drives it, so
@@ -149,6 +149,24 @@ foreach inst $entry_cells {
 }
 utl::info FLW 423 [format "reset entry register: %d cells at x %.1f um, y %.1f um" \
   [llength $entry_cells] [expr {$centre_x / 1000.0}] [expr {($strip_bottom + $row_height) / 1000.0}]]
+
+# Move the sequencer's reset register beside the entry register
+# It resets the sequencer at the centre of the SRAM band and, in the same
+# cycle, the collection, hold reset and control output registers in every
+# tile's channel. The placer put it with the sequencer (x 432 um, y 199 um),
+# 590 um of wire from the west end channel (-151.2 ps on the collection
+# registers in top-route-a1b4cd3). On the tiles' north edge at the centre,
+# the farthest channel is about 450 um away and the sequencer 180 um; its
+# input comes from the reset stages behind the entry register.
+set sequencer_reset [lsearch -inline -all -glob [lmap inst [$block getInsts] {$inst getName}] u_reset.sequencer_rst_n*]
+if {[llength $sequencer_reset] != 1} {
+  utl::error FLW 424 "sequencer reset register: expected one u_reset.sequencer_rst_n cell, found [llength $sequencer_reset]"
+}
+set sequencer_reset [$block findInst [lindex $sequencer_reset 0]]
+$sequencer_reset setLocation [expr {$centre_x - 4 * $row_height}] [expr {$strip_bottom + 3 * $row_height}]
+$sequencer_reset setPlacementStatus PLACED
+utl::info FLW 425 [format "sequencer reset register at x %.1f um, y %.1f um" \
+  [expr {($centre_x - 4 * $row_height) / 1000.0}] [expr {($strip_bottom + 3 * $row_height) / 1000.0}]]
 
 # Stitch the top's own scan chains
 source $::env(SCAN_STITCH_TCL)

@@ -10,12 +10,14 @@
 # 814 ps cycle. They are fixed here beside the microcode SRAM's pins, so
 # that the placer builds the decision around them and the long wire falls
 # on the collection-to-split path, which has the whole cycle for it. They
-# are released for legalization after global placement.
+# are released for legalization after global placement. The not-ready
+# window (not_ready_q), which the decision shifts and reads back in the
+# same cycle, stands with them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::icx_split_registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_sequencer\.hold_(high|low)_q} [$inst getName]]} {
+  if {[regexp {^u_sequencer\.(hold_(high|low)_q|not_ready_q)} [$inst getName]]} {
     lappend ::icx_split_registers $inst
   }
 }
@@ -57,3 +59,45 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 utl::info FLW 432 [format "split hold registers: %d held at x %.1f to %.1f um, y %.1f um" \
   $split_count [expr {double($x0) / $dbu}] [expr {double($x0 + $columns * $pitch_x) / $dbu}] \
   [expr {double($y0) / $dbu}]]
+
+# Hold each tile's control output registers beside its control pins
+# The sequencer writes the control pipeline out once a tile (ctl_step_valid,
+# ctl_en, ctl_step_mode, ctl_step_src), so that each copy can stand by the
+# tile that it feeds, within the tile's input budget. Left to the placer,
+# the copies behind the control gate sat with the gate at the sequencer,
+# about 590 um from the west end tile's pins (-173.9 ps in
+# top-route-a1b4cd3). They are held in the channel west of their tile,
+# level with its control pins on the tile's west edge, and released for
+# legalization after global placement.
+set ::icx_control_registers {}
+array unset control_of
+foreach inst [$block getInsts] {
+  if {![regexp {^u_sequencer\.ctl_(step_valid|en|step_mode|step_src)\\?\[(\d+)\\?\]} [$inst getName] -> field bit]} continue
+  set width [dict get {step_valid 1 en 1 step_mode 2 step_src 3} $field]
+  set tile [expr {$bit / $width}]
+  lappend control_of($tile) $inst
+  lappend ::icx_control_registers $inst
+}
+if {[llength $::icx_control_registers] != 56 || [array size control_of] != 8} {
+  utl::error FLW 434 "tile control registers: found [llength $::icx_control_registers] in [array size control_of] tiles, expected 56 in 8"
+}
+for {set tile 0} {$tile < 8} {incr tile} {
+  set tile_inst [$block findInst u_tile$tile]
+  set pin_box [[$tile_inst findITerm ctl_en] getBBox]
+  set x [expr {[[$tile_inst getBBox] xMin] - 4 * $dbu}]
+  set x [expr {($x / $site_width) * $site_width}]
+  set y [expr {[$pin_box yMin] - 4 * $row_height}]
+  set y [expr {$row_origin_y + (($y - $row_origin_y) / $row_height) * $row_height}]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $control_of($tile)] {
+    foreach candidate [$block getRows] {
+      if {[lindex [$candidate getOrigin] 1] == $y} {
+        $inst setOrient [$candidate getOrient]
+        break
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set y [expr {$y + 2 * $row_height}]
+  }
+}
+utl::info FLW 435 "tile control registers: [llength $::icx_control_registers] held west of their tiles' control pins"

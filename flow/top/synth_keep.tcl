@@ -10,13 +10,17 @@
 # one-bit cells and kept, which both passes honour. Sourced by the flow
 # (SYNTH_CANONICALIZE_TCL) on the elaborated, unflattened design.
 #
-# The sequencer's stage_mode_q is an unpacked array, which the frontend
-# reads as a memory; its copies may merge, since they feed the kept
-# ctl_step_mode copies over a full cycle between the top's own registers.
+# The sequencer's stage_mode_q and stage_src_q are unpacked arrays, which
+# the frontend reads as memories. They are mapped to registers here, so that
+# the stage_mode_q copies can be kept too: once they merged, the kept
+# ctl_step_mode copies had equal inputs and merged in turn, two registers
+# for the eight tiles.
+memory_collect icx_sequencer$*
+memory_map icx_sequencer$*
 
 set icx_kept_registers {
   icx_reset        {slice_rst_n sequencer_rst_n regs_rst_n bist_rst_n}
-  icx_sequencer    {stage_valid_q stage_en_q ctl_step_valid ctl_en ctl_step_mode *hold_reset_q}
+  icx_sequencer    {stage_valid_q stage_en_q *stage_mode_q* ctl_step_valid ctl_en ctl_step_mode *hold_reset_q}
   icx_spine_centre {step_valid_q step_mode_q}
   icx_spill_slice  {bist_tail_q}
 }
