@@ -95,6 +95,10 @@ export ICX_BALANCE_TARGET = tile
 # another tap's column than its own.
 export ICX_CLOCK_FAR ?= 54
 export SKIP_CTS_REPAIR_TIMING = 1
+# Timing repair after the tree keeps the buffers of design repair, which
+# split every wire over 100 um: removing them left long wires with slews
+# over the limit (post_resize.tcl).
+export SKIP_BUFFER_REMOVAL = 1
 export ICX_SDC_FILE = $(SDC_FILE)
 export COMMON_FLOW_DIR
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
