@@ -398,7 +398,7 @@ that run does not exist yet.
        global placement and released for legalization
        (``flow/top/pre_global_place.tcl``, FLW-0432, FLW-0433); the long
        wire falls on the collection-to-split path, which has the cycle.
-     - ``runs/top-route-435a5b6.rst``
+     - ``runs/top-route-55820e9.rst``
    * - 40
      - The sequencer's per-tile hold gate and reset register stand in the
        tile row beside each tile's clock pin, but were clocked from the
@@ -408,4 +408,46 @@ that run does not exist yet.
      - Each tile's hold gate and reset register take a local tree of their
        own from the drop at the tile's clock pin (``flow/top/clock_tree.tcl``,
        groups ``hold0`` to ``hold7``).
-     - ``runs/top-route-435a5b6.rst``
+     - ``runs/top-route-55820e9.rst``
+   * - 41
+     - The sequencer writes its control outputs once a tile so that each
+       copy can stand by its tile, but the placer put the copies behind the
+       control gate with the gate at the sequencer, about 590 um from the
+       west end tile's control pins: -173.9 ps on ``ctl_step_mode`` and
+       -138.4 ps on ``ctl_step_src`` in ``top-route-a1b4cd3``.
+     - serious
+     - Each tile's seven control output registers are held in the channel
+       west of the tile, level with its control pins, during global
+       placement (``flow/top/pre_global_place.tcl``, FLW-0435).
+     - ``runs/top-route-55820e9.rst``
+   * - 42
+     - ``synth_keep.tcl`` kept the sixteen ``ctl_step_mode`` registers at
+       elaboration, yet the netlist had two: the stage copies
+       (``stage_mode_q``, an unpacked array that the frontend reads as a
+       memory) merged into one word, and the kept output copies, now with
+       equal inputs, merged after them.
+     - serious
+     - The sequencer's arrays are mapped to registers before the keep pass,
+       and ``stage_mode_q`` is kept as well (123 registers kept; the netlist
+       has sixteen of each).
+     - ``runs/top-route-55820e9.rst``
+   * - 43
+     - Timing repair removes buffers as one of its moves. At placement it
+       took out three of the four buffers that design repair had put on a
+       300 um wire from a collection register's reset mux to its split
+       register, and left one BUFx24 to drive it all: 1.1 ns of slew and
+       -86.2 ps after the tree (``icx_c1``). Such wires are the slew misses
+       that sign-off lists.
+     - serious
+     - Timing repair at placement and after the tree runs without buffer
+       removal (``flow/top/post_resize.tcl``, ``SKIP_BUFFER_REMOVAL``).
+     - ``runs/top-route-55820e9.rst``
+   * - 44
+     - The sequencer's reset register resets the collection, hold reset and
+       control output registers in every tile's channel in the same cycle;
+       placed with the sequencer, it was 590 um of wire from the west end
+       channel (-151.2 ps in ``top-route-a1b4cd3``).
+     - serious
+     - It stands beside the reset entry register on the tiles' north edge
+       at the centre (``flow/top/post_global_place.tcl``, FLW-0425).
+     - ``runs/top-route-55820e9.rst``
