@@ -512,10 +512,12 @@ SRAM views:
 * synthesis keeps each copy of the per-tile and per-slice registers that
   the RTL writes out (the sequencer's control pipeline and hold resets, the
   reset stage's slice, sequencer, register and BIST resets, the centre
-  register's step valids and modes, and each slice's BIST tail; 107
+  register's step valids and modes, and each slice's BIST tail; 123
   registers, ``flow/top/synth_keep.tcl``), so that each copy can sit
   beside the unit that it feeds. Left to itself, synthesis folds each set
-  into one register that drives the whole row;
+  into one register that drives the whole row. The sequencer's stage
+  arrays are mapped to registers before the keep pass, since the frontend
+  reads them as memories whose words merge;
 * the reset entry register stands on the tiles' north edge between tiles
   3 and 4, so that the farthest tile ``rst_n`` pin is 3.5 pitches away; its
   own input from the ``rst_n`` port has most of a cycle
@@ -528,6 +530,17 @@ SRAM views:
   row, which has the whole cycle (``flow/top/pre_global_place.tcl``).
   Placed freely, they sat in the tile row about 170 um below the decision
   and took -178.7 ps after the tree in ``icx_b4``;
+* each tile's seven control output registers (``ctl_step_valid``,
+  ``ctl_en``, ``ctl_step_mode``, ``ctl_step_src``) are held in the channel
+  west of the tile, level with its control pins, during global placement,
+  so that the control pins' budget covers only a few microns; the stage
+  registers before them take the row's length with a whole cycle
+  (``flow/top/pre_global_place.tcl``);
+* the sequencer's reset register stands beside the reset entry register,
+  so that the farthest channel that it resets in the same cycle is about
+  450 um away (``flow/top/post_global_place.tcl``);
+* timing repair keeps the buffers of design repair, which splits every
+  wire over 100 um (``flow/top/post_resize.tcl``, ``SKIP_BUFFER_REMOVAL``);
 * each inbound trunk takes the row next to the outbound trunk that ends on
   the same centre register bit, and the bit, with the inverters between it
   and its two trunks, stands on that row in one of 16 columns 6 um apart
