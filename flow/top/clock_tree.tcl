@@ -74,10 +74,6 @@ foreach iterm [$clock_net getITerms] {
   set name [$inst getName]
   if {[[$inst getMaster] getName] eq "icx_tile"} {
     continue
-  } elseif {$name eq "u_sequencer.u_control_gate.u_cell"} {
-    # Clocked from the trunk's middle below
-    $iterm disconnect
-    continue
   } elseif {[regexp {^g_slice\\?\[(\d+)\\?\]} $name -> index]} {
     dict lappend groups slice$index $iterm
   } elseif {[regexp {^u_sequencer\.g_hold\\?\[(\d+)\\?\]} $name -> index]} {
@@ -272,34 +268,28 @@ if {[llength [$clock_net getITerms]] != 1} {
   utl::error FLW 705 "core clock port still drives [expr {[llength [$clock_net getITerms]] - 1}] sinks beside the root"
 }
 
-# Lead the control gate's clock along the tiles' north edge to the channels
+# Lead the control gate's clock along the band to the tile channels
 # The sequencer's control gate clocks its per-tile stage and output
 # registers, and the output registers stand in the channel west of each
 # tile. Built by the tree builder, that gated net spanned the row with a
 # tree eight levels deep and clocked the channel registers up to 217 ps
-# after the target, past any balance. The gate stands in the tile row
-# between tiles 3 and 4, beside its enable logic. Its clock comes straight
-# from the middle of the trunk, and its output drives a buffer beside it
-# and then a run along the rows just above the tiles, down a binary tree
-# like the trunk's, to one drop in each channel. Its registers elsewhere
-# take a local buffer of their own. The balance pass then delays the gate's
-# clock pin like any early branch.
+# after the target, past any balance. The gate's output instead runs to the
+# middle of the tile row and down the same binary tree as the trunk, a few
+# rows below it, to one drop in each channel; the gated registers at the
+# sequencer take a local buffer of their own. The balance pass then delays
+# the gate's clock pin like any early branch.
 set control_gate [$block findInst u_sequencer.u_control_gate.u_cell]
 if {$control_gate eq "NULL"} {
   utl::error FLW 709 "control gate u_sequencer.u_control_gate.u_cell not found"
 }
 set control_net [[$control_gate findITerm GCLK] getNet]
-set gate_box [$control_gate getBBox]
-set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
-set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
-set tile_top [[[$block findInst u_tile0] getBBox] yMax]
-set control_y [expr {$tile_top + 2 * $dbu}]
+set band_bottom_y $band_bottom
 set channel_sinks [dict create]
 set near_sinks {}
 foreach iterm [$control_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   lassign [clock_sink_xy $iterm] x y
-  if {$y < $tile_top} {
+  if {$y < $band_bottom_y} {
     set best 0
     for {set index 1} {$index < 8} {incr index} {
       if {abs($x - $tap_x($index)) < abs($x - $tap_x($best))} {
@@ -312,15 +302,17 @@ foreach iterm [$control_net getITerms] {
   }
 }
 set control_nets {}
-set gate_clock [$control_gate findITerm CLK]
-$gate_clock connect [clock_run clock_ctl_gate $middle_net $middle $trunk_y $gate_x $gate_y]
 if {[dict size $channel_sinks] > 0} {
+  set gate_box [$control_gate getBBox]
+  set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+  set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+  set control_y [expr {$trunk_y - 4 * $dbu}]
+  # Hold the channel sinks while the gate's own net is rebuilt
   dict for {index iterms} $channel_sinks {
     foreach iterm $iterms { $iterm disconnect }
   }
   foreach iterm $near_sinks { $iterm disconnect }
-  set control_drive [clock_buffer clock_ctl_drive $control_net $gate_x $gate_y]
-  set control_middle [clock_run clock_ctl_middle $control_drive $gate_x $control_y $middle $control_y]
+  set control_middle [clock_run clock_ctl_middle $control_net $gate_x $gate_y $middle $control_y]
   foreach side {0 1} {
     set control_first($side) [clock_run clock_ctl_half$side $control_middle $middle $control_y $half_x($side) $control_y]
   }
@@ -338,12 +330,12 @@ if {[dict size $channel_sinks] > 0} {
   }
   if {[llength $near_sinks] > 0} {
     lassign [clock_centroid $near_sinks] x y
-    set near_net [clock_run clock_ctl_local $control_drive $gate_x $gate_y $x $y]
+    set near_net [clock_buffer clock_ctl_local $control_net $x $y]
     foreach iterm $near_sinks { $iterm connect $near_net }
     lappend control_nets [$near_net getName]
   }
 }
-utl::info FLW 710 "control gate: clocked from the trunk's middle; [dict size $channel_sinks] channel drops for [llength [concat {*}[dict values $channel_sinks]]] registers, [llength $near_sinks] registers elsewhere"
+utl::info FLW 710 "control gate: [dict size $channel_sinks] channel drops for [llength [concat {*}[dict values $channel_sinks]]] registers, [llength $near_sinks] registers at the gate"
 
 # List the nets that the tree builder builds
 # These are the local nets, the register port clock and every net behind a
