@@ -268,75 +268,6 @@ if {[llength [$clock_net getITerms]] != 1} {
   utl::error FLW 705 "core clock port still drives [expr {[llength [$clock_net getITerms]] - 1}] sinks beside the root"
 }
 
-# Lead the control gate's clock along the band to the tile channels
-# The sequencer's control gate clocks its per-tile stage and output
-# registers, and the output registers stand in the channel west of each
-# tile. Built by the tree builder, that gated net spanned the row with a
-# tree eight levels deep and clocked the channel registers up to 217 ps
-# after the target, past any balance. The gate's output instead runs to the
-# middle of the tile row and down the same binary tree as the trunk, a few
-# rows below it, to one drop in each channel; the gated registers at the
-# sequencer take a local buffer of their own. The balance pass then delays
-# the gate's clock pin like any early branch.
-set control_gate [$block findInst u_sequencer.u_control_gate.u_cell]
-if {$control_gate eq "NULL"} {
-  utl::error FLW 709 "control gate u_sequencer.u_control_gate.u_cell not found"
-}
-set control_net [[$control_gate findITerm GCLK] getNet]
-set band_bottom_y $band_bottom
-set channel_sinks [dict create]
-set near_sinks {}
-foreach iterm [$control_net getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  lassign [clock_sink_xy $iterm] x y
-  if {$y < $band_bottom_y} {
-    set best 0
-    for {set index 1} {$index < 8} {incr index} {
-      if {abs($x - $tap_x($index)) < abs($x - $tap_x($best))} {
-        set best $index
-      }
-    }
-    dict lappend channel_sinks $best $iterm
-  } else {
-    lappend near_sinks $iterm
-  }
-}
-set control_nets {}
-if {[dict size $channel_sinks] > 0} {
-  set gate_box [$control_gate getBBox]
-  set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
-  set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
-  set control_y [expr {$trunk_y - 4 * $dbu}]
-  # Hold the channel sinks while the gate's own net is rebuilt
-  dict for {index iterms} $channel_sinks {
-    foreach iterm $iterms { $iterm disconnect }
-  }
-  foreach iterm $near_sinks { $iterm disconnect }
-  set control_middle [clock_run clock_ctl_middle $control_net $gate_x $gate_y $middle $control_y]
-  foreach side {0 1} {
-    set control_first($side) [clock_run clock_ctl_half$side $control_middle $middle $control_y $half_x($side) $control_y]
-  }
-  for {set quarter 0} {$quarter < 4} {incr quarter} {
-    set control_second($quarter) [clock_run clock_ctl_quarter$quarter $control_first([expr {$quarter / 2}]) \
-      $half_x([expr {$quarter / 2}]) $control_y $quarter_x($quarter) $control_y]
-  }
-  dict for {index iterms} $channel_sinks {
-    set control_tap [clock_run clock_ctl_tap$index $control_second([expr {$index / 2}]) \
-      $quarter_x([expr {$index / 2}]) $control_y $tap_x($index) $control_y]
-    lassign [clock_centroid $iterms] x y
-    set drop [clock_run clock_ctl_pin$index $control_tap $tap_x($index) $control_y $tap_x($index) $y]
-    foreach iterm $iterms { $iterm connect $drop }
-    lappend control_nets [$drop getName]
-  }
-  if {[llength $near_sinks] > 0} {
-    lassign [clock_centroid $near_sinks] x y
-    set near_net [clock_buffer clock_ctl_local $control_net $x $y]
-    foreach iterm $near_sinks { $iterm connect $near_net }
-    lappend control_nets [$near_net getName]
-  }
-}
-utl::info FLW 710 "control gate: [dict size $channel_sinks] channel drops for [llength [concat {*}[dict values $channel_sinks]]] registers, [llength $near_sinks] registers at the gate"
-
 # List the nets that the tree builder builds
 # These are the local nets, the register port clock and every net behind a
 # clock gate. The trunk is left as it is.
@@ -344,7 +275,7 @@ set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL" && !([$inst getName] eq [$control_gate getName] && [llength $control_nets] > 0)} {
+    if {$net ne "NULL"} {
       lappend gated_nets [$net getName]
     }
   }
@@ -352,5 +283,5 @@ foreach inst [$block getInsts] {
 set axi_net [[$block findBTerm aclk] getNet]
 # The tree builder splits the list at spaces, so it gets a plain string.
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
-  -clk_nets [join [concat $local_nets [list [$axi_net getName]] $gated_nets $control_nets] " "]]
+  -clk_nets [join [concat $local_nets [list [$axi_net getName]] $gated_nets] " "]]
 utl::info FLW 706 "clock trunk: [llength $::clock_trunk_buffers] buffers, taps at y [expr {double($trunk_y) / $dbu}] um; tree builder on [llength $local_nets] local nets, aclk and [llength $gated_nets] gated nets"
