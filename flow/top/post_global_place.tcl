@@ -3,7 +3,7 @@
 # Release the registers held during global placement
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_sequencer\.(hold_(high|low)_q|not_ready_q|ctl_)} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {[regexp {^u_sequencer\.(hold_(high|low)_q|not_ready_q)} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
     incr released
   }
