@@ -398,7 +398,7 @@ that run does not exist yet.
        global placement and released for legalization
        (``flow/top/pre_global_place.tcl``, FLW-0432, FLW-0433); the long
        wire falls on the collection-to-split path, which has the cycle.
-     - ``runs/top-route-55820e9.rst``
+     - ``runs/top-route-9f50937.rst``
    * - 40
      - The sequencer's per-tile hold gate and reset register stand in the
        tile row beside each tile's clock pin, but were clocked from the
@@ -408,7 +408,7 @@ that run does not exist yet.
      - Each tile's hold gate and reset register take a local tree of their
        own from the drop at the tile's clock pin (``flow/top/clock_tree.tcl``,
        groups ``hold0`` to ``hold7``).
-     - ``runs/top-route-55820e9.rst``
+     - ``runs/top-route-9f50937.rst``
    * - 41
      - The sequencer writes its control outputs once a tile so that each
        copy can stand by its tile, but the placer put the copies behind the
@@ -416,10 +416,17 @@ that run does not exist yet.
        west end tile's control pins: -173.9 ps on ``ctl_step_mode`` and
        -138.4 ps on ``ctl_step_src`` in ``top-route-a1b4cd3``.
      - serious
-     - Each tile's seven control output registers are held in the channel
-       west of the tile, level with its control pins, during global
-       placement (``flow/top/pre_global_place.tcl``, FLW-0435).
-     - ``runs/top-route-55820e9.rst``
+     - Open. Held in the channel west of each tile during global placement,
+       the copies behind the control gate spread its gated net over the row:
+       the tree builder's tree was eight levels deep and clocked them up to
+       217 ps after the target (``icx_c3``); a scripted run from the gate
+       along the tiles' edge (``icx_c4``) clocked them on target but put the
+       gate's enable, which reads the eight ``ctl_step_valid`` copies,
+       252.7 ps after the gate's early clock. Both were taken back. A
+       control gate for each tile, enabled from that tile's own stage and
+       output valids, would let each copy stand by its tile; that is an RTL
+       change after the freeze and is not made.
+     - ``runs/top-route-9f50937.rst``
    * - 42
      - ``synth_keep.tcl`` kept the sixteen ``ctl_step_mode`` registers at
        elaboration, yet the netlist had two: the stage copies
@@ -430,7 +437,7 @@ that run does not exist yet.
      - The sequencer's arrays are mapped to registers before the keep pass,
        and ``stage_mode_q`` is kept as well (123 registers kept; the netlist
        has sixteen of each).
-     - ``runs/top-route-55820e9.rst``
+     - ``runs/top-route-9f50937.rst``
    * - 43
      - Timing repair removes buffers as one of its moves. At placement it
        took out three of the four buffers that design repair had put on a
@@ -441,7 +448,7 @@ that run does not exist yet.
      - serious
      - Timing repair at placement and after the tree runs without buffer
        removal (``flow/top/post_resize.tcl``, ``SKIP_BUFFER_REMOVAL``).
-     - ``runs/top-route-55820e9.rst``
+     - ``runs/top-route-9f50937.rst``
    * - 44
      - The sequencer's reset register resets the collection, hold reset and
        control output registers in every tile's channel in the same cycle;
@@ -450,4 +457,4 @@ that run does not exist yet.
      - serious
      - It stands beside the reset entry register on the tiles' north edge
        at the centre (``flow/top/post_global_place.tcl``, FLW-0425).
-     - ``runs/top-route-55820e9.rst``
+     - ``runs/top-route-9f50937.rst``

@@ -530,12 +530,6 @@ SRAM views:
   row, which has the whole cycle (``flow/top/pre_global_place.tcl``).
   Placed freely, they sat in the tile row about 170 um below the decision
   and took -178.7 ps after the tree in ``icx_b4``;
-* each tile's seven control output registers (``ctl_step_valid``,
-  ``ctl_en``, ``ctl_step_mode``, ``ctl_step_src``) are held in the channel
-  west of the tile, level with its control pins, during global placement,
-  so that the control pins' budget covers only a few microns; the stage
-  registers before them take the row's length with a whole cycle
-  (``flow/top/pre_global_place.tcl``);
 * the sequencer's reset register stands beside the reset entry register,
   so that the farthest channel that it resets in the same cycle is about
   450 um away (``flow/top/post_global_place.tcl``);
