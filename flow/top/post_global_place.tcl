@@ -10,32 +10,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 433 "held registers: $released released for legalization"
 
-# Bring each split register's reset mux to the register
-# The mux that clears a split register in reset reads the collection
-# register in the tile row and the sequencer's reset, and the placer put it
-# beside the collection register: the reset then ran to the tile's channel
-# and back, 12 buffers out and 6 back (-190.9 ps after the tree in
-# icx_c5). At the register, the reset stays local and the long wire carries
-# the collection register's data, which has the cycle for it. The one cell
-# that drives each register's D pin alone moves beside it.
-set moved_muxes 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_sequencer\.hold_(high|low)_q} [$inst getName]]} continue
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential]} continue
-    lassign [$inst getLocation] x y
-    $driver setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-    $driver setPlacementStatus PLACED
-    incr moved_muxes
-  }
-}
-utl::info FLW 436 "split hold registers: $moved_muxes input cells moved beside their registers"
-
 # Gather the spine centre register at the middle of the spine strip
 # The placer pulls each centre flop towards the one tile that drives it, so
 # the bank is spread along the row. It goes back to the centre, between tiles
