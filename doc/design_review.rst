@@ -455,6 +455,13 @@ that run does not exist yet.
        placed with the sequencer, it was 590 um of wire from the west end
        channel (-151.2 ps in ``top-route-a1b4cd3``).
      - serious
-     - It stands beside the reset entry register on the tiles' north edge
-       at the centre (``flow/top/post_global_place.tcl``, FLW-0425).
+     - Open. It stands beside the reset entry register on the tiles' north
+       edge at the centre (``flow/top/post_global_place.tcl``, FLW-0425),
+       and the reset still misses: design repair's fanout tree takes it
+       through a dozen buffers to each channel (-163.6 ps after the tree),
+       and each split register's reset mux stands in its collection
+       register's channel, so that the reset runs out and back (-240.0 ps at
+       sign-off, ``signoff-top-cb7cab7``). Moving the cell on each split
+       register's D pin (``icx_c6``) moved the last buffer of a chain, not
+       the mux. A reset tree laid out from the floorplan is the next step.
      - ``runs/top-route-9f50937.rst``

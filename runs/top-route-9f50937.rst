@@ -143,3 +143,23 @@ stayed in the channel and the miss grew to -214.8 ps. The move was taken
 back. The reset paths to the channels and to the tile pins are the next
 cause to settle: a reset tree built from the floorplan, as the clock trunk
 is, rather than design repair's fanout tree.
+
+Routing
+-------
+
+::
+
+   [INFO FLW-0302] spine: outbound least slack 266.5 ps, inbound least slack 5.0 ps
+   [INFO GRT-0101] Running extra iterations to remove overflow.   (3 extra iterations, no overflow)
+   [INFO FLW-0802] spine route: 13031 nets, 0 unrouted, 40 over 10% of their placed length, worst ratio 2.651
+   [INFO DRT-0199]   Number of violations = 0.                     (after 4 optimization passes)
+
+Times on 8 threads: second global placement 4 min, resizing 4 min,
+detailed placement 4 min, tree 5 min, global routing 7 min, detailed
+routing 1 h 37 min (peak 37.7 GB), final report 21 min. The flow's final
+report reads setup -240.0 ps at SS (TNS -113.3 ns in its two-corner view)
+on ``u_reset.sequencer_rst_n`` to ``u_sequencer.hold_high_q[0]``, and a
+static drop of 1.89% VDD and 1.66% VSS. The global route's demand is in
+``runs/img/icx_grt_congestion_9f50937.png`` (mean horizontal share 0.20,
+99th percentile 0.90, 521 bins of 2 um over 0.8), the layout in
+``runs/img/icx_final_9f50937.png``.

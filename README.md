@@ -11,25 +11,23 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_a1b4cd3.png)
+![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_9f50937.png)
 
-The routed top (build `top-route-a1b4cd3`, sign-off run
-`signoff-top-0e07dda`), drawn with its fill cells.
+The routed top (build `top-route-9f50937`, sign-off run
+`signoff-top-cb7cab7`), drawn with its fill cells.
 
 The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
-after its scripted ECO (`signoff-tile-842faf1`, and again on this
-session's rebuild of the tile with its control-input delay chains,
-`signoff-tile-0cba2aa`, 28 passed). The top is not signed off. Its whole
-run `signoff-top-0e07dda` passes drc, lvs, routing, power, the grid and
-the static drop (1.91% VDD, 1.93% VSS), and fails on slack, clocks and
-electrical: setup -235.9 ps at SS on the reset entry register's path to
-the west end tile, hold -38.3 ps at FF, clock slew on the sequencer's
-per-slice hold registers, port skew and 121 slow transitions. Every miss
-is a row of `signoff/pending`. The top's figures come from the build of
-commit a1b4cd3 (flow) and its sign-off at 0e07dda; the flow since
-9bca7ad also places the reset entry register at the centre of the tiles'
-edge and keeps the `ctl_step_mode` copies, judged after the tree only
-(`runs/top-route-a1b4cd3.rst`). RTL freeze is at 2145acf.
+after its scripted ECO (`signoff-tile-842faf1`, and again on the rebuild of
+the tile with its control-input delay chains, `signoff-tile-0cba2aa`, 28
+passed). The top is not signed off. Its whole run `signoff-top-cb7cab7`
+fails on slack, clocks and electrical: setup -240.0 ps at SS on the
+sequencer's reset to its split hold registers (745 endpoints), hold
+-69.4 ps at SS and -51.5 ps at FF, 36 slow transitions on inbound spine
+tile pins, and the clock rows listed below. Every miss is a row of
+`signoff/pending`. The top's figures come from the build of the flow of
+9f50937 (`runs/top-route-9f50937.rst`); the build before it,
+`top-route-a1b4cd3`, read -235.9 ps on 619 endpoints. RTL freeze is at
+2145acf.
 
 ## Targets and results
 
@@ -39,9 +37,9 @@ edge and keeps the `ctl_step_mode` copies, judged after the tree only
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +267.1 ps, inbound +6.1 ps at SS from the tile views, in the 109.89 um strip | `top-route-a1b4cd3` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -235.9 ps on the reset entry register to the west end tile (619 endpoints; open). The merged control register of earlier builds (-225.7 ps) is gone; the entry register moves to the centre since 72e3c70 (-92.4 ps after the tree, not routed). Flat timing, every tile copy flat: -232.0 ps in all, -170.0 ps on the tile control ports, -68.1 ps on the inbound spine | `signoff-top-0e07dda`, `make flat-timing` on it |
-| Hold, top | met at every corner | -38.3 ps at FF on 475 endpoints, -50.0 ps at SS on 43, mostly scan paths between local clock groups (open); -216.0 ps before the far clock sinks were regrouped | `signoff-top-0e07dda` |
-| Spine routed length at global route | every segment within 10% of its placed estimate | 33 of 13,031 nets over 10% and 5 um, up to 36%, all at the strip's lowest rows; 4 extra iterations, no overflow (open) | `top-route-a1b4cd3` |
+| Core clock at SS, top | 813.8 ps, met | -240.0 ps on the sequencer's reset to its split hold registers (745 endpoints, 21.7 ns in all; open), -63.4 ps at TT. The reset leaves the centre of the tiles' edge, runs to each collection register's channel, where the split register's reset mux stands, and back to the decision. The decision loop that read -176.4 ps after the tree in the previous flow is met. Before: -235.9 ps on the reset entry register (`signoff-top-0e07dda`) | `signoff-top-cb7cab7` |
+| Hold, top | met at every corner | -69.4 ps at SS on 29 endpoints, -57.4 ps at TT on 62, -51.5 ps at FF on 131 (1.05 ns in all), scan paths from the spill slices into the sequencer (open); before: -38.3 ps at FF on 475 (4.34 ns) | `signoff-top-cb7cab7` |
+| Spine routed length at global route | every segment within 10% of its placed estimate | 40 of 13,031 nets over 10%, worst ratio 2.65; 3 extra iterations, no overflow (open) | `top-route-9f50937` |
 | Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps (3 of 7 port registers) and 160.5 ps on 12 pins, the sequencer's per-slice hold registers in the tile channels (open) | `signoff-top-0e07dda` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
@@ -162,33 +160,34 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Open items
 
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause
-(top rows from `signoff-top-0e07dda`). In short:
+(top rows from `signoff-top-cb7cab7`). In short:
 
-- Setup at SS misses by up to 235.9 ps on 619 endpoints. The worst path is
-  the reset entry register, which stood beside the `rst_n` port at the
-  north centre and drives every tile's `rst_n` pin within the tile's
-  half-period budget. The flow since 72e3c70 places it on the tiles' north
-  edge at the centre, and since 9bca7ad synthesis keeps the eight
-  `ctl_step_mode` copies as well; judged after the tree, not routed
-  (`runs/top-route-a1b4cd3.rst`). The next misses there are registers
-  behind the sequencer's program gate and the hold gates, which a
-  one-corner session clocks about 80 ps ahead of the balance target while
-  the balance pass's own session saw them on target. That difference is not
-  explained yet.
-- Hold misses by up to 38.3 ps at FF on 475 endpoints and 50.0 ps at SS,
-  mostly scan paths between registers of different local clock groups.
-- Clock slew is 160.5 ps at TT on 12 pins: the sequencer's per-slice hold
-  registers stand in the channels beside the tile clock pins, where no
-  local tree starts. A local tree from each tile pin's drop would serve
-  them. Port skew is 51.2 ps against 40.7 ps on 3 of 7 port registers, and
-  its cause has not been read yet.
-- 121 pins are over the slew limit (worst 0.602 ns), 35 of them inbound
-  spine tile pins up to 0.41 ns, and 9 north SRF outputs miss their budget
-  by up to 30.1 ps.
-- Global routing detours 33 spine nets by 10% to 36% at the strip's lowest
-  rows, where every trunk drops to the tiles' north pins. The check stops
-  the flow by default, and these builds were routed with
-  `ICX_SPINE_ROUTE_STOP=0`.
+- Setup at SS misses by up to 240.0 ps on 745 endpoints. The worst paths
+  are the sequencer's synchronous reset: to its split hold registers
+  (-190.9 ps after the tree), to the collection registers in the tile
+  channels (-163.6 ps) and from the reset entry register to the end tiles'
+  `rst_n` pins (-156.5 ps). Design repair's fanout tree carries the reset
+  from the centre of the tiles' edge through a dozen buffers to each
+  channel, and each split register's reset mux stands beside its
+  collection register in the channel, so the reset runs out and back. A
+  reset tree built from the floorplan, like the clock trunk, and the mux at
+  its register are the next steps (`runs/top-route-9f50937.rst`).
+- The per-tile control output registers cannot stand by their tiles: the
+  copies behind the sequencer's one control gate spread its gated tree over
+  the row, and a run from the gate put its enable 252.7 ps after the gate's
+  early clock (design review 41). A gate for each tile is an RTL change
+  after the freeze and is not made.
+- Hold misses by up to 69.4 ps at SS, 57.4 ps at TT and 51.5 ps at FF, on
+  scan paths from the spill slices into the sequencer, between registers of
+  different local clock groups.
+- CLOCKS_PLACEHOLDER
+- 36 pins are over the slew limit at SS (121 before timing repair kept
+  design repair's buffers), all inbound spine tile pins, worst 0.401 ns;
+  3 outputs miss their budget by up to 25.0 ps.
+- Global routing detours 40 spine nets by more than 10% (worst ratio
+  2.65) at the strip's lowest rows, where every trunk drops to the tiles'
+  north pins. The check stops the flow by default, and these builds were
+  routed with `ICX_SPINE_ROUTE_STOP=0`.
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
@@ -201,8 +200,8 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   and tile 108 (the send register loads while ready is low with no visible
   effect).
 - `make signoff` as one command from a clean checkout has not been run.
-  This session rebuilt both levels from an empty build folder with the
-  same steps run by hand (tile, tile ECO, tile sign-off beside the top's
-  placement, top, top sign-off): 4 h 22 min from the tile's synthesis to
-  the top's verdict, with one global route that the spine check stopped
-  and the top's sign-off taking 61 minutes.
+  The steps were run by hand on build folders that began empty: for
+  `top-route-a1b4cd3`, 4 h 22 min from the tile's synthesis to the top's
+  verdict; for `top-route-9f50937`, the top from its second global
+  placement to GDS took 2 h 24 min on 8 threads, and its sign-off about an
+  hour on 14.
