@@ -259,6 +259,16 @@ does not give the figure.
      - 0 after 5 passes (drc passes)
      - 222,565 die
      - top-route-a1b4cd3
+   * - ``top-route-9f50937``
+     - top
+     - whole sign-off run (``signoff-top-cb7cab7``, FAIL: clocks (stale pending rows); open: slack, electrical)
+     - -193.9 (tree, flow view), -240.0 (final report and sign-off, SS)
+     - -113,337 (final report), -21,700 (sign-off, SS)
+     - -5.6 (tree, flow view), -69.4 (sign-off, SS), -51.5 (sign-off, FF)
+     - 0 after 3 extra iterations; 40 spine nets detoured, worst ratio 2.65
+     - 0 after 4 passes (drc passes)
+     - 222,565 die
+     - top-route-9f50937
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

@@ -163,3 +163,88 @@ static drop of 1.89% VDD and 1.66% VSS. The global route's demand is in
 ``runs/img/icx_grt_congestion_9f50937.png`` (mean horizontal share 0.20,
 99th percentile 0.90, 521 bins of 2 um over 0.8), the layout in
 ``runs/img/icx_final_9f50937.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/icx.toml -D variant=base -j 14 --record`` at
+cb7cab7 (``signoff-top-cb7cab7``, 62 minutes)::
+
+   SIGNOFF FAIL icx (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+``clocks`` failed only on the two pending rows of the previous build,
+which no longer fail and were removed after the run. Against
+``signoff-top-0e07dda`` (build a1b4cd3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - ``signoff-top-0e07dda``
+     - ``signoff-top-cb7cab7``
+   * - setup, SS
+     - -235.9 ps, 619 endpoints, 15.44 ns in all
+     - -240.0 ps, 745 endpoints, 21.7 ns in all, sequencer reset to
+       ``hold_high_q[0]``
+   * - setup, TT
+     - -14.4 ps, 1 endpoint
+     - -63.4 ps, 29 endpoints
+   * - hold, SS / TT / FF
+     - -50.0 / -43.0 / -38.3 ps (43 / 51 / 475 endpoints)
+     - -69.4 / -57.4 / -51.5 ps (29 / 62 / 131 endpoints, 1.05 ns at FF)
+   * - output setup, SS
+     - -30.1 ps, 9 endpoints
+     - -25.0 ps, 3 endpoints (``scan_out[32]``)
+   * - slew
+     - 121 pins, worst 0.602 ns
+     - 36 pins, all inbound spine tile pins, worst 0.401 ns
+   * - clock slew, TT
+     - 160.5 ps on 12 pins
+     - passes, 46.7 ps
+   * - port skew, clk
+     - 51.2 ps against 40.7 ps
+     - passes, 30.3 ps at SS, 33.7 ps at TT, 38.7 ps at FF
+   * - static drop
+     - 1.91% VDD, 1.93% VSS
+     - 1.67% VDD, 1.75% VSS
+   * - drc, lvs, routing, grid, power, gatesim (BIST on the routed netlist)
+     - pass
+     - pass
+
+The hold gates' own trees took the clock slew from 160.5 ps to 46.7 ps,
+and keeping design repair's wire buffers took the slew misses from 121
+pins to 36. The bench's BIST run passes on the routed netlist
+(``gatesim``, ``final/test=bist,seed=11``, from four initial states): the
+whole March C- run over the eight spill SRAMs and the microcode SRAM, and a
+stuck bit planted in spill SRAM 0 and in the microcode SRAM each reported in
+``BIST_RESULT``.
+
+Own checks
+----------
+
+``make own-checks`` on this build and the tile of ``top-route-a1b4cd3``,
+started once the sign-off run had written its netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset
+     - passes, 4 cases
+   * - scan shift
+     - top 36 of 36 chains, tile 4 of 4
+   * - targets
+     - top 24 of 24, tile 11 of 11
+   * - gate and SLVT shares
+     - top 92.08% of its 3,938 flops gated (94.60% with the tile
+       copies), 0% SLVT; tile 94.91%, 6.33%
+   * - power ratios
+     - 237.74 mW of standard cells at full load; idle 7.3%, partial
+       29.7%
+   * - IR maps at 1.25 times full load
+     - top 2.068% VDD, 1.993% VSS against 2.5%; combined 2.111% VDD at
+       ``u_tile2``, 1.967% VSS at ``u_tile7`` against 3%
+       (``runs/img/ir_top_*_9f50937.png``)
+   * - flat timing
+     - FLAT_PLACEHOLDER

@@ -40,7 +40,7 @@ tile pins, and the clock rows listed below. Every miss is a row of
 | Core clock at SS, top | 813.8 ps, met | -240.0 ps on the sequencer's reset to its split hold registers (745 endpoints, 21.7 ns in all; open), -63.4 ps at TT. The reset leaves the centre of the tiles' edge, runs to each collection register's channel, where the split register's reset mux stands, and back to the decision. The decision loop that read -176.4 ps after the tree in the previous flow is met. Before: -235.9 ps on the reset entry register (`signoff-top-0e07dda`) | `signoff-top-cb7cab7` |
 | Hold, top | met at every corner | -69.4 ps at SS on 29 endpoints, -57.4 ps at TT on 62, -51.5 ps at FF on 131 (1.05 ns in all), scan paths from the spill slices into the sequencer (open); before: -38.3 ps at FF on 475 (4.34 ns) | `signoff-top-cb7cab7` |
 | Spine routed length at global route | every segment within 10% of its placed estimate | 40 of 13,031 nets over 10%, worst ratio 2.65; 3 extra iterations, no overflow (open) | `top-route-9f50937` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | 51.2 ps (3 of 7 port registers) and 160.5 ps on 12 pins, the sequencer's per-slice hold registers in the tile channels (open) | `signoff-top-0e07dda` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | met: port skew 38.7 ps at FF (30.3 ps at SS), clock slew 46.7 ps at TT; before: 51.2 ps and 160.5 ps (`signoff-top-0e07dda`) | `signoff-top-cb7cab7` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -48,13 +48,13 @@ tile pins, and the clock rows listed below. Every miss is a row of
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
-| Static drop, top | 2.0% at full load | 1.91% VDD, 1.93% VSS | `signoff-top-0e07dda` |
-| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.109% VDD at `u_tile2`, 1.959% VSS at `u_tile7`; top alone 2.381% and 2.283% against its 2.5% share | `make own-checks` on the a1b4cd3 top (`runs/img/ir_*_a1b4cd3.png`) |
-| Flops behind clock gates | at least 92% | tile 94.91%; top 92.02% of its own 3,910 flops, 94.60% with the tile copies | `make own-checks` on the a1b4cd3 top and this session's tile (`build/own_checks`) |
-| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.75% with the tile copies | as above |
+| Static drop, top | 2.0% at full load | 1.67% VDD, 1.75% VSS | `signoff-top-cb7cab7` |
+| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.111% VDD at `u_tile2`, 1.967% VSS at `u_tile7`; top alone 2.068% and 1.993% against its 2.5% share | `make own-checks` on the 9f50937 top (`runs/img/ir_top_*_9f50937.png`) |
+| Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the 9f50937 top and the tile of `top-route-a1b4cd3` |
+| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.71% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
 | Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | as above |
-| Idle and partial-load power | at most 15% and 40% of full load | 7.1% and 29.6% of 235.64 mW of standard cells, each tile copy with its own activity | `make own-checks` on the a1b4cd3 top (`build/own_checks/power-ratio.log`); 7.5% and 31.5% of 217.18 mW on the c3d7294 top (`power-ir-c3d7294`) |
+| Idle and partial-load power | at most 15% and 40% of full load | 7.3% and 29.7% of 237.74 mW of standard cells, each tile copy with its own activity | `make own-checks` on the 9f50937 top (`build/own_checks/power-ratio.log`) |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
 
@@ -180,7 +180,9 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 - Hold misses by up to 69.4 ps at SS, 57.4 ps at TT and 51.5 ps at FF, on
   scan paths from the spill slices into the sequencer, between registers of
   different local clock groups.
-- CLOCKS_PLACEHOLDER
+- The top's clock rows now pass: port skew 38.7 ps at FF against 40.7 ps
+  (thin) and clock slew 46.7 ps at TT, since the hold gates take their own
+  trees.
 - 36 pins are over the slew limit at SS (121 before timing repair kept
   design repair's buffers), all inbound spine tile pins, worst 0.401 ns;
   3 outputs miss their budget by up to 25.0 ps.
