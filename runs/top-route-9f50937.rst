@@ -247,4 +247,14 @@ started once the sign-off run had written its netlists and parasitics:
        ``u_tile2``, 1.967% VSS at ``u_tile7`` against 3%
        (``runs/img/ir_top_*_9f50937.png``)
    * - flat timing
-     - FLAT_PLACEHOLDER
+     - FAIL. At SS, setup -238.4 ps in all; inbound spine -79.2 ps, tile
+       control ports -131.0 ps (-170.0 ps before), SRF read inputs
+       -73.1 ps, cluster receive -11.4 ps, SRF write inputs -9.8 ps; hold
+       -69.4 ps in all, -29.6 ps on the outbound spine and -42.7 ps from
+       ``clk`` to ``aclk``. At FF, setup passes; hold -51.5 ps in all,
+       -26.5 ps on the outbound spine (-8.7 ps before) and -19.2 ps from
+       ``clk`` to ``aclk``.
+
+Every other own check passes. The flat figures and the sign-off run agree
+on the worst setup (-238.4 and -240.0 ps) and the worst hold (-69.4 ps at
+SS, -51.5 ps at FF).
