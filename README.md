@@ -35,7 +35,7 @@ tile pins, and the clock rows listed below. Every miss is a row of
 |---|---|---|---|
 | Core clock at SS, tile | 813.8 ps, met | met, +4.6 ps; SIGNOFF PASS after the routed-tile ECO | `signoff-tile-842faf1` |
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
-| Spine, placed top | two cycles through the centre register | outbound least slack +267.1 ps, inbound +6.1 ps at SS from the tile views, in the 109.89 um strip | `top-route-a1b4cd3` |
+| Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +5.0 ps at SS from the tile views, in the 109.89 um strip | `top-route-9f50937` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
 | Core clock at SS, top | 813.8 ps, met | -240.0 ps on the sequencer's reset to its split hold registers (745 endpoints, 21.7 ns in all; open), -63.4 ps at TT. The reset leaves the centre of the tiles' edge, runs to each collection register's channel, where the split register's reset mux stands, and back to the decision. The decision loop that read -176.4 ps after the tree in the previous flow is met. Before: -235.9 ps on the reset entry register (`signoff-top-0e07dda`). Flat timing, every tile copy flat: -238.4 ps in all, -131.0 ps on the tile control ports, -79.2 ps on the inbound spine, -73.1 ps on the SRF read inputs | `signoff-top-cb7cab7`, `make flat-timing` on it |
 | Hold, top | met at every corner | -69.4 ps at SS on 29 endpoints, -57.4 ps at TT on 62, -51.5 ps at FF on 131 (1.05 ns in all), scan paths from the spill slices into the sequencer (open); before: -38.3 ps at FF on 475 (4.34 ns) | `signoff-top-cb7cab7` |
