@@ -533,6 +533,27 @@ SRAM views:
 * the sequencer's reset register stands beside the reset entry register,
   so that the farthest channel that it resets in the same cycle is about
   450 um away (``flow/top/post_global_place.tcl``);
+* both reset registers drive a distribution laid out from the floorplan,
+  as the clock trunk is (``flow/top/reset_tree.tcl``, after global
+  placement): a BUFx12f repeater in every channel, one tile pitch apart,
+  from the registers' channel out to both ends of the row; a tap in each
+  channel for the loads there (an inverter where the load takes the
+  inverted reset); and a run of repeaters at most 108 um apart from the
+  registers up to the sequencer's loads in the band. The repeaters and
+  the nets that they drive are do-not-touch, since design repair splits
+  every wire over 100 um, and each pitch then took two buffers and about
+  100 ps where one repeater takes about 50 (``icx_d1`` after the tree).
+  The taps are left to repair, and hold repair may delay the near loads
+  behind them. Timing repair clones no gates, since a clone of a tap
+  would join the do-not-touch net ahead of it. Design repair's
+  own fanout tree ran each net up to the sequencer and back, then along
+  the die's south edge in stages of about 55 um, through twelve buffers
+  and about 800 ps to the west end channel in ``top-route-9f50937``;
+* the gate that clears each split hold register in reset is held on the
+  row above its register during global placement, so that the reset
+  reaches it at the decision; placed freely, it stood beside the
+  collection register in the tile's channel, and the reset ran out to the
+  channel and back (``flow/top/pre_global_place.tcl``);
 * timing repair keeps the buffers of design repair, which splits every
   wire over 100 um (``flow/top/post_resize.tcl``, ``SKIP_BUFFER_REMOVAL``);
 * each inbound trunk takes the row next to the outbound trunk that ends on
@@ -572,9 +593,17 @@ tile, so that every tap is three and a half pitches (376 um) of wire from
 the middle. From each tap a repeated run drops down the channel to the
 tile's clock pin. The trunk uses BUFx12f repeaters at most one tile pitch
 (108 um) apart, so every path from the port to a tile pin passes the same
-eight buffers over about 610 um of wire, and it is routed with double width
-and spacing. In the placement estimate, which takes clock wires as M5
-(19 ohm/um), a stage of one pitch takes about 60 ps at SS.
+eight buffers over about 610 um of wire. In the placement estimate, which
+takes clock wires as M5 (19 ohm/um), a stage of one pitch takes about
+60 ps at SS. The trunk is routed at single width, as the estimate takes
+it, with double spacing against coupling from the spine. Routed with
+double width as well, it ran on M4 to M6 at about half the estimate's
+resistance, and the sinks below it (tile pins, slices, hold
+groups and their gates) came 40 to 100 ps earlier at sign-off than the
+balance pass had set them, while the local trees at the root matched
+within 11 ps (``top-route-9f50937``). That spread was the hold miss from
+the slices into the sequencer and part of every setup miss from the
+control logic and the centre register into the tiles.
 
 Each tap also drives the local tree of the spill slice above its tile (the
 slice's gates and SRAM), so a slice and its tile share the trunk down to

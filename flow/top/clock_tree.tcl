@@ -152,21 +152,15 @@ if {[dict size $groups] != 18} {
 # estimated as M5 (19 ohm/um), that stage takes about 45 ps at SS against
 # about 38 ps for half of it, and a 215 um branch without a repeater took
 # 220 ps.
+source $::env(COMMON_FLOW_DIR)/run_points.tcl
 proc clock_run {name net x0 y0 x1 y1} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set step [expr {108 * $dbu}]
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil(double($length) / $step)))}]
-  for {set i 1} {$i <= $count} {incr i} {
-    set along [expr {double($length) * $i / $count}]
-    if {$along <= abs($x1 - $x0)} {
-      set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $along}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
-    }
-    set label [expr {$i == $count ? $name : "${name}_run$i"}]
+  set points [run_points $x0 $y0 $x1 $y1 [expr {108 * $dbu}]]
+  set i 0
+  foreach point $points {
+    incr i
+    lassign $point x y
+    set label [expr {$i == [llength $points] ? $name : "${name}_run$i"}]
     set net [clock_buffer $label $net [clock_clear_x $x $y] $y]
   }
   return $net

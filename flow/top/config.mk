@@ -77,8 +77,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SCAN_STITCH_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = clk:32,33,34 aclk:35
 export SCAN_AVOID_TAIL = *entry_q* *reset_n_q*
-# Spine repeaters are planned after global placement and kept from repair.
-export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/spine_repeaters.tcl
+# Spine repeaters and the reset distribution are planned after global
+# placement and kept from repair.
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/post_resize.tcl
 export ICX_MAX_WIRE = 100
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/report_spine.tcl
@@ -99,6 +100,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # split every wire over 100 um: removing them left long wires with slews
 # over the limit (post_resize.tcl).
 export SKIP_BUFFER_REMOVAL = 1
+# Timing repair clones no gates: a clone of a reset tap would join the
+# do-not-touch repeater net ahead of it (reset_tree.tcl).
+export SKIP_GATE_CLONING = 1
 export ICX_SDC_FILE = $(SDC_FILE)
 export COMMON_FLOW_DIR
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

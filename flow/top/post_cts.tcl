@@ -15,16 +15,21 @@ global_connect
 # Repair as at every level
 source $::env(COMMON_FLOW_DIR)/post_cts.tcl
 
-# Give the trunk double width and spacing
+# Give the trunk double spacing at single width
+# The balance pass times the trunk on the placement estimate, single-width
+# M5 wire. With double width as well, the routed trunk ran on M4 to M6 at
+# about half that resistance, and every sink below it came 40 to 100 ps
+# earlier at sign-off than the balance had set it (tile pins, slices and
+# hold groups of top-route-9f50937), while the local trees at the root
+# matched within 11 ps. At single width the trunk has the estimate's
+# resistance, and the double spacing keeps the spine's coupling off it.
 # The rule goes on after repair, because the placement estimate leaves the
-# wires of a net with a non-default rule out, and the balance pass would
-# then see the trunk without its wires.
-create_ndr -name clock_trunk -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064} \
-  -width {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+# wires of a net with a non-default rule out.
+create_ndr -name clock_trunk -spacing {M4:0.048 M5:0.048 M6:0.064 M7:0.064}
 set trunk_nets 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^clock_(root|middle|half|quarter|tap|pin)} [$inst getName]]} continue
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
   incr trunk_nets
 }
-utl::info FLW 707 "clock trunk: double width and spacing on $trunk_nets nets"
+utl::info FLW 707 "clock trunk: double spacing on $trunk_nets nets"

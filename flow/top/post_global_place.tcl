@@ -8,6 +8,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
+if {![info exists ::icx_held_drivers]} {
+  utl::error FLW 436 "held registers: the split registers' reset gates were not held before global placement"
+}
+foreach inst $::icx_held_drivers {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
 utl::info FLW 433 "held registers: $released released for legalization"
 
 # Gather the spine centre register at the middle of the spine strip

@@ -59,3 +59,38 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 utl::info FLW 432 [format "split hold registers: %d held at x %.1f to %.1f um, y %.1f um" \
   $split_count [expr {double($x0) / $dbu}] [expr {double($x0 + $columns * $pitch_x) / $dbu}] \
   [expr {double($y0) / $dbu}]]
+
+# Hold each split register's reset gate beside it
+# The gate that clears a split register in reset also reads that tile's
+# collection register, and the placer put it in the tile's channel: the
+# sequencer's reset then ran out to the channel and back to the decision
+# (516 ps out and 295 ps back for tile 1, -190.9 ps after the tree in
+# icx_c5). Held on the free row above its register, the gate takes the
+# reset at the decision, and the long wire falls on the collection path.
+set ::icx_held_drivers {}
+foreach inst $::icx_split_registers {
+  if {![regexp {^u_sequencer\.hold_(high|low)_q} [$inst getName]]} continue
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+  if {[regexp {^(BUF|HB|INV|CKINV|SDF|DFF)} [[$driver getMaster] getName]]} continue
+  set location [$inst getLocation]
+  set y [expr {[lindex $location 1] + $row_height}]
+  foreach candidate [$block getRows] {
+    if {[lindex [$candidate getOrigin] 1] == $y} {
+      $driver setOrient [$candidate getOrient]
+      break
+    }
+  }
+  $driver setLocation [lindex $location 0] $y
+  $driver setPlacementStatus FIRM
+  lappend ::icx_held_drivers $driver
+}
+if {[llength $::icx_held_drivers] < 16} {
+  utl::error FLW 434 "split register reset gates: held [llength $::icx_held_drivers], expected at least 16"
+}
+utl::info FLW 435 "split register reset gates: [llength $::icx_held_drivers] held above their registers"
