@@ -10,6 +10,10 @@ come from a review of the top's new clock distribution, spine strip and
 grid in ``doc/spec.rst`` against the requirements, with concrete cases
 worked through each. Entries 30 to 32 are faults of the routed top of
 c3d7294, found while its sign-off misses were traced to their causes.
+Entries 45 and 46 are faults of the routed top of 9f50937 and of the first
+build of the reset distribution, and 47 to 51 come from a review of the
+changed reset distribution and clock trunk in ``doc/spec.rst`` against the
+requirements, with the reset and trunk timing worked through at SS and FF.
 The last column names the test or run that covers the entry, and says when
 that run does not exist yet.
 
@@ -455,13 +459,91 @@ that run does not exist yet.
        placed with the sequencer, it was 590 um of wire from the west end
        channel (-151.2 ps in ``top-route-a1b4cd3``).
      - serious
-     - Open. It stands beside the reset entry register on the tiles' north
-       edge at the centre (``flow/top/post_global_place.tcl``, FLW-0425),
-       and the reset still misses: design repair's fanout tree takes it
-       through a dozen buffers to each channel (-163.6 ps after the tree),
-       and each split register's reset mux stands in its collection
-       register's channel, so that the reset runs out and back (-240.0 ps at
-       sign-off, ``signoff-top-cb7cab7``). Moving the cell on each split
-       register's D pin (``icx_c6``) moved the last buffer of a chain, not
-       the mux. A reset tree laid out from the floorplan is the next step.
-     - ``runs/top-route-9f50937.rst``
+     - It stands beside the reset entry register on the tiles' north edge
+       at the centre (``flow/top/post_global_place.tcl``, FLW-0425). There
+       design repair's fanout tree still took it through a dozen buffers
+       to each channel (-163.6 ps after the tree), and each split
+       register's reset gate stood in its collection register's channel,
+       so that the reset ran out and back (-240.0 ps at sign-off,
+       ``signoff-top-cb7cab7``). Both reset registers now drive a
+       distribution laid out from the floorplan, a repeater in every
+       channel and a run up to the sequencer (``flow/top/reset_tree.tcl``),
+       and each split register's reset gate is held above it during global
+       placement (FLW-0435). After the tree no reset path misses
+       (``icx_d1``).
+     - ``runs/top-route-fee504d.rst``
+   * - 45
+     - The balance pass times the clock trunk on the placement estimate,
+       single-width M5 wire, but the trunk was routed at double width on
+       M4 to M6, at about half that resistance. Every sink below the trunk
+       came 40 to 100 ps earlier at sign-off than the balance had set it
+       (tile pins 352 to 403 ps against 437 to 461 ps, slice groups 658 to
+       699 ps against 744 to 764 ps at SS), while the groups at the root
+       matched within 11 ps. The spread was the hold miss from the slices
+       into the sequencer (-69.4 ps) and part of the setup misses from the
+       control logic and the centre register into the tiles
+       (``top-route-9f50937``).
+     - serious
+     - The trunk keeps double spacing and is routed at single width
+       (``flow/top/post_cts.tcl``), so that it has the resistance that the
+       balance pass times.
+     - ``runs/top-route-fee504d.rst``
+   * - 46
+     - In the first build of the reset distribution, design repair split
+       every repeater's 107.6 um hop into two stages (about 100 ps a pitch
+       against about 50), and each reset register's own output drove the
+       first repeater and the run to the band over about 120 um (232 ps of
+       slew, 163 ps at SS): -53.5 ps and -47.8 ps at ``u_tile0/rst_n``
+       after the tree. Made do-not-touch, the tree stopped timing repair,
+       which cloned a tap onto the do-not-touch net ahead of it (ODB-0373),
+       and design repair, which could not buffer ahead of do-not-touch
+       loads (RSZ-3006).
+     - serious
+     - A repeater beside each register drives the tree; the repeaters and
+       their nets are do-not-touch, the taps are free, and timing repair
+       clones no gates (``SKIP_GATE_CLONING``).
+     - ``runs/top-route-fee504d.rst``
+   * - 47
+     - A review of the changed plan read the reset entry register as the
+       first stage of a synchroniser, which a repeater tree with inverting
+       taps would break.
+     - note
+     - ``rst_n`` is a synchronous input (``doc/spec.rst``, Resets),
+       registered once where it enters and timed with half a period of
+       input delay (``constraints/icx_func.sdc``). No synchroniser stands
+       behind it, and ``signoff/icx.toml`` lists no crossing.
+     - ``signoff-top-cb7cab7`` (crossings)
+   * - 48
+     - With the reset nets do-not-touch, hold repair could not delay the
+       near loads (the ``rst_n`` pins of tiles 3 and 4 and the centre
+       channel's registers, about 0.5 pitch away), about -25 to -45 ps at
+       FF by the review's estimate.
+     - serious
+     - Only the repeaters' nets are do-not-touch; each load hangs behind a
+       tap on a free net, where hold repair can add delay.
+     - ``runs/top-route-fee504d.rst``
+   * - 49
+     - The balance pass sets each chain at SS alone. The trunk's delay is
+       mostly wire and the chains' is all cells, so the groups on long
+       chains (control, centre, ``aclk``) come relatively earlier at FF
+       than the groups below the trunk, by about 50 to 70 ps by the
+       review's estimate.
+     - serious
+     - Open. The hold repair after the tree sees both corners; a balance
+       at both corners, or local trees taken from the trunk point nearest
+       their loads so that the chains stay short, is the fix at the cause.
+     - ``runs/top-route-fee504d.rst`` (hold at FF)
+   * - 50
+     - Routed at single width, the trunk might take M2 or M3, at about
+       twice the estimate's resistance, and come late instead of early.
+     - minor
+     - The routed trunk's layers are read from the final database and
+       recorded.
+     - ``runs/top-route-fee504d.rst``
+   * - 51
+     - OpenSTA times no crosstalk, so coupling from the spine, which can
+       switch every cycle, onto the clock trunk is never judged.
+     - minor
+     - The trunk keeps double spacing. No tool of the project measures
+       crosstalk delay; this stays a listed weakness.
+     - not covered

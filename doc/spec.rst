@@ -221,6 +221,8 @@ registered ``ctl_empty`` AND no step for it in the top's control pipeline, so
 Resets
 ------
 
+``rst_n`` (with ``clk``) and ``aresetn`` (with ``aclk``) are active low and
+synchronous, and no register uses an asynchronous reset.
 ``rst_n`` is registered once as it enters the top, and that register
 feeds the tiles directly (it stands on the tiles' north edge at the
 centre; see Top). Each tile has a port-reset register, loaded with
