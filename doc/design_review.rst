@@ -474,19 +474,23 @@ that run does not exist yet.
      - ``runs/top-route-fee504d.rst``
    * - 45
      - The balance pass times the clock trunk on the placement estimate,
-       single-width M5 wire, but the trunk was routed at double width on
-       M4 to M6, at about half that resistance. Every sink below the trunk
-       came 40 to 100 ps earlier at sign-off than the balance had set it
-       (tile pins 352 to 403 ps against 437 to 461 ps, slice groups 658 to
-       699 ps against 744 to 764 ps at SS), while the groups at the root
-       matched within 11 ps. The spread was the hold miss from the slices
-       into the sequencer (-69.4 ps) and part of the setup misses from the
-       control logic and the centre register into the tiles
-       (``top-route-9f50937``).
+       which takes clock wires as M5 at 19.3 ohm/um and 0.172 fF/um. The
+       extracted trunk carries about 20.5 ohm/um and 0.121 fF/um with its
+       pins, and a stage of one pitch takes about 27 ps at SS against about
+       55 estimated. Every sink below the trunk came 40 to 100 ps earlier
+       at sign-off than the balance had set it (tile pins 352 to 403 ps
+       against 437 to 461 ps, slice groups 658 to 699 ps against 744 to
+       764 ps), while the groups on long chains at the root matched within
+       about 15 ps. The spread was the hold miss from the slices into the
+       sequencer (-69.4 ps) and part of the setup misses from the top's
+       registers and input ports into the tiles (``top-route-9f50937``).
      - serious
-     - The trunk keeps double spacing and is routed at single width
-       (``flow/top/post_cts.tcl``), so that it has the resistance that the
-       balance pass times.
+     - Open. Routing the trunk at single width (``flow/top/post_cts.tcl``,
+       fee504d) was taken for the cause and changed nothing: the tile pins
+       came at 354 to 404 ps (``top-route-fee504d``). The trunk keeps double
+       spacing at single width. The fix is to time the trunk in the balance
+       pass with the extracted figures, or to balance again after global
+       routing on its parasitics.
      - ``runs/top-route-fee504d.rst``
    * - 46
      - In the first build of the reset distribution, design repair split
@@ -537,8 +541,9 @@ that run does not exist yet.
      - Routed at single width, the trunk might take M2 or M3, at about
        twice the estimate's resistance, and come late instead of early.
      - minor
-     - The routed trunk's layers are read from the final database and
-       recorded.
+     - Read from the routed database of fee504d: 626, 1,574 and 933 um on
+       M4, M5 and M6, and 392 um on M2 and M3 at the pins; the trunk came
+       early, not late (entry 45).
      - ``runs/top-route-fee504d.rst``
    * - 51
      - OpenSTA times no crosstalk, so coupling from the spine, which can

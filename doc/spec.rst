@@ -594,18 +594,26 @@ one pitch and half a pitch long, reaches one tap in each channel west of a
 tile, so that every tap is three and a half pitches (376 um) of wire from
 the middle. From each tap a repeated run drops down the channel to the
 tile's clock pin. The trunk uses BUFx12f repeaters at most one tile pitch
-(108 um) apart, so every path from the port to a tile pin passes the same
-eight buffers over about 610 um of wire. In the placement estimate, which
+(108 um) apart, so every path from the port to a tile pin passes eight
+buffers over about 610 um of wire. In the placement estimate, which
 takes clock wires as M5 (19 ohm/um), a stage of one pitch takes about
-60 ps at SS. The trunk is routed at single width, as the estimate takes
-it, with double spacing against coupling from the spine. Routed with
-double width as well, it ran on M4 to M6 at about half the estimate's
-resistance, and the sinks below it (tile pins, slices, hold
-groups and their gates) came 40 to 100 ps earlier at sign-off than the
-balance pass had set them, while the local trees at the root matched
-within 11 ps (``top-route-9f50937``). That spread was the hold miss from
-the slices into the sequencer and part of every setup miss from the
-control logic and the centre register into the tiles.
+60 ps at SS. The trunk is routed at single width with double spacing,
+against coupling from the spine.
+
+The routed trunk is faster than that estimate. Extracted, its 34 nets
+(3,525 um, mostly M4 to M6) carry about 20.5 ohm/um but only 0.121 fF/um
+with their pins, against 19.3 ohm/um and 0.172 fF/um of wire alone in the
+estimate, and a stage of one pitch takes about 27 ps at SS. Every sink
+below the trunk therefore comes 40 to 100 ps earlier at sign-off than the
+balance pass set it (tile pins at 354 to 404 ps against 437 to 461 ps,
+slice groups at 657 to 701 ps against 744 to 764 ps), while the groups on
+long chains at the root (centre, control, ``aclk``) stay within about
+15 ps. The trunk's width does not change this: at double width
+(``top-route-9f50937``) the tile pins came at 352 to 403 ps, at single width
+(``top-route-fee504d``) at 354 to 404 ps. The spread is the hold miss
+from the slices into the sequencer and the setup misses from the top's
+registers and input ports into the tiles. The balance pass must time the
+trunk with the extracted figures, which is open (design review 45).
 
 Each tap also drives the local tree of the spill slice above its tile (the
 slice's gates and SRAM), so a slice and its tile share the trunk down to

@@ -269,6 +269,16 @@ does not give the figure.
      - 0 after 4 passes (drc passes)
      - 222,565 die
      - top-route-9f50937
+   * - ``top-route-fee504d``
+     - top
+     - whole sign-off run (``signoff-top-f91830d``, FAIL: clocks; open: slack, electrical)
+     - -38.0 (tree, one-corner SS), -143.9 (final report), -93.2 (sign-off, SS)
+     - -154,602 (final report), -21,670 (sign-off, SS)
+     - -20.9 (tree, flow view), -87.3 (sign-off, SS), -66.7 (sign-off, FF)
+     - 0 after 1 extra iteration; 28 spine nets detoured, worst ratio 3.03
+     - 0 after 7 passes (drc passes)
+     - 222,565 die
+     - top-route-fee504d
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

@@ -137,3 +137,128 @@ estimates:
 
 At FF after the tree the worst hold is -19.0 ps, on the inbound spine into
 tile 4 below the centre register.
+
+Routing
+-------
+
+::
+
+   [INFO FLW-0302] spine: outbound least slack 266.5 ps, inbound least slack 9.4 ps
+   [INFO GRT-0101] Running extra iterations to remove overflow.   (1 extra iteration, no overflow)
+   [INFO FLW-0802] spine route: 13031 nets, 0 unrouted, 28 over 10% of their placed length, worst ratio 3.032
+   [INFO DRT-0199]   Number of violations = 0.                     (after 7 passes)
+
+Times on 8 threads: global routing 12 min, detailed routing 1 h 35 min
+(peak 37.4 GB), final report 21 min. The flow's final report reads setup
+-143.9 ps at SS in its two-corner view (SRF read input to tile 1) and a
+static drop of 1.39%. The global route's demand is in
+``runs/img/icx_grt_congestion_fee504d.png`` (mean horizontal share 0.21,
+99th percentile 0.90, 557 bins of 2 um over 0.8), the layout in
+``runs/img/icx_final_fee504d.png``. The routed trunk lies on M4, M5 and M6
+(626, 1,574 and 933 um) with 392 um on M2 and M3 at its pins.
+
+The clock trunk
+---------------
+
+The trunk at single width did not move the sinks: clock arrivals at SS by
+local group on the routed database with the flow's parasitics, against
+``top-route-9f50937`` at double width (sign-off parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - 9f50937, double width (ps)
+     - fee504d, single width (ps)
+   * - tile clock pins
+     - 352 to 403
+     - 354 to 404
+   * - slice groups, median
+     - 658 to 699
+     - 657 to 701
+   * - control, centre, ``aclk``, median
+     - 745, 741, 764
+     - 759, 748, 764
+
+The cause is the estimate itself. Extracted, the 34 trunk nets (3,525 um)
+carry 20.5 ohm/um and 0.121 fF/um with their pins, against 19.3 ohm/um and
+0.172 fF/um of wire alone in the estimate, and a stage of one pitch takes
+about 27 ps at SS against about 55 estimated (``clock_half0_run1``:
+1,649 ohm and 12.5 fF over 108 um). Design review 45 is rewritten with
+this, and stays open.
+
+Sign-off
+--------
+
+``signoff run signoff/icx.toml -D variant=base -j 14 --record`` at
+f91830d (``signoff-top-f91830d``, 61 minutes)::
+
+   SIGNOFF FAIL icx (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - ``signoff-top-cb7cab7`` (9f50937)
+     - ``signoff-top-f91830d`` (fee504d)
+   * - setup, SS
+     - -240.0 ps, 745 endpoints, 21.7 ns, sequencer reset
+     - -93.2 ps, 1,140 endpoints, 21.67 ns, ``ctl_step_mode[1]`` to
+       ``u_tile0``
+   * - setup, TT
+     - -63.4 ps, 29 endpoints
+     - met
+   * - hold, SS / TT / FF
+     - -69.4 / -57.4 / -51.5 ps (29 / 62 / 131)
+     - -87.3 / -74.1 / -66.7 ps (43 / 68 / 136, 1.455 ns at FF)
+   * - output setup, SS
+     - -25.0 ps, 3 endpoints
+     - -8.9 ps, 1 endpoint (``srf_wr_out_data[1567]``)
+   * - slew
+     - 36 pins, worst 0.401 ns
+     - 46 pins, worst 0.441 ns, all inbound spine tile pins
+   * - port skew / clock slew
+     - 38.7 ps / 46.7 ps (met)
+     - 54.3 ps at SS on ``u_regs.irq_level`` / 61.3 ps at TT on 2 pins
+       (fail)
+   * - static drop, VDD / VSS
+     - 1.67% / 1.75%
+     - 1.51% / 1.74%
+
+The sequencer's reset meets but for one path through a reset gate that
+the placer left in the band, whose register stands in tile 1's channel
+(-92.6 ps to ``stage_en_q[2]``). The worst setup path is the sequencer's
+control copy to tile 0 (520 ps of data from the sequencer, design review
+41), launched about 70 ps after the tile's registers are clocked (the
+trunk cause above). The port skew is ``u_regs.irq_level`` on the control
+group's chain, 54 ps after the mean of port registers that hang below the
+trunk. The clock slew on two leaves of the centre register's gated tree
+for slice 7 is new in this build and was not traced. equiv, rtl, gatesim,
+drc, lvs, routing, grid, power (331.9 mW at TT) and ir pass.
+``signoff/pending`` is rewritten with these figures, with the two clock
+rows added.
+
+Own checks
+----------
+
+``make own-checks`` on this build (one core, started when the sign-off's
+parasitics were written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset simulation
+     - pass, 4 cases
+   * - scan shift
+     - top 36 of 36 chains, tile 4 of 4
+   * - targets
+     - top 24 of 24, tile 11 of 11
+   * - flops behind clock gates, SLVT
+     - top 92.08% (3,626 of 3,938), SLVT 0%; 4.70% with the tile copies
+   * - power ratios
+     - idle 7.3%, partial 29.7% of 238.91 mW of standard cells
+   * - drop at 1.25 times full load
+     - top and tile 2.109% VDD at ``u_tile2``, 1.971% VSS at ``u_tile7``;
+       top alone 1.754% and 2.056% against 2.5%

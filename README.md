@@ -11,23 +11,28 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_9f50937.png)
+![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_fee504d.png)
 
-The routed top (build `top-route-9f50937`, sign-off run
-`signoff-top-cb7cab7`), drawn with its fill cells.
+The routed top (build `top-route-fee504d`, sign-off run
+`signoff-top-f91830d`), drawn with its fill cells.
 
 The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
 after its scripted ECO (`signoff-tile-842faf1`, and again on the rebuild of
 the tile with its control-input delay chains, `signoff-tile-0cba2aa`, 28
-passed). The top is not signed off. Its whole run `signoff-top-cb7cab7`
-fails on slack, clocks and electrical: setup -240.0 ps at SS on the
-sequencer's reset to its split hold registers (745 endpoints), hold
--69.4 ps at SS and -51.5 ps at FF, 36 slow transitions on inbound spine
-tile pins, and the clock rows listed below. Every miss is a row of
+passed). The top is not signed off. Its whole run `signoff-top-f91830d`
+fails on clocks and is open on slack and electrical: setup -93.2 ps at SS
+on the control ports of tile 0 (1,140 endpoints; TT passes), hold -87.3 ps
+at SS and -66.7 ps at FF on scan paths from a spill slice into the
+sequencer, 46 slow transitions on inbound spine tile pins, port skew
+54.3 ps and clock slew 61.3 ps at TT on two pins. Every miss is a row of
 `signoff/pending`. The top's figures come from the build of the flow of
-9f50937 (`runs/top-route-9f50937.rst`); the build before it,
-`top-route-a1b4cd3`, read -235.9 ps on 619 endpoints. RTL freeze is at
-2145acf.
+fee504d (`runs/top-route-fee504d.rst`), in which the reset distribution
+is laid out from the floorplan; the build before it, `top-route-9f50937`,
+read -240.0 ps on the sequencer's reset. Most of what is left has one
+cause: the routed clock trunk is about twice as fast as the placement
+estimate that the balance pass times, so the tiles and the groups below
+the trunk are clocked 50 to 100 ps before the top's registers on long
+chains (design review 45). RTL freeze is at 2145acf.
 
 ## Targets and results
 
@@ -35,12 +40,12 @@ tile pins, and the clock rows listed below. Every miss is a row of
 |---|---|---|---|
 | Core clock at SS, tile | 813.8 ps, met | met, +4.6 ps; SIGNOFF PASS after the routed-tile ECO | `signoff-tile-842faf1` |
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
-| Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +5.0 ps at SS from the tile views, in the 109.89 um strip | `top-route-9f50937` |
+| Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +9.4 ps at SS from the tile views, in the 109.89 um strip | `top-route-fee504d` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -240.0 ps on the sequencer's reset to its split hold registers (745 endpoints, 21.7 ns in all; open), -63.4 ps at TT. The reset leaves the centre of the tiles' edge, runs to each collection register's channel, where the split register's reset mux stands, and back to the decision. The decision loop that read -176.4 ps after the tree in the previous flow is met. Before: -235.9 ps on the reset entry register (`signoff-top-0e07dda`). Flat timing, every tile copy flat: -238.4 ps in all, -131.0 ps on the tile control ports, -79.2 ps on the inbound spine, -73.1 ps on the SRF read inputs | `signoff-top-cb7cab7`, `make flat-timing` on it |
-| Hold, top | met at every corner | -69.4 ps at SS on 29 endpoints, -57.4 ps at TT on 62, -51.5 ps at FF on 131 (1.05 ns in all), scan paths from the spill slices into the sequencer (open); before: -38.3 ps at FF on 475 (4.34 ns) | `signoff-top-cb7cab7` |
-| Spine routed length at global route | every segment within 10% of its placed estimate | 40 of 13,031 nets over 10%, worst ratio 2.65; 3 extra iterations, no overflow (open) | `top-route-9f50937` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | met: port skew 38.7 ps at FF (30.3 ps at SS), clock slew 46.7 ps at TT; before: 51.2 ps and 160.5 ps (`signoff-top-0e07dda`) | `signoff-top-cb7cab7` |
+| Core clock at SS, top | 813.8 ps, met | -93.2 ps from the sequencer's control copies to tile 0's control ports (1,140 endpoints, 21.67 ns in all; open); TT met. The sequencer's reset, -240.0 ps before (`signoff-top-cb7cab7`), now meets except through the band's reset gates (-92.6 ps to `stage_en_q[2]`). Flat timing: see `runs/top-route-fee504d.rst` | `signoff-top-f91830d` |
+| Hold, top | met at every corner | -87.3 ps at SS on 43 endpoints, -74.1 ps at TT on 68, -66.7 ps at FF on 136 (1.455 ns in all), scan paths from spill slice 3 into the sequencer (open); before: -69.4, -57.4 and -51.5 ps (`signoff-top-cb7cab7`) | `signoff-top-f91830d` |
+| Spine routed length at global route | every segment within 10% of its placed estimate | 28 of 13,031 nets over 10%, worst ratio 3.03; 1 extra iteration, no overflow (open) | `top-route-fee504d` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew 54.3 ps at SS on `u_regs.irq_level`, clock slew 61.3 ps at TT on 2 pins (fail); before: 38.7 ps and 46.7 ps, both met (`signoff-top-cb7cab7`) | `signoff-top-f91830d` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -48,13 +53,13 @@ tile pins, and the clock rows listed below. Every miss is a row of
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
-| Static drop, top | 2.0% at full load | 1.67% VDD, 1.75% VSS | `signoff-top-cb7cab7` |
-| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.111% VDD at `u_tile2`, 1.967% VSS at `u_tile7`; top alone 2.068% and 1.993% against its 2.5% share | `make own-checks` on the 9f50937 top (`runs/img/ir_top_*_9f50937.png`) |
-| Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the 9f50937 top and the tile of `top-route-a1b4cd3` |
-| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.71% with the tile copies | as above |
+| Static drop, top | 2.0% at full load | 1.51% VDD, 1.74% VSS | `signoff-top-f91830d` |
+| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.109% VDD at `u_tile2`, 1.971% VSS at `u_tile7`; top alone 1.754% and 2.056% against its 2.5% share | `make own-checks` on the fee504d top (`build/own_checks/ir-maps.log`) |
+| Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the fee504d top and the tile of `top-route-a1b4cd3` |
+| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.70% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
 | Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | as above |
-| Idle and partial-load power | at most 15% and 40% of full load | 7.3% and 29.7% of 237.74 mW of standard cells, each tile copy with its own activity | `make own-checks` on the 9f50937 top (`build/own_checks/power-ratio.log`) |
+| Idle and partial-load power | at most 15% and 40% of full load | 7.3% and 29.7% of 238.91 mW of standard cells, each tile copy with its own activity | `make own-checks` on the fee504d top (`build/own_checks/power-ratio.log`) |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
 
@@ -160,36 +165,41 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Open items
 
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause
-(top rows from `signoff-top-cb7cab7`). In short:
+(top rows from `signoff-top-f91830d`). In short:
 
-- Setup at SS misses by up to 240.0 ps on 745 endpoints. The worst paths
-  are the sequencer's synchronous reset: to its split hold registers
-  (-190.9 ps after the tree), to the collection registers in the tile
-  channels (-163.6 ps) and from the reset entry register to the end tiles'
-  `rst_n` pins (-156.5 ps). Design repair's fanout tree carries the reset
-  from the centre of the tiles' edge through a dozen buffers to each
-  channel, and each split register's reset mux stands beside its
-  collection register in the channel, so the reset runs out and back. A
-  reset tree built from the floorplan, like the clock trunk, and the mux at
-  its register are the next steps (`runs/top-route-9f50937.rst`).
+- The routed clock trunk is about twice as fast as the placement estimate
+  that the balance pass times (extracted about 0.121 fF/um with its pins,
+  against 0.172 fF/um in the estimate; a stage of one pitch about 27 ps
+  against 55). The tiles and the groups below the trunk are clocked 40 to
+  100 ps earlier than the balance set them, and the groups on long chains
+  at the root are not. This is most of the setup miss into the tiles
+  (-93.2 ps), the hold miss from the slices into the sequencer (-87.3 ps at
+  SS, -66.7 ps at FF), the port skew (54.3 ps) and the output miss
+  (-8.9 ps). Routing the trunk at single width was taken for the cause in
+  fee504d and changed nothing. Timing the trunk in the balance pass with
+  the extracted figures is the next step (design review 45).
+- The sequencer's reset now meets: a distribution laid out from the
+  floorplan replaced design repair's fanout tree, and each split
+  register's reset gate is held beside it (`runs/top-route-fee504d.rst`).
+  The reset still reaches `stage_en_q[2]` in tile 1's channel through a
+  gate that the placer left in the band (-92.6 ps).
 - The per-tile control output registers cannot stand by their tiles: the
   copies behind the sequencer's one control gate spread its gated tree over
   the row, and a run from the gate put its enable 252.7 ps after the gate's
   early clock (design review 41). A gate for each tile is an RTL change
   after the freeze and is not made.
-- Hold misses by up to 69.4 ps at SS, 57.4 ps at TT and 51.5 ps at FF, on
-  scan paths from the spill slices into the sequencer, between registers of
-  different local clock groups.
-- The top's clock rows now pass: port skew 38.7 ps at FF against 40.7 ps
-  (thin) and clock slew 46.7 ps at TT, since the hold gates take their own
-  trees.
-- 36 pins are over the slew limit at SS (121 before timing repair kept
-  design repair's buffers), all inbound spine tile pins, worst 0.401 ns;
-  3 outputs miss their budget by up to 25.0 ps.
-- Global routing detours 40 spine nets by more than 10% (worst ratio
-  2.65) at the strip's lowest rows, where every trunk drops to the tiles'
-  north pins. The check stops the flow by default, and these builds were
-  routed with `ICX_SPINE_ROUTE_STOP=0`.
+- The top's clock rows fail again: port skew 54.3 ps at SS on
+  `u_regs.irq_level`, on the control group's chain (the trunk cause
+  above), and clock slew 61.3 ps at TT on two leaves of the centre
+  register's gated tree for slice 7, which is not traced.
+- 46 pins are over the slew limit at SS, all inbound spine tile pins,
+  worst 0.441 ns: each inbound repeater drives the next pitch and a drop
+  of up to 100 um from its row to its tile's north pin.
+- Global routing detours 28 spine nets by more than 10% (worst ratio
+  3.03, 40 and 2.65 in `top-route-9f50937`) at the strip's lowest rows,
+  where every trunk drops to the tiles' north pins. The check stops the
+  flow by default, and these builds were routed with
+  `ICX_SPINE_ROUTE_STOP=0`.
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
@@ -204,6 +214,6 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 - `make signoff` as one command from a clean checkout has not been run.
   The steps were run by hand on build folders that began empty: for
   `top-route-a1b4cd3`, 4 h 22 min from the tile's synthesis to the top's
-  verdict; for `top-route-9f50937`, the top from its second global
-  placement to GDS took 2 h 24 min on 8 threads, and its sign-off about an
-  hour on 14.
+  verdict; for `top-route-fee504d`, the top from its second global
+  placement to GDS took about 2 h 10 min on 8 threads, and its sign-off
+  about an hour on 14.
