@@ -242,7 +242,7 @@ Own checks
 ----------
 
 ``make own-checks`` on this build (one core, started when the sign-off's
-parasitics were written):
+parasitics were written). It fails on flat timing alone:
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,16 @@ parasitics were written):
    * - drop at 1.25 times full load
      - top and tile 2.109% VDD at ``u_tile2``, 1.971% VSS at ``u_tile7``;
        top alone 1.754% and 2.056% against 2.5%
+   * - flat timing, every tile copy flat
+     - FAIL. SS: setup -92.3 ps (control ports -81.0, inbound spine -83.7,
+       SRF read inputs -85.4, SRF write ports -6.3 and -7.4, receive ports
+       -3.0), hold -87.3 ps (outbound spine -36.3, ``clk`` to ``aclk``
+       -32.6). FF: hold -66.7 ps (outbound spine -31.0, ``aclk`` to
+       ``clk`` -4.5, ``clk`` to ``aclk`` -6.8), setup met. Before
+       (9f50937): SS setup -238.4, control ports -131.0, inbound spine
+       -79.2, SRF read inputs -73.1; SS hold -69.4, ``clk`` to ``aclk``
+       -42.7
+
+The flat figures follow the sign-off's: the inbound spine, the SRF read
+inputs and the control ports all end at tile registers that the fast
+trunk clocks early, and the outbound spine's hold starts at them.

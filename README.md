@@ -42,7 +42,7 @@ chains (design review 45). RTL freeze is at 2145acf.
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +9.4 ps at SS from the tile views, in the 109.89 um strip | `top-route-fee504d` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -93.2 ps from the sequencer's control copies to tile 0's control ports (1,140 endpoints, 21.67 ns in all; open); TT met. The sequencer's reset, -240.0 ps before (`signoff-top-cb7cab7`), now meets except through the band's reset gates (-92.6 ps to `stage_en_q[2]`). Flat timing: see `runs/top-route-fee504d.rst` | `signoff-top-f91830d` |
+| Core clock at SS, top | 813.8 ps, met | -93.2 ps from the sequencer's control copies to tile 0's control ports (1,140 endpoints, 21.67 ns in all; open); TT met. The sequencer's reset, -240.0 ps before (`signoff-top-cb7cab7`), now meets except through the band's reset gates (-92.6 ps to `stage_en_q[2]`). Flat timing, every tile copy flat: -92.3 ps in all, -81.0 ps on the tile control ports, -83.7 ps on the inbound spine, -85.4 ps on the SRF read inputs | `signoff-top-f91830d`, `make flat-timing` on it |
 | Hold, top | met at every corner | -87.3 ps at SS on 43 endpoints, -74.1 ps at TT on 68, -66.7 ps at FF on 136 (1.455 ns in all), scan paths from spill slice 3 into the sequencer (open); before: -69.4, -57.4 and -51.5 ps (`signoff-top-cb7cab7`) | `signoff-top-f91830d` |
 | Spine routed length at global route | every segment within 10% of its placed estimate | 28 of 13,031 nets over 10%, worst ratio 3.03; 1 extra iteration, no overflow (open) | `top-route-fee504d` |
 | Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew 54.3 ps at SS on `u_regs.irq_level`, clock slew 61.3 ps at TT on 2 pins (fail); before: 38.7 ps and 46.7 ps, both met (`signoff-top-cb7cab7`) | `signoff-top-f91830d` |
@@ -54,7 +54,7 @@ chains (design review 45). RTL freeze is at 2145acf.
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
 | Static drop, top | 2.0% at full load | 1.51% VDD, 1.74% VSS | `signoff-top-f91830d` |
-| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.109% VDD at `u_tile2`, 1.971% VSS at `u_tile7`; top alone 1.754% and 2.056% against its 2.5% share | `make own-checks` on the fee504d top (`build/own_checks/ir-maps.log`) |
+| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.109% VDD at `u_tile2`, 1.971% VSS at `u_tile7`; top alone 1.754% and 2.056% against its 2.5% share | `make own-checks` on the fee504d top (`runs/img/ir_top_*_fee504d.png`) |
 | Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the fee504d top and the tile of `top-route-a1b4cd3` |
 | SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.70% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
