@@ -488,9 +488,13 @@ that run does not exist yet.
      - Open. Routing the trunk at single width (``flow/top/post_cts.tcl``,
        fee504d) was taken for the cause and changed nothing: the tile pins
        came at 354 to 404 ps (``top-route-fee504d``). The trunk keeps double
-       spacing at single width. The fix is to time the trunk in the balance
-       pass with the extracted figures, or to balance again after global
-       routing on its parasitics.
+       spacing at single width. The top's clock wires are now estimated
+       with the extracted trunk's figures (``flow/top/set_rc.tcl``): after
+       the tree the tile pins then read 341 to 363 ps against 354 to
+       404 ps routed, and hold after repair -4.4 ps against -20.9 ps
+       (``icx_e1``, not routed). A balance after global routing, on its
+       parasitics, would also take the routed spread of about 50 ps from
+       pin to pin.
      - ``runs/top-route-fee504d.rst``
    * - 46
      - In the first build of the reset distribution, design repair split

@@ -595,9 +595,9 @@ tile, so that every tap is three and a half pitches (376 um) of wire from
 the middle. From each tap a repeated run drops down the channel to the
 tile's clock pin. The trunk uses BUFx12f repeaters at most one tile pitch
 (108 um) apart, so every path from the port to a tile pin passes eight
-buffers over about 610 um of wire. In the placement estimate, which
-takes clock wires as M5 (19 ohm/um), a stage of one pitch takes about
-60 ps at SS. The trunk is routed at single width with double spacing,
+buffers over about 610 um of wire. In the placement estimate of the
+routed builds so far, which took clock wires as M5 (19 ohm/um), a stage
+of one pitch took about 60 ps at SS. The trunk is routed at single width with double spacing,
 against coupling from the spine.
 
 The routed trunk is faster than that estimate. Extracted, its 34 nets
@@ -612,8 +612,10 @@ long chains at the root (centre, control, ``aclk``) stay within about
 (``top-route-9f50937``) the tile pins came at 352 to 403 ps, at single width
 (``top-route-fee504d``) at 354 to 404 ps. The spread is the hold miss
 from the slices into the sequencer and the setup misses from the top's
-registers and input ports into the tiles. The balance pass must time the
-trunk with the extracted figures, which is open (design review 45).
+registers and input ports into the tiles. The top's estimate therefore
+takes clock wires at the extracted trunk's 20.5 ohm/um and 0.095 fF/um
+(``flow/top/set_rc.tcl``), which puts the tile pins at 341 to 363 ps
+after the tree; a build with it has not been routed (design review 45).
 
 Each tap also drives the local tree of the spill slice above its tile (the
 slice's gates and SRAM), so a slice and its tile share the trunk down to

@@ -275,3 +275,32 @@ parasitics were written). It fails on flat timing alone:
 The flat figures follow the sign-off's: the inbound spine, the SRF read
 inputs and the control ports all end at tile registers that the fast
 trunk clocks early, and the outbound spine's hold starts at them.
+
+The clock estimate after this build
+-----------------------------------
+
+``flow/top/set_rc.tcl`` (after this build) estimates the top's clock
+wires with the extracted trunk's figures, 20.5 ohm/um and 0.095 fF/um of
+wire. On this build's placement, taken to the tree again with it
+(``build/flow/icx_e1``, 7 threads), the balance target fell from 742.3 ps
+to 644.9 ps, and the estimate put the tile pins at 341 to 363 ps, against
+354 to 404 ps routed with the old trunk: the mean error falls from about
++67 ps to about -25 ps, and the routed spread of about 50 ps from pin to
+pin stays. After the tree's repair, in the flow's two-corner view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire estimate
+     - Setup after repair
+     - Hold after repair
+   * - M5, 19.3 ohm/um and 0.172 fF/um (this build)
+     - -33.5 ps, 59 endpoints
+     - -20.9 ps, 15,477 hold buffers
+   * - extracted trunk, 20.5 ohm/um and 0.095 fF/um
+     - -36.7 ps, 9 endpoints
+     - -4.4 ps, 12,870 hold buffers
+
+That build was not routed, so its sign-off figures are not known. The
+flow at HEAD carries the new estimate; the figures above and in the
+README come from the flow of fee504d.

@@ -44,7 +44,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/icx_tile_slow.lib 
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/icx_tile_fast.lib $(SRAM_LIBS)
 export ICX_FUNC_SDC = $(PROJECT_ROOT)/constraints/icx_func.sdc
 export SDC_FILE = $(PROJECT_ROOT)/constraints/icx_flow.sdc
-export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
 
 # Floorplan
 # The outline, the tile row, the SRAMs and the ports are placed by script from

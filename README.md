@@ -176,8 +176,12 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   (-93.2 ps), the hold miss from the slices into the sequencer (-87.3 ps at
   SS, -66.7 ps at FF), the port skew (54.3 ps) and the output miss
   (-8.9 ps). Routing the trunk at single width was taken for the cause in
-  fee504d and changed nothing. Timing the trunk in the balance pass with
-  the extracted figures is the next step (design review 45).
+  fee504d and changed nothing. The flow at HEAD estimates the top's clock
+  wires with the extracted trunk's figures (`flow/top/set_rc.tcl`); taken
+  to the tree on this build's placement, it put the tile pins within
+  about 25 ps of their routed arrivals and left -4.4 ps of hold after
+  repair, but it has not been routed (design review 45). The README's
+  figures come from the flow of fee504d.
 - The sequencer's reset now meets: a distribution laid out from the
   floorplan replaced design repair's fanout tree, and each split
   register's reset gate is held beside it (`runs/top-route-fee504d.rst`).
