@@ -84,9 +84,9 @@ released from the best routed databases, and closure is not complete:
 fails on five paths that meet in the tile's Liberty view and miss flat
 (record `handoff-c3d7294`). A run of `make signoff` and `make handoff` from
 a clean checkout with an empty build link has not been run as one command;
-the steps of `make signoff` were run by hand for `signoff-top-0e07dda` and
-`signoff-top-cb7cab7` (see Open items), and `make handoff` was not run on
-either build.
+the steps of `make signoff` were run by hand for `signoff-top-0e07dda`,
+`signoff-top-cb7cab7` and `signoff-top-f91830d` (see Open items), and
+`make handoff` was not run on these builds.
 
 ## Tools
 
