@@ -233,7 +233,9 @@ control copy to tile 0 (520 ps of data from the sequencer, design review
 trunk cause above). The port skew is ``u_regs.irq_level`` on the control
 group's chain, 54 ps after the mean of port registers that hang below the
 trunk. The clock slew on two leaves of the centre register's gated tree
-for slice 7 is new in this build and was not traced. equiv, rtl, gatesim,
+for slice 7 comes from one BUFx24 leaf whose six sinks span 98 um of the
+strip's height (y 55.6 to 153.6 um), since each centre bit stands on its
+trunk's row. equiv, rtl, gatesim,
 drc, lvs, routing, grid, power (331.9 mW at TT) and ir pass.
 ``signoff/pending`` is rewritten with these figures, with the two clock
 rows added.

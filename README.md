@@ -195,7 +195,8 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 - The top's clock rows fail again: port skew 54.3 ps at SS on
   `u_regs.irq_level`, on the control group's chain (the trunk cause
   above), and clock slew 61.3 ps at TT on two leaves of the centre
-  register's gated tree for slice 7, which is not traced.
+  register's gated tree for slice 7, whose six sinks span 98 um of the
+  strip's height on one leaf buffer.
 - 46 pins are over the slew limit at SS, all inbound spine tile pins,
   worst 0.441 ns: each inbound repeater drives the next pitch and a drop
   of up to 100 um from its row to its tile's north pin.
