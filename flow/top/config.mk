@@ -96,6 +96,10 @@ export ICX_BALANCE_TARGET = tile
 # another tap's column than its own.
 export ICX_CLOCK_FAR ?= 54
 export SKIP_CTS_REPAIR_TIMING = 1
+# A leaf of the tree builder whose sinks lie further apart than this (um)
+# is split by place (clock_split.tcl): 98 um on one BUFx24 gave 61.3 ps of
+# clock slew at TT against 60.
+export ICX_LEAF_SPAN ?= 50
 # Timing repair after the tree keeps the buffers of design repair, which
 # split every wire over 100 um: removing them left long wires with slews
 # over the limit (post_resize.tcl).

@@ -3,6 +3,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(ICX_SDC_FILE)
 
+# Split leaves whose sinks lie far apart
+source $::env(TOP_FLOW_DIR)/clock_split.tcl
+
 # Balance the local trees, the aclk tree and the tile clock pins
 # aclk and clk are timed as synchronous, so the aclk registers take the
 # same target as the clk registers. Every delay buffer is an LVT one like
