@@ -58,6 +58,11 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # register, where the centre's own load came to 1.54 times the trunks' at
 # 65% (doc/spec.rst, Top)
 export ICX_SPINE_FILL ?= 0.42
+# Share of M2 and M3 taken from the global router in the spine strip
+# (pre_global_route.tcl); 0 leaves the stock layer adjustment, as in
+# top-route-9a3347e
+export ICX_STRIP_LOW_ADJUSTMENT ?= 0
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1.08

@@ -35,6 +35,7 @@ set rows {}
 set detoured 0
 set detours {}
 set unrouted 0
+set layer_length [dict create]
 dict for {id net} $nets {
   set driver ""
   set pins {}
@@ -72,6 +73,7 @@ dict for {id net} $nets {
     set long [expr {max([$box dx], [$box dy])}]
     set short [expr {min([$box dx], [$box dy])}]
     set routed [expr {$routed + $long - $short}]
+    dict incr layer_length [[$guide getLayer] getName] [expr {$long - $short}]
   }
   set ratio [expr {$estimate > 0 ? double($routed) / $estimate : 1.0}]
   set slack_um [expr {double($routed - $estimate) / $dbu}]
@@ -94,6 +96,21 @@ foreach row [lrange $rows 0 39] {
   puts $out [format "%-60s %10.1f %10.1f %7.3f" $name $estimate $routed $ratio]
 }
 puts $out ""
+puts $out "Guide length by layer"
+set total_length 0
+dict for {layer length} $layer_length {
+  incr total_length $length
+}
+set low_length 0
+foreach layer [lsort [dict keys $layer_length]] {
+  set length [dict get $layer_length $layer]
+  puts $out [format "%-6s %12.1f um %6.1f%%" $layer [expr {double($length) / $dbu}] \
+    [expr {100.0 * $length / max($total_length, 1)}]]
+  if {$layer in {M1 M2 M3}} {
+    incr low_length $length
+  }
+}
+puts $out ""
 puts $out "Detoured nets, longest detour first"
 puts $out [format "%-60s %10s %10s %7s %20s" net "placed um" "routed um" ratio "driver at (um)"]
 foreach row [lrange $detours 0 199] {
@@ -111,6 +128,8 @@ foreach row [lrange $detours 0 199] {
 close $out
 utl::info FLW 802 [format "spine route: %d nets, %d unrouted, %d over %.0f%% of their placed length, worst ratio %.3f" \
   [llength $rows] $unrouted $detoured [expr {($limit - 1) * 100}] [lindex $rows 0 0]]
+utl::info FLW 805 [format "spine route: %.1f%% of the guide length on M1 to M3" \
+  [expr {100.0 * $low_length / max($total_length, 1)}]]
 if {$unrouted || $detoured} {
   utl::error FLW 803 "spine route: $detoured detoured and $unrouted unrouted spine nets (see $report_file)"
 }
