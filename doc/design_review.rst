@@ -492,10 +492,14 @@ that run does not exist yet.
        with the extracted trunk's figures (``flow/top/set_rc.tcl``): after
        the tree the tile pins then read 341 to 363 ps against 354 to
        404 ps routed, and hold after repair -4.4 ps against -20.9 ps
-       (``icx_e1``, not routed). A balance after global routing, on its
-       parasitics, would also take the routed spread of about 50 ps from
-       pin to pin.
-     - ``runs/top-route-fee504d.rst``
+       (``icx_e1``, not routed). Routed with that estimate
+       (``top-route-9a3347e``), the worst hold went from -87.3 ps to
+       -61.5 ps at SS, yet slice 3's registers still came at 0.553 ns and
+       the control group's at 0.706 ns, and 1,274 input ports missed hold
+       into the tiles at FF by up to 19.6 ps. A balance after global
+       routing, on its parasitics, would also take the routed spread from
+       pin to pin and between the local trees.
+     - ``runs/top-route-fee504d.rst``, ``runs/top-route-9a3347e.rst``
    * - 46
      - In the first build of the reset distribution, design repair split
        every repeater's 107.6 um hop into two stages (about 100 ps a pitch
@@ -556,3 +560,28 @@ that run does not exist yet.
      - The trunk keeps double spacing. No tool of the project measures
        crosstalk delay; this stays a listed weakness.
      - not covered
+   * - 52
+     - The centre register's bits stand on their trunks' rows, so a gated
+       slice's leaf can gather sinks from the whole height of the spine
+       strip: one BUFx24 leaf of slice 7 drove six sinks over 98 um, 61.3 ps
+       of clock slew at TT against 60 (``top-route-fee504d``).
+     - serious
+     - Fixed: leaves whose sinks lie over 50 um apart are split by place
+       before the balance (``flow/top/clock_split.tcl``, 9a3347e). Clock
+       slew is met in ``signoff-top-a6801ce``.
+     - ``runs/top-route-9a3347e.rst``
+   * - 53
+     - The plan puts the spine's trunks on the upper horizontal layers, but
+       the flow binds no layer: the global router put 66.5% of the spine's
+       guide length on M2 and M3, and an inbound segment of 108 um on M2
+       with a 100 um drop on M3 to its tile pin (about 6 kohm) gave 0.435 ns
+       of transition at the pin against 0.32. All 46 to 48 slew misses of
+       the top are such pins.
+     - serious
+     - Open. M2 and M3 reduced by 0.75 in the strip outside the centre's
+       columns before global routing (``flow/top/pre_global_route.tcl``)
+       took the spine to 19.2% on M2 and M3 and the estimated slew misses
+       from 403 to 47, at the same global routing time, with 244 spine nets
+       over 10% of their placed length (``icx_g2``, judged at global
+       routing, not routed; off by default).
+     - ``runs/top-route-9a3347e.rst``

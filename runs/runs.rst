@@ -279,6 +279,26 @@ does not give the figure.
      - 0 after 7 passes (drc passes)
      - 222,565 die
      - top-route-fee504d
+   * - ``top-route-9a3347e``
+     - top
+     - whole sign-off run (``signoff-top-a6801ce``, FAIL: clocks; open: slack, electrical)
+     - -65.4 (tree, one-corner SS), -168.2 (final report), -168.2 (sign-off, SS)
+     - -47,354 (final report), -14,620 (sign-off, SS)
+     - -61.5 (sign-off, SS), -54.1 (sign-off, FF, 1,274 endpoints)
+     - 0 after 8 extra iterations; 34 spine nets detoured, worst ratio 3.03
+     - 0 after 7 passes (drc passes)
+     - 222,565 die
+     - top-route-9a3347e
+   * - ``icx_g2`` (a6801ce, ``ICX_STRIP_LOW_ADJUSTMENT=0.75``)
+     - top
+     - global route from the tree of ``top-route-9a3347e``
+     - -280.2 (global route estimate)
+     - -6,866 (global route estimate)
+     - 
+     - 0 after 8 extra iterations; 244 spine nets over 10%, 19.2% of the spine on M2 and M3
+     - 
+     - 222,565 die
+     - top-route-9a3347e
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

@@ -4,18 +4,18 @@ icx,bench_stall_cost_cycles,1
 icx,bench_window_end_ns,790.394
 icx,bench_window_start_ns,627.594
 icx,bench_words_per_cycle,8
-icx,cell_area_um2,9131.37
+icx,cell_area_um2,8913.61
 icx,core_area_um2,220130
 icx,die_area_um2,222565
 icx,excepted_endpoints,0
 icx,exceptions,4
-icx,hold_slack_ns,-0.087273
+icx,hold_slack_ns,-0.061453
 icx,period_ns,0.8138
-icx,power_mw,331.861
-icx,setup_slack_ns,-0.093222
+icx,power_mw,330.555
+icx,setup_slack_ns,-0.168196
 icx,synth_cells,11754
 icx,timed_endpoints,57838
-icx,wire_length_um,3.07772e+06
+icx,wire_length_um,3.07696e+06
 icx_tile,bench_spill_write_duty,0.492
 icx_tile,bench_stall_cost_cycles,1
 icx_tile,bench_window_end_ns,790.394

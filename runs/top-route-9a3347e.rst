@@ -1,0 +1,172 @@
+Top with the extracted clock estimate and split leaves, 9a3347e
+==============================================================
+
+The top at RTL 2145acf with the flow of 9a3347e, on the tile views of
+``top-route-a1b4cd3`` (tile flow of edbc3d8, ``signoff-tile-0cba2aa``).
+Synthesis, floorplan and placement are those of ``top-route-fee504d``: a
+placement from synthesis with the flow of 9a3347e on 6 threads gave the same
+databases (sha1 of ``3_3_place_gp`` 68f42fe4, of ``3_5_place_dp``
+a631962f). The tree, global and detailed routing ran on 8 threads
+(``build/flow/icx``) with ``ICX_SPINE_ROUTE_STOP=0``.
+
+Changes against fee504d
+-----------------------
+
+- ``flow/top/set_rc.tcl`` (f794bc5): the top's clock wires are estimated
+  at the extracted trunk's 20.5 ohm/um and 0.095 fF/um, so that the balance
+  pass times the trunk as it routes (design review 45).
+- ``flow/top/clock_split.tcl`` (9a3347e): a leaf of the tree builder whose
+  sinks lie more than 50 um apart in x or y (``ICX_LEAF_SPAN``) is cut at
+  its widest gap, and the far part gets a copy of the leaf buffer on the
+  same input, before the balance pass. On this placement it made five
+  copies: the three slice-7 leaves of the centre register that spanned 98
+  to 102 um of the strip's height now span at most 44 um (design review
+  52). After the tree, one-corner SS timing with the estimate was the same
+  with and without the split (-65.4 ps; 263 against 298 endpoints).
+
+Routing
+-------
+
+::
+
+   [INFO FLW-0611] clock balance: target 644.9 ps, 3955 sinks, 0 early (up to 0.0 ps), 1058 late (up to 23.3 ps)
+   [INFO FLW-0721] clock leaves: 5 copies made for sinks over 50 um apart
+   [INFO RSZ-0032] Inserted 12870 hold buffers.
+   [INFO FLW-0802] spine route: 13031 nets, 0 unrouted, 34 over 10% of their placed length, worst ratio 3.032
+   [INFO DRT-0199]   Number of violations = 0.                     (after 7 passes)
+
+Times on 8 threads: tree 6 min, global routing 15 min (8 extra
+iterations, no overflow), detailed routing 1 h 44 min (peak 36.1 GB),
+final report 21 min. The flow's final report reads setup -168.2 ps at SS
+in its two-corner view and a static drop of 1.39%. The global route's
+demand is in ``runs/img/icx_grt_congestion_9a3347e.png`` (mean horizontal
+share 0.21, 99th percentile 0.89, 520 bins of 2 um over 0.8), the layout in
+``runs/img/icx_final_9a3347e.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/icx.toml -D variant=base -j 11 --record`` at a6801ce
+(``signoff-top-a6801ce``, 59 minutes)::
+
+   SIGNOFF FAIL icx (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - ``signoff-top-f91830d`` (fee504d)
+     - ``signoff-top-a6801ce`` (9a3347e)
+   * - setup, SS
+     - -93.2 ps, 1,140 endpoints, 21.67 ns, ``ctl_step_mode[1]`` to
+       ``u_tile0``
+     - -168.2 ps, 731 endpoints, 14.62 ns, ``ctl_step_src[21]`` to
+       ``u_tile7``
+   * - hold, SS / TT / FF
+     - -87.3 / -74.1 / -66.7 ps (43 / 68 / 136)
+     - -61.5 / -57.0 / -54.1 ps (12 / 35 / 1,274, 14.37 ns at FF)
+   * - output setup, SS
+     - -8.9 ps, 1 endpoint
+     - -37.4 ps, 19 endpoints (``srf_wr_out_data[1024]`` from tile 4)
+   * - slew
+     - 46 pins, worst 0.441 ns
+     - 48 pins, worst 0.400 ns, all inbound spine tile pins
+   * - port skew, SS / TT
+     - 54.3 ps (``u_regs.irq_level`` late) / met
+     - 48.9 ps / 43.4 ps (``g_slice[3].request_data_q[120]`` early)
+   * - clock slew, TT
+     - 61.3 ps on 2 pins
+     - met
+   * - static drop, VDD / VSS
+     - 1.51% / 1.74%
+     - 1.50% / 1.76%
+
+What each row shows:
+
+- Clock slew is met: the split leaves remove the 98 um leaf.
+- Setup: the control copy for tile 7 leaves the sequencer at 0.711 ns and
+  reaches the tile at 1.422 ns through five placement buffers, two of them
+  BUFx3 on 31 fF and 16 fF of wire (220 ps in one stage); the tile's pin
+  is clocked at 0.341 ns. This is design review 41 (the copies stand
+  behind one control gate at the sequencer); the clock estimate does not
+  touch it. 731 endpoints miss against 1,140.
+- Hold: worst from slice 3's scan register (0.553 ns) into the sequencer's
+  ``hold_low_q`` (0.706 ns): 153 ps of skew against 180 before, where the
+  balance after the tree had left every sink within -23.3 to +9.9 ps of
+  its target in the estimate. Routed, slice 3's group comes early and the
+  control group late, so the estimate still misses the local trees. At FF, 747 ``srf_wr_in_data`` and 358
+  ``clu_send_data`` input ports miss hold into the tiles by up to 19.6 ps
+  (a one-corner FF session on the sign-off parasitics): the ports' budgets
+  count from the top registers' mean arrival, which the balance now sets
+  about 100 ps earlier, and the flow repairs no hold margin
+  (``HOLD_SLACK_MARGIN = 0``).
+- Port skew: ``g_slice[3].request_data_q[120]``, a scan port register on
+  slice 3's tree, 49 ps before the port registers' mean, the same early
+  slice group as in hold.
+- Slew: unchanged in cause (the spine's routes on M2 and M3, below).
+
+equiv, rtl, gatesim, drc, lvs, routing, grid, power (330.6 mW at TT) and
+ir pass. ``signoff/pending`` is rewritten with these figures: the two
+clock slew rows are gone, and a port skew row at TT is added.
+
+The spine's layers
+------------------
+
+The spine route report now sums the guide length by layer. On this
+placement 66.5% of the spine's guides are on M2 and M3, and a routed
+inbound segment of ``top-route-fee504d`` (``spine_in_data[923]``, tile 2)
+ran 108 um on M2 and dropped 100 um on M3 to its tile pin: about 6 kohm in
+the sign-off parasitics, 41.5 fF of wire, 0.435 ns of transition at the
+pin from 21 ps at its repeater. M4 to M7 are about a fifth used. Three
+builds from this tree judged at global routing, with M2 and M3 reduced in
+the spine strip before global routing
+(``flow/top/pre_global_route.tcl``, ``ICX_STRIP_LOW_ADJUSTMENT``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Spine guides on M2, M3
+     - Spine nets over 10%
+     - Global routing
+     - Slew misses (estimate)
+     - Setup TNS (estimate)
+   * - this build, stock adjustment
+     - 66.5%
+     - 34
+     - 7 min
+     - 403 (319 spine pins)
+     - -13.9 ns
+   * - ``icx_g1``, 0.75 over the whole strip
+     - 15.4%
+     - 540 (449 of those listed near the centre)
+     - 56 min
+     - 224
+     - -9.9 ns (worst -552.7 ps)
+   * - ``icx_g2``, 0.75 outside the centre's columns
+     - 19.2%
+     - 244
+     - 8 min
+     - 47 (33 spine pins)
+     - -6.9 ns
+   * - ``icx_g3``, 0.5 outside the centre's columns
+     - 37.4%
+     - 65
+     - 8 min
+     - 119 (90 spine pins)
+     - -8.2 ns
+
+The first try over the whole strip reduced cells that reach into the tiles
+and SRAMs, whose M3 capacity is zero: the router's reduction wrapped to
+65,535 (233 GRT-0114 warnings, M3 capacity up 131%), so the regions stand
+5 um inside the strip. ``icx_g2`` is the best judged: its demand is in
+``runs/img/icx_grt_congestion_a6801ce_strip.png``. Most of its detours
+start on the strip's lowest rows (y 55 to 72 um), where the 5 um band left
+out of the region takes the M2 that the rows above gave up. It is not
+routed; the option stays off by default.
+
+Own checks
+----------
+
+``make own-checks`` on this build (one core, started when the sign-off's
+parasitics were written): running at the time of this record.

@@ -11,28 +11,30 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_fee504d.png)
+![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_9a3347e.png)
 
-The routed top (build `top-route-fee504d`, sign-off run
-`signoff-top-f91830d`), drawn with its fill cells.
+The routed top (build `top-route-9a3347e`, sign-off run
+`signoff-top-a6801ce`), drawn with its fill cells.
 
 The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
 after its scripted ECO (`signoff-tile-842faf1`, and again on the rebuild of
 the tile with its control-input delay chains, `signoff-tile-0cba2aa`, 28
-passed). The top is not signed off. Its whole run `signoff-top-f91830d`
-fails on clocks and is open on slack and electrical: setup -93.2 ps at SS
-on the control ports of tile 0 (1,140 endpoints; TT passes), hold -87.3 ps
-at SS and -66.7 ps at FF on scan paths from a spill slice into the
-sequencer, 46 slow transitions on inbound spine tile pins, port skew
-54.3 ps and clock slew 61.3 ps at TT on two pins. Every miss is a row of
-`signoff/pending`. The top's figures come from the build of the flow of
-fee504d (`runs/top-route-fee504d.rst`), in which the reset distribution
-is laid out from the floorplan; the build before it, `top-route-9f50937`,
-read -240.0 ps on the sequencer's reset. Most of what is left has one
-cause: the routed clock trunk is about twice as fast as the placement
-estimate that the balance pass times, so the tiles and the groups below
-the trunk are clocked 50 to 100 ps before the top's registers on long
-chains (design review 45). RTL freeze is at 2145acf.
+passed). The top is not signed off. Its whole run `signoff-top-a6801ce`
+fails on clocks and is open on slack and electrical: setup -168.2 ps at SS
+on the sequencer's control copies to tile 7 (731 endpoints), hold
+-61.5 ps at SS on scan paths from a spill slice into the sequencer and
+-54.1 ps at FF on 1,274 endpoints (mostly input ports into the tiles, by
+up to 19.6 ps), output setup -37.4 ps, 48 slow transitions on inbound
+spine tile pins, and port skew 48.9 ps at SS and 43.4 ps at TT. Clock
+slew is met. Every miss is a row of `signoff/pending`. The top's figures
+come from the build of the flow of 9a3347e (`runs/top-route-9a3347e.rst`),
+whose balance pass times the clock trunk with the extracted trunk's
+figures and whose long clock leaves are split by place. Routed, slice 3's
+registers are still clocked 153 ps before the sequencer's control group
+at SS (design review 45), the control
+copies stand behind one gate at the sequencer (design review 41), and the
+global router puts two thirds of the spine on M2 and M3 (design review
+53). RTL freeze is at 2145acf.
 
 ## Targets and results
 
@@ -42,10 +44,10 @@ chains (design review 45). RTL freeze is at 2145acf.
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +9.4 ps at SS from the tile views, in the 109.89 um strip | `top-route-fee504d` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -93.2 ps from the sequencer's control copies to tile 0's control ports (1,140 endpoints, 21.67 ns in all; open); TT met. The sequencer's reset, -240.0 ps before (`signoff-top-cb7cab7`), now meets except through the band's reset gates (-92.6 ps to `stage_en_q[2]`). Flat timing, every tile copy flat: -92.3 ps in all, -81.0 ps on the tile control ports, -83.7 ps on the inbound spine, -85.4 ps on the SRF read inputs | `signoff-top-f91830d`, `make flat-timing` on it |
-| Hold, top | met at every corner | -87.3 ps at SS on 43 endpoints, -74.1 ps at TT on 68, -66.7 ps at FF on 136 (1.455 ns in all), scan paths from spill slice 3 into the sequencer (open); before: -69.4, -57.4 and -51.5 ps (`signoff-top-cb7cab7`) | `signoff-top-f91830d` |
-| Spine routed length at global route | every segment within 10% of its placed estimate | 28 of 13,031 nets over 10%, worst ratio 3.03; 1 extra iteration, no overflow (open) | `top-route-fee504d` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew 54.3 ps at SS on `u_regs.irq_level`, clock slew 61.3 ps at TT on 2 pins (fail); before: 38.7 ps and 46.7 ps, both met (`signoff-top-cb7cab7`) | `signoff-top-f91830d` |
+| Core clock at SS, top | 813.8 ps, met | -168.2 ps from the sequencer's control copy to tile 7's control ports (731 endpoints, 14.62 ns in all; open); before: -93.2 ps on 1,140 endpoints (`signoff-top-f91830d`). Flat timing on this build is in the next row of records (`runs/top-route-9a3347e.rst`) | `signoff-top-a6801ce`, `make flat-timing` on it |
+| Hold, top | met at every corner | -61.5 ps at SS on 12 endpoints, -57.0 ps at TT on 35, -54.1 ps at FF on 1,274 (14.37 ns in all): scan paths from spill slice 3 into the sequencer, and at FF 1,105 input ports into the tiles by up to 19.6 ps (open); before: -87.3, -74.1 and -66.7 ps on 43, 68 and 136 (`signoff-top-f91830d`) | `signoff-top-a6801ce` |
+| Spine routed length at global route | every segment within 10% of its placed estimate | 34 of 13,031 nets over 10%, worst ratio 3.03; 8 extra iterations, no overflow (open). 66.5% of the spine's guide length on M2 and M3 | `top-route-9a3347e` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew 48.9 ps at SS and 43.4 ps at TT on `g_slice[3].request_data_q[120]`, early (fail); clock slew met; before: 54.3 ps and 61.3 ps (`signoff-top-f91830d`) | `signoff-top-a6801ce` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -53,7 +55,7 @@ chains (design review 45). RTL freeze is at 2145acf.
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
-| Static drop, top | 2.0% at full load | 1.51% VDD, 1.74% VSS | `signoff-top-f91830d` |
+| Static drop, top | 2.0% at full load | 1.50% VDD, 1.76% VSS | `signoff-top-a6801ce` |
 | Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.109% VDD at `u_tile2`, 1.971% VSS at `u_tile7`; top alone 1.754% and 2.056% against its 2.5% share | `make own-checks` on the fee504d top (`runs/img/ir_top_*_fee504d.png`) |
 | Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the fee504d top and the tile of `top-route-a1b4cd3` |
 | SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.70% with the tile copies | as above |
@@ -165,46 +167,44 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Open items
 
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause
-(top rows from `signoff-top-f91830d`). In short:
+(top rows from `signoff-top-a6801ce`). In short:
 
-- The routed clock trunk is about twice as fast as the placement estimate
-  that the balance pass times (extracted about 0.121 fF/um with its pins,
-  against 0.172 fF/um in the estimate; a stage of one pitch about 27 ps
-  against 55). The tiles and the groups below the trunk are clocked 40 to
-  100 ps earlier than the balance set them, and the groups on long chains
-  at the root are not. This is most of the setup miss into the tiles
-  (-93.2 ps), the hold miss from the slices into the sequencer (-87.3 ps at
-  SS, -66.7 ps at FF), the port skew (54.3 ps) and the output miss
-  (-8.9 ps). Routing the trunk at single width was taken for the cause in
-  fee504d and changed nothing. The flow at HEAD estimates the top's clock
-  wires with the extracted trunk's figures (`flow/top/set_rc.tcl`); taken
-  to the tree on this build's placement, it put the tile pins within
-  about 25 ps of their routed arrivals and left -4.4 ps of hold after
-  repair, but it has not been routed (design review 45). The README's
-  figures come from the flow of fee504d.
+- The balance pass now times the clock trunk with the extracted trunk's
+  figures (`flow/top/set_rc.tcl`), so the tile pins come where it sets them
+  within about 25 ps. The local trees still do not: routed, slice 3's
+  registers are clocked at 0.553 ns and the sequencer's control group at
+  0.706 ns at SS, where the balance left every sink within 23.3 ps of its
+  target. That is the hold miss from the slices into the sequencer
+  (-61.5 ps) and the port skew (48.9 ps at SS, 43.4 ps at TT). The balance
+  target fell by about 100 ps, so the port budgets, which count from the
+  top registers' mean arrival, moved too: at FF 1,105 input ports miss hold
+  into the tiles by up to 19.6 ps, and the SRF write outputs miss setup by
+  up to 37.4 ps. A balance after global routing, on its parasitics, is the
+  next step (design review 45). The flow at HEAD is the flow of this build:
+  the later option below is off by default.
+- The global router puts 66.5% of the spine's guide length on M2 and M3: an
+  inbound segment runs about 108 um on M2 and drops about 100 um on M3 to
+  its tile pin, and all 48 slew misses (worst 0.400 ns) are such pins
+  (design review 53). With M2 and M3 reduced by 0.75 in the strip outside
+  the centre's columns (`ICX_STRIP_LOW_ADJUSTMENT=0.75`), global routing
+  put 19.2% of the spine there and the estimated slew misses fell from 403
+  to 47, in the same 8 minutes; that build is not routed.
+- Global routing detours 34 spine nets by more than 10% (worst ratio
+  3.03) at the strip's lowest rows, where every trunk drops to the tiles'
+  north pins. The check stops the flow by default, and these builds were
+  routed with `ICX_SPINE_ROUTE_STOP=0`.
 - The sequencer's reset now meets: a distribution laid out from the
   floorplan replaced design repair's fanout tree, and each split
   register's reset gate is held beside it (`runs/top-route-fee504d.rst`).
-  The reset still reaches `stage_en_q[2]` in tile 1's channel through a
-  gate that the placer left in the band (-92.6 ps).
+  The reset still reaches `stage_en_q[0]` to `[2]` through a gate that the
+  placer left in the band and five placement buffers (-85.5 ps in
+  `signoff-top-a6801ce`, -92.6 ps before).
 - The per-tile control output registers cannot stand by their tiles: the
   copies behind the sequencer's one control gate spread its gated tree over
   the row, and a run from the gate put its enable 252.7 ps after the gate's
-  early clock (design review 41). A gate for each tile is an RTL change
+  early clock (design review 41). This is the worst setup path, -168.2 ps
+  to tile 7 through five placement buffers. A gate for each tile is an RTL change
   after the freeze and is not made.
-- The top's clock rows fail again: port skew 54.3 ps at SS on
-  `u_regs.irq_level`, on the control group's chain (the trunk cause
-  above), and clock slew 61.3 ps at TT on two leaves of the centre
-  register's gated tree for slice 7, whose six sinks span 98 um of the
-  strip's height on one leaf buffer.
-- 46 pins are over the slew limit at SS, all inbound spine tile pins,
-  worst 0.441 ns: each inbound repeater drives the next pitch and a drop
-  of up to 100 um from its row to its tile's north pin.
-- Global routing detours 28 spine nets by more than 10% (worst ratio
-  3.03, 40 and 2.65 in `top-route-9f50937`) at the strip's lowest rows,
-  where every trunk drops to the tiles' north pins. The check stops the
-  flow by default, and these builds were routed with
-  `ICX_SPINE_ROUTE_STOP=0`.
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
@@ -219,6 +219,5 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 - `make signoff` as one command from a clean checkout has not been run.
   The steps were run by hand on build folders that began empty: for
   `top-route-a1b4cd3`, 4 h 22 min from the tile's synthesis to the top's
-  verdict; for `top-route-fee504d`, the top from its second global
-  placement to GDS took about 2 h 10 min on 8 threads, and its sign-off
-  about an hour on 14.
+  verdict; for `top-route-9a3347e`, the top from its tree to GDS took about
+  2 h 30 min on 8 threads, and its sign-off an hour on 11.
