@@ -496,9 +496,12 @@ that run does not exist yet.
        (``top-route-9a3347e``), the worst hold went from -87.3 ps to
        -61.5 ps at SS, yet slice 3's registers still came at 0.553 ns and
        the control group's at 0.706 ns, and 1,274 input ports missed hold
-       into the tiles at FF by up to 19.6 ps. A balance after global
-       routing, on its parasitics, would also take the routed spread from
-       pin to pin and between the local trees.
+       into the tiles at FF by up to 19.6 ps. The extracted figures fit
+       the trunk (tile pins 23 to 26 ps after the estimate) but not the
+       root groups' chains of balance buffers, which came 35 to 73 ps after
+       it; the global route's parasitics put every clock pin 60 to 110 ps
+       late and out of order, so they are no basis for a balance. Next:
+       the extracted figures on the trunk's nets only.
      - ``runs/top-route-fee504d.rst``, ``runs/top-route-9a3347e.rst``
    * - 46
      - In the first build of the reset distribution, design repair split

@@ -109,6 +109,59 @@ equiv, rtl, gatesim, drc, lvs, routing, grid, power (330.6 mW at TT) and
 ir pass. ``signoff/pending`` is rewritten with these figures: the two
 clock slew rows are gone, and a port skew row at TT is added.
 
+Clock arrivals against the estimate
+-----------------------------------
+
+Rising clock arrivals at SS with the 5% derate (early : late, ps), on the
+database after the tree with the placement estimate (set_rc.tcl), on the
+global route with its parasitics, and on the routed top with the sign-off
+parasitics (one-corner sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - After the tree
+     - Global route
+     - Routed
+   * - ``u_tile0/clk``, ``u_tile3/clk``, ``u_tile7/clk`` (early)
+     - 298, 306, 315
+     - 382, 393, 415
+     - 322, 321, 341
+   * - slice 3, ``request_data_q[7]`` and ``[120]`` (early)
+     - 553, 554
+     - 635, 636
+     - 553, 554
+   * - slice 0, ``request_data_q[7]`` (early)
+     - 569
+     - 679
+     - 604
+   * - centre, ``g_slice[7].slice_q[116]`` (early)
+     - 564
+     - 648
+     - 637
+   * - control group: ``hold_low_q[0]``, ``ctl_step_src[21]``,
+       ``irq_level`` (early)
+     - 584, 562, 583
+     - 643, 670, 639
+     - 621, 619, 617
+   * - ``u_reset.sequencer_rst_n`` (early)
+     - 583
+     - 691
+     - 642
+
+With the extracted figures the tile pins come 23 to 26 ps after the
+estimate and slice 3 exactly on it, but the groups at the root (control,
+centre, reset, slice 0), each on a long chain of balance buffers, come 35
+to 73 ps after it; with the M5 estimate of ``top-route-fee504d`` those
+groups matched within about 15 ps. The lower capacitance suits the trunk's
+long wires and not the chains' short ones. The global route's parasitics
+put every clock pin 60 to 110 ps after the routed figure and do not keep
+the order between groups (slice 3 against ``hold_low_q``: 8 ps apart
+there, 68 ps routed), so a balance after global routing on them is not
+well founded. Next: the extracted figures for the trunk's nets only, and
+the M5 estimate for the local trees.
+
 The spine's layers
 ------------------
 
@@ -169,4 +222,40 @@ Own checks
 ----------
 
 ``make own-checks`` on this build (one core, started when the sign-off's
-parasitics were written): running at the time of this record.
+parasitics were written, 1 h 36 min). It fails on flat timing alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset simulation
+     - pass, 4 cases
+   * - scan shift
+     - top 36 of 36 chains, tile 4 of 4
+   * - targets
+     - top 24 of 24, tile 11 of 11
+   * - flops behind clock gates, SLVT
+     - top 92.08% (3,626 of 3,938), SLVT 0%; 94.60% and 4.75% with the
+       tile copies
+   * - power ratios
+     - idle 7.2%, partial 29.7% of 237.58 mW of standard cells
+   * - drop at 1.25 times full load
+     - top and tile 2.105% VDD at ``u_tile2``, 1.963% VSS at ``u_tile7``;
+       top alone 1.750% and 2.081% against 2.5%
+       (``runs/img/ir_top_VDD_9a3347e.png``, ``runs/img/ir_top_VSS_9a3347e.png``)
+   * - flat timing, every tile copy flat
+     - FAIL. SS: setup -162.6 ps (control ports -162.6, SRF read inputs
+       -95.5, inbound spine -37.2, SRF write outputs -21.1, receive ports
+       -16.4, SRF write inputs -15.9), hold -61.5 ps (outbound spine -7.0).
+       FF: setup met, hold -54.1 ps (``aclk`` to ``clk`` -30.5, outbound
+       spine -15.6, inbound spine -1.2). Before (fee504d): SS setup -92.3,
+       inbound spine -83.7, SS hold -87.3, outbound spine -36.3, FF hold
+       -66.7
+
+Flat, the SRF write and send inputs into the tiles meet hold at FF (+0.4
+and +0.7 ps), where sign-off, which times the tiles by their Liberty
+views, reads up to -19.6 ps on them: the views are that much more
+pessimistic on these inputs than the tiles flat. The inbound spine gained
+46 ps of setup and the outbound spine 29 ps of hold with the tile pins
+clocked where the balance set them.

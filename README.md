@@ -44,7 +44,7 @@ global router puts two thirds of the spine on M2 and M3 (design review
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +9.4 ps at SS from the tile views, in the 109.89 um strip | `top-route-fee504d` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -168.2 ps from the sequencer's control copy to tile 7's control ports (731 endpoints, 14.62 ns in all; open); before: -93.2 ps on 1,140 endpoints (`signoff-top-f91830d`). Flat timing on this build is in the next row of records (`runs/top-route-9a3347e.rst`) | `signoff-top-a6801ce`, `make flat-timing` on it |
+| Core clock at SS, top | 813.8 ps, met | -168.2 ps from the sequencer's control copy to tile 7's control ports (731 endpoints, 14.62 ns in all; open); before: -93.2 ps on 1,140 endpoints (`signoff-top-f91830d`). Flat timing, every tile copy flat: -162.6 ps in all, -162.6 ps on the tile control ports, -95.5 ps on the SRF read inputs, -37.2 ps on the inbound spine (-83.7 before) | `signoff-top-a6801ce`, `make flat-timing` on it |
 | Hold, top | met at every corner | -61.5 ps at SS on 12 endpoints, -57.0 ps at TT on 35, -54.1 ps at FF on 1,274 (14.37 ns in all): scan paths from spill slice 3 into the sequencer, and at FF 1,105 input ports into the tiles by up to 19.6 ps (open); before: -87.3, -74.1 and -66.7 ps on 43, 68 and 136 (`signoff-top-f91830d`) | `signoff-top-a6801ce` |
 | Spine routed length at global route | every segment within 10% of its placed estimate | 34 of 13,031 nets over 10%, worst ratio 3.03; 8 extra iterations, no overflow (open). 66.5% of the spine's guide length on M2 and M3 | `top-route-9a3347e` |
 | Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew 48.9 ps at SS and 43.4 ps at TT on `g_slice[3].request_data_q[120]`, early (fail); clock slew met; before: 54.3 ps and 61.3 ps (`signoff-top-f91830d`) | `signoff-top-a6801ce` |
@@ -56,12 +56,12 @@ global router puts two thirds of the spine on M2 and M3 (design review
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
 | Static drop, top | 2.0% at full load | 1.50% VDD, 1.76% VSS | `signoff-top-a6801ce` |
-| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.109% VDD at `u_tile2`, 1.971% VSS at `u_tile7`; top alone 1.754% and 2.056% against its 2.5% share | `make own-checks` on the fee504d top (`runs/img/ir_top_*_fee504d.png`) |
-| Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the fee504d top and the tile of `top-route-a1b4cd3` |
-| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.70% with the tile copies | as above |
+| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.105% VDD at `u_tile2`, 1.963% VSS at `u_tile7`; top alone 1.750% and 2.081% against its 2.5% share | `make own-checks` on the 9a3347e top (`runs/img/ir_top_*_9a3347e.png`) |
+| Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the 9a3347e top and the tile of `top-route-a1b4cd3` |
+| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.75% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
 | Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | as above |
-| Idle and partial-load power | at most 15% and 40% of full load | 7.3% and 29.7% of 238.91 mW of standard cells, each tile copy with its own activity | `make own-checks` on the fee504d top (`build/own_checks/power-ratio.log`) |
+| Idle and partial-load power | at most 15% and 40% of full load | 7.2% and 29.7% of 237.58 mW of standard cells, each tile copy with its own activity | `make own-checks` on the 9a3347e top (`build/own_checks/power-ratio.log`) |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
 
@@ -87,7 +87,7 @@ fails on five paths that meet in the tile's Liberty view and miss flat
 (record `handoff-c3d7294`). A run of `make signoff` and `make handoff` from
 a clean checkout with an empty build link has not been run as one command;
 the steps of `make signoff` were run by hand for `signoff-top-0e07dda`,
-`signoff-top-cb7cab7` and `signoff-top-f91830d` (see Open items), and
+`signoff-top-cb7cab7`, `signoff-top-f91830d` and `signoff-top-a6801ce` (see Open items), and
 `make handoff` was not run on these builds.
 
 ## Tools
