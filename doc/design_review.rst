@@ -500,8 +500,11 @@ that run does not exist yet.
        the trunk (tile pins 23 to 26 ps after the estimate) but not the
        root groups' chains of balance buffers, which came 35 to 73 ps after
        it; the global route's parasitics put every clock pin 60 to 110 ps
-       late and out of order, so they are no basis for a balance. Next:
-       the extracted figures on the trunk's nets only.
+       late and out of order, so they are no basis for a balance. The
+       whole 31 ps of the control group's error sits in one stage, its
+       chain's first buffer hanging on ``clock_middle``'s multi-branch net
+       (87.1 ps routed, 55.6 ps estimated). Next: a tap buffer at the trunk
+       node for each local group, so that each branch is a net of two pins.
      - ``runs/top-route-fee504d.rst``, ``runs/top-route-9a3347e.rst``
    * - 46
      - In the first build of the reset distribution, design repair split

@@ -159,8 +159,20 @@ long wires and not the chains' short ones. The global route's parasitics
 put every clock pin 60 to 110 ps after the routed figure and do not keep
 the order between groups (slice 3 against ``hold_low_q``: 8 ps apart
 there, 68 ps routed), so a balance after global routing on them is not
-well founded. Next: the extracted figures for the trunk's nets only, and
-the M5 estimate for the local trees.
+well founded.
+
+Stage by stage, the control group's clock path (to ``hold_low_q[0]``)
+matches the estimate within about 1 ps at every stage but one: the first
+balance buffer of the group's chain, ``clock_balance_13552924`` at
+(420.7, 222.8) um, which hangs directly on ``clock_middle``'s net, takes
+87.1 ps routed against 55.6 ps estimated. That net carries the two trunk
+halves (107 and 108 um east and west) and the heads of the control and
+centre chains (53 and 144 um away), 324 um routed on M4 to M6 under the
+trunk's rule. The other late groups also start on a trunk net (the reset
+register's group on ``clock_pin4``, slice 0 on ``clock_tap0``). Next: a
+tap buffer beside the trunk node for each local group, so that every
+trunk net joins trunk buffers only and each branch is a net of two pins
+that the estimate times as it routes.
 
 The spine's layers
 ------------------

@@ -179,8 +179,11 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   target fell by about 100 ps, so the port budgets, which count from the
   top registers' mean arrival, moved too: at FF 1,105 input ports miss hold
   into the tiles by up to 19.6 ps, and the SRF write outputs miss setup by
-  up to 37.4 ps. A balance after global routing, on its parasitics, is the
-  next step (design review 45). The flow at HEAD is the flow of this build:
+  up to 37.4 ps. The control group's 31 ps sits in one stage: its chain's
+  first buffer hangs on the multi-branch net of the trunk's middle buffer.
+  A tap buffer at the trunk node for each local group is the next step;
+  the global route's parasitics put every clock pin 60 to 110 ps late and
+  are no basis for a balance (design review 45). The flow at HEAD is the flow of this build:
   the later option below is off by default.
 - The global router puts 66.5% of the spine's guide length on M2 and M3: an
   inbound segment runs about 108 um on M2 and drops about 100 um on M3 to
