@@ -174,6 +174,17 @@ tap buffer beside the trunk node for each local group, so that every
 trunk net joins trunk buffers only and each branch is a net of two pins
 that the estimate times as it routes.
 
+That was tried after the tree only, on this placement
+(``ICX_CLOCK_BRANCH_TAPS=1``, ``build/flow/icx_e3``, 6 threads): the tile
+pins came at 278 to 280 ps estimated (298 to 315 without), the balance
+target at 622.7 ps (644.9), with 353 balance buffers (458) and 12,206 hold
+buffers (12,870). In the one-corner SS session after repair, however,
+1,881 endpoints missed setup (-70.7 ps, -24.2 ns in all) against 263
+(-65.4 ps, -3.3 ns): every ``srf_rd_in_data`` input port into the tiles
+missed by about 22 ps, which it did not without the branch buffers. The
+cause was not found in this session; the option stays off, and it is not
+routed.
+
 The spine's layers
 ------------------
 

@@ -241,6 +241,20 @@ proc clock_centroid {iterms} {
   return [list $x $y]
 }
 
+# A branch buffer at the trunk node for each local group
+# With ICX_CLOCK_BRANCH_TAPS = 1, each local tree starts at a buffer beside
+# the trunk buffer that feeds it, so that a trunk net joins trunk buffers
+# and branch buffers only, and the run out to the group is a net of two
+# pins. Hung on the trunk net itself, the control chain's first buffer took
+# 87.1 ps routed against 55.6 ps estimated (top-route-9a3347e).
+proc clock_branch {key source} {
+  set driver [[$source getFirstOutput] getInst]
+  set box [$driver getBBox]
+  set net [clock_buffer clock_branch_$key $source [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  set ::clock_trunk_buffers [lrange $::clock_trunk_buffers 0 end-1]
+  return $net
+}
+
 set local_nets {}
 dict for {key iterms} $groups {
   if {[regexp {^slice(\d+)$} $key -> index]} {
@@ -249,6 +263,9 @@ dict for {key iterms} $groups {
     set source $pin_net($index)
   } else {
     set source $middle_net
+  }
+  if {$::env(ICX_CLOCK_BRANCH_TAPS)} {
+    set source [clock_branch $key $source]
   }
   lassign [clock_centroid $iterms] x y
   set net [clock_buffer clock_local_$key $source $x $y]

@@ -105,6 +105,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # is split by place (clock_split.tcl): 98 um on one BUFx24 gave 61.3 ps of
 # clock slew at TT against 60.
 export ICX_LEAF_SPAN ?= 50
+# Each local clock tree starts at a branch buffer beside its trunk node
+# (clock_tree.tcl); 0 hangs it on the trunk net, as in top-route-9a3347e
+export ICX_CLOCK_BRANCH_TAPS ?= 0
 # Timing repair after the tree keeps the buffers of design repair, which
 # split every wire over 100 um: removing them left long wires with slews
 # over the limit (post_resize.tcl).
