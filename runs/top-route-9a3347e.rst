@@ -182,8 +182,11 @@ buffers (12,870). In the one-corner SS session after repair, however,
 1,881 endpoints missed setup (-70.7 ps, -24.2 ns in all) against 263
 (-65.4 ps, -3.3 ns): every ``srf_rd_in_data`` input port into the tiles
 missed by about 22 ps, which it did not without the branch buffers. The
-cause was not found in this session; the option stays off, and it is not
-routed.
+ports' budgets count from the top registers' mean arrival, which fell
+14 ps (650.6 to 636.7 ps), while tile 5's clock pin came 38 ps earlier
+(316.5 to 278.2 ps): the registers stand 24 ps later against the tile
+pins than the balance's target implies, since 228 sinks stayed up to
+19.8 ps late. The option stays off, and it is not routed.
 
 The spine's layers
 ------------------
