@@ -185,8 +185,9 @@ missed by about 22 ps, which it did not without the branch buffers. The
 ports' budgets count from the top registers' mean arrival, which fell
 14 ps (650.6 to 636.7 ps), while tile 5's clock pin came 38 ps earlier
 (316.5 to 278.2 ps): the registers stand 24 ps later against the tile
-pins than the balance's target implies, since 228 sinks stayed up to
-19.8 ps late. The option stays off, and it is not routed.
+pins than in this build (the balance left 228 sinks up to 19.8 ps late;
+which share of the shift that explains was not measured). The option
+stays off, and it is not routed.
 
 The spine's layers
 ------------------
