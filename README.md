@@ -184,7 +184,9 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   A tap buffer at the trunk node for each local group is the next step;
   the global route's parasitics put every clock pin 60 to 110 ps late and
   are no basis for a balance (design review 45). The flow at HEAD is the flow of this build:
-  the later option below is off by default.
+  its later options (`ICX_STRIP_LOW_ADJUSTMENT`, below, and
+  `ICX_CLOCK_BRANCH_TAPS`, a branch buffer per local tree that cost the
+  SRF read ports 22 ps after the tree) are off by default.
 - The global router puts 66.5% of the spine's guide length on M2 and M3: an
   inbound segment runs about 108 um on M2 and drops about 100 um on M3 to
   its tile pin, and all 48 slew misses (worst 0.400 ns) are such pins
