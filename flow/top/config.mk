@@ -59,9 +59,11 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # 65% (doc/spec.rst, Top)
 export ICX_SPINE_FILL ?= 0.42
 # Share of M2 and M3 taken from the global router in the spine strip
-# (pre_global_route.tcl); 0 leaves the stock layer adjustment, as in
-# top-route-9a3347e
-export ICX_STRIP_LOW_ADJUSTMENT ?= 0
+# outside the centre's columns (pre_global_route.tcl): at 0.75 the spine
+# kept 19.2% of its guide length on M2 and M3, against 66.5% with the stock
+# adjustment (0, as in top-route-9a3347e), at the same global routing time
+# (icx_g2)
+export ICX_STRIP_LOW_ADJUSTMENT ?= 0.75
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -183,17 +183,17 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   first buffer hangs on the multi-branch net of the trunk's middle buffer.
   A tap buffer at the trunk node for each local group is the next step;
   the global route's parasitics put every clock pin 60 to 110 ps late and
-  are no basis for a balance (design review 45). The flow at HEAD is the flow of this build:
-  its later options (`ICX_STRIP_LOW_ADJUSTMENT`, below, and
-  `ICX_CLOCK_BRANCH_TAPS`, a branch buffer per local tree that cost the
-  SRF read ports 22 ps after the tree) are off by default.
+  are no basis for a balance (design review 45). The option
+  `ICX_CLOCK_BRANCH_TAPS`, a branch buffer per local tree, cost the SRF
+  read ports 22 ps after the tree and is off by default.
 - The global router puts 66.5% of the spine's guide length on M2 and M3: an
   inbound segment runs about 108 um on M2 and drops about 100 um on M3 to
   its tile pin, and all 48 slew misses (worst 0.400 ns) are such pins
   (design review 53). With M2 and M3 reduced by 0.75 in the strip outside
   the centre's columns (`ICX_STRIP_LOW_ADJUSTMENT=0.75`), global routing
   put 19.2% of the spine there and the estimated slew misses fell from 403
-  to 47, in the same 8 minutes; that build is not routed.
+  to 47, in the same 8 minutes. This is the flow's default from
+  `icx_g2` on (`top-route-9a3347e` was built with 0).
 - Global routing detours 34 spine nets by more than 10% (worst ratio
   3.03) at the strip's lowest rows, where every trunk drops to the tiles'
   north pins. The check stops the flow by default, and these builds were
