@@ -585,9 +585,10 @@ that run does not exist yet.
        the top are such pins.
      - serious
      - Open. M2 and M3 reduced by 0.75 in the strip outside the centre's
-       columns before global routing (``flow/top/pre_global_route.tcl``)
-       took the spine to 19.2% on M2 and M3 and the estimated slew misses
-       from 403 to 47, at the same global routing time, with 244 spine nets
-       over 10% of their placed length (``icx_g2``, judged at global
-       routing, not routed; off by default).
-     - ``runs/top-route-9a3347e.rst``
+       columns before global routing (``flow/top/pre_global_route.tcl``,
+       the default from 7a16917) took the spine to 19.2% on M2 and M3 and
+       the estimated slew misses from 403 to 47, at the same global
+       routing time, with 244 spine nets over 10% of their placed length
+       (``icx_g2``). Routed and signed off, 17 inbound spine pins miss slew
+       at SS against 48, worst 0.387 ns (``signoff-top-7a16917``).
+     - ``runs/top-route-9a3347e.rst``, ``runs/top-route-7a16917.rst``

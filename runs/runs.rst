@@ -299,6 +299,16 @@ does not give the figure.
      - 
      - 222,565 die
      - top-route-9a3347e
+   * - ``top-route-7a16917``
+     - top
+     - detailed routing of ``icx_g2``, whole sign-off run (``signoff-top-7a16917``, FAIL: clocks; open: slack, electrical)
+     - -202.4 (sign-off)
+     - -3,807 (sign-off)
+     - -44.7 (sign-off)
+     - 0 after 8 extra iterations; 244 spine nets over 10%
+     - 0 after 5 passes (drc passes)
+     - 222,565 die
+     - top-route-7a16917
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

@@ -9,13 +9,13 @@ icx,core_area_um2,220130
 icx,die_area_um2,222565
 icx,excepted_endpoints,0
 icx,exceptions,4
-icx,hold_slack_ns,-0.061453
+icx,hold_slack_ns,-0.050526
 icx,period_ns,0.8138
-icx,power_mw,330.555
-icx,setup_slack_ns,-0.168196
+icx,power_mw,331.669
+icx,setup_slack_ns,-0.202365
 icx,synth_cells,11754
 icx,timed_endpoints,57838
-icx,wire_length_um,3.07696e+06
+icx,wire_length_um,3.09937e+06
 icx_tile,bench_spill_write_duty,0.492
 icx_tile,bench_stall_cost_cycles,1
 icx_tile,bench_window_end_ns,790.394

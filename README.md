@@ -11,30 +11,29 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_9a3347e.png)
+![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_7a16917.png)
 
-The routed top (build `top-route-9a3347e`, sign-off run
-`signoff-top-a6801ce`), drawn with its fill cells.
+The routed top (build `top-route-7a16917`, sign-off run
+`signoff-top-7a16917`), drawn with its fill cells.
 
 The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
 after its scripted ECO (`signoff-tile-842faf1`, and again on the rebuild of
 the tile with its control-input delay chains, `signoff-tile-0cba2aa`, 28
-passed). The top is not signed off. Its whole run `signoff-top-a6801ce`
-fails on clocks and is open on slack and electrical: setup -168.2 ps at SS
-on the sequencer's control copies to tile 7 (731 endpoints), hold
--61.5 ps at SS on scan paths from a spill slice into the sequencer and
--54.1 ps at FF on 1,274 endpoints (mostly input ports into the tiles, by
-up to 19.6 ps), output setup -37.4 ps, 48 slow transitions on inbound
-spine tile pins, and port skew 48.9 ps at SS and 43.4 ps at TT. Clock
-slew is met. Every miss is a row of `signoff/pending`. The top's figures
-come from the build of the flow of 9a3347e (`runs/top-route-9a3347e.rst`),
-whose balance pass times the clock trunk with the extracted trunk's
-figures and whose long clock leaves are split by place. Routed, slice 3's
-registers are still clocked 153 ps before the sequencer's control group
-at SS (design review 45), the control
-copies stand behind one gate at the sequencer (design review 41), and the
-global router puts two thirds of the spine on M2 and M3 (design review
-53). RTL freeze is at 2145acf.
+passed). The top is not signed off. Its whole run `signoff-top-7a16917`
+fails on clocks and is open on slack and electrical: setup -202.4 ps at SS
+on the core reset's entry register to tile 0 and -177.5 ps on the
+sequencer's control copies to the end tiles (174 endpoints, 3.81 ns in
+all), -12.0 ps at TT on the reset path, hold -50.5 ps at SS on scan paths
+from a spill slice into the sequencer and -44.7 ps at FF on 2,480
+endpoints (mostly input ports into the tiles, by up to 31.3 ps), output
+setup -54.3 ps, 17 slow transitions on inbound spine tile pins, and port
+skew 41.3 ps at TT. Clock slew and port skew at SS are met. Every miss is
+a row of `signoff/pending`. The top's figures come from the build of the
+flow of 7a16917 (`runs/top-route-7a16917.rst`), which reduces M2 and M3
+in the spine strip before global routing. Routed, slice 3's registers are
+still clocked early against the sequencer's control group (design review
+45), and the control copies stand behind one gate at the sequencer
+(design review 41). RTL freeze is at 2145acf.
 
 ## Targets and results
 
@@ -44,10 +43,10 @@ global router puts two thirds of the spine on M2 and M3 (design review
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +9.4 ps at SS from the tile views, in the 109.89 um strip | `top-route-fee504d` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -168.2 ps from the sequencer's control copy to tile 7's control ports (731 endpoints, 14.62 ns in all; open); before: -93.2 ps on 1,140 endpoints (`signoff-top-f91830d`). Flat timing, every tile copy flat: -162.6 ps in all, -162.6 ps on the tile control ports, -95.5 ps on the SRF read inputs, -37.2 ps on the inbound spine (-83.7 before) | `signoff-top-a6801ce`, `make flat-timing` on it |
-| Hold, top | met at every corner | -61.5 ps at SS on 12 endpoints, -57.0 ps at TT on 35, -54.1 ps at FF on 1,274 (14.37 ns in all): scan paths from spill slice 3 into the sequencer, and at FF 1,105 input ports into the tiles by up to 19.6 ps (open); before: -87.3, -74.1 and -66.7 ps on 43, 68 and 136 (`signoff-top-f91830d`) | `signoff-top-a6801ce` |
-| Spine routed length at global route | every segment within 10% of its placed estimate | 34 of 13,031 nets over 10%, worst ratio 3.03; 8 extra iterations, no overflow (open). 66.5% of the spine's guide length on M2 and M3 | `top-route-9a3347e` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew 48.9 ps at SS and 43.4 ps at TT on `g_slice[3].request_data_q[120]`, early (fail); clock slew met; before: 54.3 ps and 61.3 ps (`signoff-top-f91830d`) | `signoff-top-a6801ce` |
+| Core clock at SS, top | 813.8 ps, met | -202.4 ps from the reset entry register to tile 0's `rst_n`, -177.5 ps from the sequencer's control copies to the end tiles (174 endpoints, 3.81 ns in all; open); before: -168.2 ps on 731 endpoints (`signoff-top-a6801ce`). Flat timing, every tile copy flat: -190.4 ps in all, -165.6 ps on the tile control ports, -62.4 ps on the inbound spine, -60.7 ps on the SRF read inputs | `signoff-top-7a16917`, `make flat-timing` on it |
+| Hold, top | met at every corner | -50.5 ps at SS on 11 endpoints, -46.9 ps at TT on 32, -44.7 ps at FF on 2,480 (40.48 ns in all): scan paths from spill slice 3 into the sequencer, and at FF input ports into the tiles by up to 31.3 ps (open); before: -61.5, -57.0 and -54.1 ps on 12, 35 and 1,274 (`signoff-top-a6801ce`) | `signoff-top-7a16917` |
+| Spine routed length at global route | every segment within 10% of its placed estimate | 244 of 13,031 nets over 10%, worst ratio 3.03; 8 extra iterations, no overflow (open). 19.2% of the spine's guide length on M2 and M3 (66.5% with the stock adjustment, 34 nets over 10%, `top-route-9a3347e`) | `top-route-7a16917` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew met at SS, 41.3 ps at TT on `u_reset.entry_q`, late (fail); clock slew met; before: 48.9 ps and 43.4 ps (`signoff-top-a6801ce`) | `signoff-top-7a16917` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -55,13 +54,13 @@ global router puts two thirds of the spine on M2 and M3 (design review
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.285% | `signoff-tile-842faf1` |
-| Static drop, top | 2.0% at full load | 1.50% VDD, 1.76% VSS | `signoff-top-a6801ce` |
-| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.105% VDD at `u_tile2`, 1.963% VSS at `u_tile7`; top alone 1.750% and 2.081% against its 2.5% share | `make own-checks` on the 9a3347e top (`runs/img/ir_top_*_9a3347e.png`) |
-| Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the 9a3347e top and the tile of `top-route-a1b4cd3` |
+| Static drop, top | 2.0% at full load | 1.50% VDD, 1.76% VSS | `signoff-top-7a16917` |
+| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.110% VDD at `u_tile2`, 1.973% VSS at `u_tile7`; top alone 1.754% and 2.083% against its 2.5% share | `make own-checks` on the 7a16917 top (`runs/img/ir_top_*_7a16917.png`) |
+| Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the 7a16917 top and the tile of `top-route-a1b4cd3` |
 | SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.75% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
 | Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | as above |
-| Idle and partial-load power | at most 15% and 40% of full load | 7.2% and 29.7% of 237.58 mW of standard cells, each tile copy with its own activity | `make own-checks` on the 9a3347e top (`build/own_checks/power-ratio.log`) |
+| Idle and partial-load power | at most 15% and 40% of full load | 7.2% and 29.2% of 239.15 mW of standard cells, each tile copy with its own activity | `make own-checks` on the 7a16917 top (`build/own_checks/power-ratio.log`) |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
 
@@ -87,7 +86,7 @@ fails on five paths that meet in the tile's Liberty view and miss flat
 (record `handoff-c3d7294`). A run of `make signoff` and `make handoff` from
 a clean checkout with an empty build link has not been run as one command;
 the steps of `make signoff` were run by hand for `signoff-top-0e07dda`,
-`signoff-top-cb7cab7`, `signoff-top-f91830d` and `signoff-top-a6801ce` (see Open items), and
+`signoff-top-cb7cab7`, `signoff-top-f91830d`, `signoff-top-a6801ce` and `signoff-top-7a16917` (see Open items), and
 `make handoff` was not run on these builds.
 
 ## Tools
@@ -167,49 +166,42 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Open items
 
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause
-(top rows from `signoff-top-a6801ce`). In short:
+(top rows from `signoff-top-7a16917`). In short:
 
-- The balance pass now times the clock trunk with the extracted trunk's
+- The balance pass times the clock trunk with the extracted trunk's
   figures (`flow/top/set_rc.tcl`), so the tile pins come where it sets them
-  within about 25 ps. The local trees still do not: routed, slice 3's
-  registers are clocked at 0.553 ns and the sequencer's control group at
-  0.706 ns at SS, where the balance left every sink within 23.3 ps of its
-  target. That is the hold miss from the slices into the sequencer
-  (-61.5 ps) and the port skew (48.9 ps at SS, 43.4 ps at TT). The balance
-  target fell by about 100 ps, so the port budgets, which count from the
-  top registers' mean arrival, moved too: at FF 1,105 input ports miss hold
-  into the tiles by up to 19.6 ps, and the SRF write outputs miss setup by
-  up to 37.4 ps. The control group's 31 ps sits in one stage: its chain's
-  first buffer hangs on the multi-branch net of the trunk's middle buffer.
-  A tap buffer at the trunk node for each local group is the next step;
-  the global route's parasitics put every clock pin 60 to 110 ps late and
-  are no basis for a balance (design review 45). The option
-  `ICX_CLOCK_BRANCH_TAPS`, a branch buffer per local tree, cost the SRF
-  read ports 22 ps after the tree and is off by default.
-- The global router puts 66.5% of the spine's guide length on M2 and M3: an
-  inbound segment runs about 108 um on M2 and drops about 100 um on M3 to
-  its tile pin, and all 48 slew misses (worst 0.400 ns) are such pins
-  (design review 53). With M2 and M3 reduced by 0.75 in the strip outside
-  the centre's columns (`ICX_STRIP_LOW_ADJUSTMENT=0.75`), global routing
-  put 19.2% of the spine there and the estimated slew misses fell from 403
-  to 47, in the same 8 minutes. This is the flow's default from
-  `icx_g2` on (`top-route-9a3347e` was built with 0).
-- Global routing detours 34 spine nets by more than 10% (worst ratio
-  3.03) at the strip's lowest rows, where every trunk drops to the tiles'
-  north pins. The check stops the flow by default, and these builds were
-  routed with `ICX_SPINE_ROUTE_STOP=0`.
-- The sequencer's reset now meets: a distribution laid out from the
-  floorplan replaced design repair's fanout tree, and each split
-  register's reset gate is held beside it (`runs/top-route-fee504d.rst`).
-  The reset still reaches `stage_en_q[0]` to `[2]` through a gate that the
-  placer left in the band and five placement buffers (-85.5 ps in
-  `signoff-top-a6801ce`, -92.6 ps before).
-- The per-tile control output registers cannot stand by their tiles: the
-  copies behind the sequencer's one control gate spread its gated tree over
-  the row, and a run from the gate put its enable 252.7 ps after the gate's
-  early clock (design review 41). This is the worst setup path, -168.2 ps
-  to tile 7 through five placement buffers. A gate for each tile is an RTL change
-  after the freeze and is not made.
+  within about 25 ps, but the local trees at the root still come 35 to
+  73 ps late routed: slice 3's registers are clocked early against the
+  sequencer's control group, which is the hold miss from the slices into
+  the sequencer (-50.5 ps at SS). The port budgets count from the top
+  registers' mean arrival, so at FF 2,480 endpoints, mostly input ports
+  into the tiles, miss hold by up to 31.3 ps, and the SRF write outputs
+  miss setup by up to 54.3 ps. The control group's 31 ps sits in one
+  stage: its chain's first buffer hangs on the multi-branch net of the
+  trunk's middle buffer. A tap buffer at the trunk node for each local
+  group is the next step; the global route's parasitics put every clock
+  pin 60 to 110 ps late and are no basis for a balance (design review 45).
+  The option `ICX_CLOCK_BRANCH_TAPS`, a branch buffer per local tree, cost
+  the SRF read ports 22 ps after the tree and is off by default.
+- The core reset's entry register drives the tiles' `rst_n` through five
+  channel repeaters; it is clocked on tile 4's local group at 0.722 ns and
+  reaches tile 0 at 1.367 ns, against tile 0's clock pin at 0.317 ns:
+  -202.4 ps at SS and -12.0 ps at TT in `signoff-top-7a16917` (-134.1 ps
+  before), and its late clock is the port skew miss at TT (41.3 ps).
+- With M2 and M3 reduced by 0.75 in the spine strip outside the centre's
+  columns (`ICX_STRIP_LOW_ADJUSTMENT`, the default from 7a16917), the
+  spine keeps 19.2% of its guide length on M2 and M3 (66.5% before), and
+  the slow inbound spine pins fell from 48 to 17 (worst 0.387 ns, design
+  review 53). Global routing detours 244 spine nets by more than 10%
+  (worst ratio 3.03) at the strip's lowest rows, where every trunk drops
+  to the tiles' north pins. The check stops the flow by default, and the
+  routed builds ran with `ICX_SPINE_ROUTE_STOP=0`.
+- The sequencer's reset reaches `stage_en_q[0]` to `[2]` through a gate
+  that the placer left in the band (-85.5 ps in `signoff-top-a6801ce`;
+  its slack in `signoff-top-7a16917` was not read).
+- The per-tile control output registers of the signed-off RTL stand behind
+  the sequencer's one control gate, at the sequencer, about 430 um from the
+  end tiles: -177.5 ps in `signoff-top-7a16917` (design review 41).
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
