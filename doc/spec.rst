@@ -355,10 +355,14 @@ loads later or to another value than it would on the free clock.
    * - ``u_sequencer.u_decision_gate``
      - decision word
      - the sequencer runs with a held step that is not idle
-   * - ``u_sequencer.u_control_gate``
-     - per-tile stage and output registers of ``ctl_step_mode`` and
-       ``ctl_step_src``
-     - a valid is set in the decision, stage or output register, or reset
+   * - ``u_sequencer.u_stage_gate``
+     - per-tile stage registers of ``ctl_step_mode`` and ``ctl_step_src``
+     - a valid is set in the decision or a stage register, or reset
+   * - ``u_sequencer.g_control[k].u_output_gate``
+     - tile k's output registers of ``ctl_step_mode`` and ``ctl_step_src``,
+       beside its control pins
+     - tile k's stage or output valid is set, or reset (the term registered
+       beside tile k's hold gate)
    * - ``u_regs.u_start_gate``, ``u_end_gate``, ``u_loops_gate``,
        ``u_irq_enable_gate``
      - ``PROG_START``, ``PROG_END``, ``PROG_LOOPS``, ``IRQ_ENABLE``

@@ -8,8 +8,9 @@
 # in the tile row beside the tile's clock pin, about 170 um below the slice:
 # on the slice's tree they hung on a long leaf wire (160.5 ps of clock slew
 # at TT), so they take a local tree of their own from the drop at the tile
-# pin. The centre register and the control logic take local trees
-# from the root of the binary tree. The tree builder builds only the local
+# pin, as does the gate of the tile's control output copy. The centre
+# register and the control logic take local trees from the root of the
+# binary tree. The tree builder builds only the local
 # trees (and those behind clock gates), and the balance pass after it
 # delays each local tree so that the top's registers are clocked the tile's
 # own insertion after the tile pins.
@@ -76,7 +77,7 @@ foreach iterm [$clock_net getITerms] {
     continue
   } elseif {[regexp {^g_slice\\?\[(\d+)\\?\]} $name -> index]} {
     dict lappend groups slice$index $iterm
-  } elseif {[regexp {^u_sequencer\.g_hold\\?\[(\d+)\\?\]} $name -> index]} {
+  } elseif {[regexp {^u_sequencer\.g_(?:hold|control)\\?\[(\d+)\\?\]} $name -> index]} {
     dict lappend groups hold$index $iterm
   } elseif {[string match u_spine_centre* $name]} {
     dict lappend groups centre $iterm

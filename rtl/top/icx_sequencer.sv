@@ -113,8 +113,11 @@ module icx_sequencer
   logic                 program_clk;
   logic                 decision_load;
   logic                 decision_clk;
-  logic                 control_enable;
-  logic                 control_clk;
+  logic                 stage_enable;
+  logic                 stage_clk;
+  logic [TILES-1:0]     tile_reset_q;
+  logic [TILES-1:0]     output_enable;
+  logic [TILES-1:0]     output_clk;
 
   // Gate the collection registers, one gate for each tile
   // A tile's collection register changes only while its ctl_hold or the
@@ -130,6 +133,7 @@ module icx_sequencer
     always_ff @(posedge clk) begin
       hold_reset_q <= !rst_n;
     end
+    assign tile_reset_q[k] = hold_reset_q;
 
     assign hold_pending[k] = |hold_in_q[k];
     assign hold_enable[k] = hold_reset_q | (|ctl_hold[HOLD_BITS*k +: HOLD_BITS]) | hold_pending[k];
@@ -356,22 +360,20 @@ module icx_sequencer
     end
   end
 
-  // Gate the step fields
-  // Every field is zero unless its valid is set, so they can change only
-  // while a valid is set in the decision, stage or output register.
-  assign control_enable = !rst_n | decision_valid_q | (|stage_valid_q) | (|ctl_step_valid);
+  // Gate the stage fields
+  // Every field is zero unless its valid is set, so a stage copy can change
+  // only while the decision or a stage valid is set.
+  assign stage_enable = !rst_n | decision_valid_q | (|stage_valid_q);
 
-  icx_clock_gate u_control_gate (
+  icx_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (control_enable),
+    .enable      (stage_enable),
     .test_enable (scan_en),
-    .gated_clk   (control_clk)
+    .gated_clk   (stage_clk)
   );
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
-      ctl_step_mode <= '0;
-      ctl_step_src <= '0;
       for (int k = 0; k < TILES; k++) begin
         stage_mode_q[k] <= MODE_IDLE;
         stage_src_q[k] <= '0;
@@ -386,6 +388,31 @@ module icx_sequencer
         end else begin
           stage_src_q[k] <= decision_word_q[4:2];
         end
+      end
+    end
+  end
+
+  // Gate each tile's output fields
+  // A tile's output copy changes only while its own stage or output valid is
+  // set, so each tile has a gate of its own, and its copy can stand by the
+  // tile's control pins. Every term comes from registers of that tile: the
+  // reset term is the one registered beside the tile's hold gate, open from
+  // the second cycle of a reset of at least 16 cycles.
+  for (genvar k = 0; k < TILES; k++) begin : g_control
+    assign output_enable[k] = tile_reset_q[k] | stage_valid_q[k] | ctl_step_valid[k];
+
+    icx_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk[k])
+    );
+
+    always_ff @(posedge output_clk[k]) begin
+      if (!rst_n) begin
+        ctl_step_mode[2*k +: 2] <= '0;
+        ctl_step_src[3*k +: 3] <= '0;
+      end else begin
         ctl_step_mode[2*k +: 2] <= stage_mode_q[k];
         ctl_step_src[3*k +: 3] <= stage_src_q[k];
       end
