@@ -426,10 +426,19 @@ that run does not exist yet.
        217 ps after the target (``icx_c3``); a scripted run from the gate
        along the tiles' edge (``icx_c4``) clocked them on target but put the
        gate's enable, which reads the eight ``ctl_step_valid`` copies,
-       252.7 ps after the gate's early clock. Both were taken back. A
-       control gate for each tile, enabled from that tile's own stage and
-       output valids, would let each copy stand by its tile; that is an RTL
-       change after the freeze and is not made.
+       252.7 ps after the gate's early clock. Both were taken back. In
+       ``signoff-top-a6801ce`` this was the worst setup path, -168.2 ps on
+       ``ctl_step_src[21]`` to tile 7, which is the report behind the RTL
+       change after the freeze: each tile's output copy now has a gate of
+       its own (``g_control[k].u_output_gate``), enabled from that tile's
+       stage and output valids and the reset term registered beside its
+       hold gate, and the stage copies keep one gate. The flow holds each
+       output copy west of its tile's control pins, and the stage copies
+       with their gate below the split registers at the decision, during
+       global placement (``flow/top/pre_global_place.tcl``); an unheld
+       placement put the output copies at the sequencer again, and the
+       stage mode copies in the tile row 320 um from their gate
+       (``icx_h1``).
      - ``runs/top-route-9f50937.rst``
    * - 42
      - ``synth_keep.tcl`` kept the sixteen ``ctl_step_mode`` registers at

@@ -11,7 +11,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {![info exists ::icx_held_drivers]} {
   utl::error FLW 436 "held registers: the split registers' reset gates were not held before global placement"
 }
-foreach inst $::icx_held_drivers {
+if {![info exists ::icx_held_controls]} {
+  utl::error FLW 440 "held registers: the tiles' control copies were not held before global placement"
+}
+foreach inst [concat $::icx_held_drivers $::icx_held_controls] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
     incr released

@@ -75,6 +75,7 @@ module icx_sequencer
   // per-tile stage
   logic [TILES-1:0]     stage_valid_q;
   logic [TILES-1:0]     stage_en_q;
+  logic                 output_valid_q;
   logic [1:0]           stage_mode_q [TILES];
   logic [2:0]           stage_src_q [TILES];
 
@@ -317,7 +318,7 @@ module icx_sequencer
       decision_valid_q <= issue;
       decision_en_q <= run_q | (tail_q != '0);
       not_ready_q <= {not_ready_q[HOLD_WINDOW-2:0], ~issue};
-      shadow_q <= {shadow_q[0], |ctl_step_valid};
+      shadow_q <= {shadow_q[0], output_valid_q};
       if (run_q) begin
         tail_q <= 3'(LATENCY);
       end else if (tail_q != '0) begin
@@ -344,13 +345,17 @@ module icx_sequencer
 
   // Per-tile control pipeline
   // Mode and source are forced to zero with the valid low, so that no tile decodes a stale step.
+  // The output valids stand by their tiles, so the sequencer reads its own
+  // copy of their OR, which equals it in every cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
       stage_en_q <= '0;
       ctl_step_valid <= '0;
       ctl_en <= '0;
+      output_valid_q <= 1'b0;
     end else begin
+      output_valid_q <= |stage_valid_q;
       for (int k = 0; k < TILES; k++) begin
         stage_valid_q[k] <= decision_valid_q;
         stage_en_q[k] <= decision_en_q;
@@ -422,6 +427,6 @@ module icx_sequencer
   // Status
   assign running = run_q;
   assign holding = run_q & hold_needed;
-  assign pipe_busy = decision_valid_q | (|stage_valid_q) | (|ctl_step_valid) | (|shadow_q);
+  assign pipe_busy = decision_valid_q | (|stage_valid_q) | output_valid_q | (|shadow_q);
 
 endmodule
