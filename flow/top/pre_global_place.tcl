@@ -161,18 +161,19 @@ utl::info FLW 439 "control copies: [llength $::icx_held_controls] cells held wes
 # The stage copies of ctl_step_mode and ctl_step_src load from the decision
 # word and share one gate. Left to the placer, the mode copies went to the
 # tile row, up to 320 um from their gate, and the gated net spread over the
-# row as in design review 41. They stand with their gate below the split
-# registers, and the long wire falls on the path from a stage copy to its
-# output copy, which has the whole cycle for it.
+# row as in design review 41, and the stage valids went to the tile row
+# too, 200 um from the register port that reads them. They stand with
+# their gate below the split registers, and the long wire falls on the path
+# from a stage copy to its output copy, which has the whole cycle for it.
 set stage_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_sequencer\.(stage_mode_q|stage_src_q|u_stage_gate\.)} [$inst getName]]} {
+  if {[regexp {^u_sequencer\.(stage_mode_q|stage_src_q|stage_valid_q|stage_en_q|u_stage_gate\.)} [$inst getName]]} {
     lappend stage_cells $inst
   }
 }
-# 8 tiles of 2 mode and 3 source bits, and the gate
-if {[llength $stage_cells] != 41} {
-  utl::error FLW 441 "stage copies: found [llength $stage_cells] cells, expected 41"
+# 8 tiles of 2 mode and 3 source bits, a valid and an enable, and the gate
+if {[llength $stage_cells] != 57} {
+  utl::error FLW 441 "stage copies: found [llength $stage_cells] cells, expected 57"
 }
 set stage_y0 [expr {$y0 - (([llength $stage_cells] + $columns - 1) / $columns) * 2 * $row_height}]
 set ::icx_held_controls [concat $::icx_held_controls [icx_hold_grid $stage_cells $x0 $stage_y0 $columns $pitch_x]]

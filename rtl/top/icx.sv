@@ -93,6 +93,9 @@ module icx
   logic [TILES-1:0]           ctl_step_valid;
   logic [2*TILES-1:0]         ctl_step_mode;
   logic [3*TILES-1:0]         ctl_step_src;
+  logic                       centre_step_valid;
+  logic [1:0]                 centre_step_mode;
+  logic [3*TILES-1:0]         centre_step_src;
   logic [TILES-1:0]           ctl_en;
   logic [HOLD_BITS*TILES-1:0] ctl_hold;
   logic [TILES-1:0]           ctl_empty;
@@ -526,9 +529,9 @@ module icx
   icx_spine_centre u_spine_centre (
     .clk            (clk),
     .scan_en        (scan_en),
-    .ctl_step_valid (ctl_step_valid),
-    .ctl_step_mode  (ctl_step_mode),
-    .ctl_step_src   (ctl_step_src),
+    .ctl_step_valid ({TILES{centre_step_valid}}),
+    .ctl_step_mode  ({TILES{centre_step_mode}}),
+    .ctl_step_src   (centre_step_src),
     .send_valid     (send_valid),
     .send_cond      (send_cond),
     .send_data      (send_data),
@@ -579,6 +582,9 @@ module icx
     .ctl_step_mode    (ctl_step_mode),
     .ctl_step_src     (ctl_step_src),
     .ctl_en           (ctl_en),
+    .centre_step_valid (centre_step_valid),
+    .centre_step_mode (centre_step_mode),
+    .centre_step_src  (centre_step_src),
     .ctl_hold         (ctl_hold)
   );
 

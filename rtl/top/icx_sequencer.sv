@@ -39,6 +39,9 @@ module icx_sequencer
   output logic [2*TILES-1:0]           ctl_step_mode,
   output logic [3*TILES-1:0]           ctl_step_src,
   output logic [TILES-1:0]             ctl_en,
+  output logic                         centre_step_valid,
+  output logic [1:0]                   centre_step_mode,
+  output logic [3*TILES-1:0]           centre_step_src,
   input  logic [HOLD_BITS*TILES-1:0]   ctl_hold
 );
 
@@ -365,10 +368,11 @@ module icx_sequencer
     end
   end
 
-  // Gate the stage fields
+  // Gate the stage fields and the centre's copy
   // Every field is zero unless its valid is set, so a stage copy can change
-  // only while the decision or a stage valid is set.
-  assign stage_enable = !rst_n | decision_valid_q | (|stage_valid_q);
+  // only while the decision or a stage valid is set, and the centre's copy
+  // only while a stage valid or its own valid is set.
+  assign stage_enable = !rst_n | decision_valid_q | (|stage_valid_q) | output_valid_q;
 
   icx_clock_gate u_stage_gate (
     .clk         (clk),
@@ -379,11 +383,18 @@ module icx_sequencer
 
   always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
+      centre_step_mode <= MODE_IDLE;
+      centre_step_src <= '0;
       for (int k = 0; k < TILES; k++) begin
         stage_mode_q[k] <= MODE_IDLE;
         stage_src_q[k] <= '0;
       end
     end else begin
+      // The step as the tiles' control inputs see it, for the spine centre
+      centre_step_mode <= stage_mode_q[0];
+      for (int k = 0; k < TILES; k++) begin
+        centre_step_src[3*k +: 3] <= stage_src_q[k];
+      end
       for (int k = 0; k < TILES; k++) begin
         stage_mode_q[k] <= decision_valid_q ? decision_word_q[1:0] : MODE_IDLE;
         if (!decision_valid_q) begin
@@ -423,6 +434,8 @@ module icx_sequencer
       end
     end
   end
+
+  assign centre_step_valid = output_valid_q;
 
   // Status
   assign running = run_q;
