@@ -39,6 +39,9 @@ module icx_sequencer
   output logic [2*TILES-1:0]           ctl_step_mode,
   output logic [3*TILES-1:0]           ctl_step_src,
   output logic [TILES-1:0]             ctl_en,
+  output logic                         centre_step_valid,
+  output logic [1:0]                   centre_step_mode,
+  output logic [3*TILES-1:0]           centre_step_src,
   input  logic [HOLD_BITS*TILES-1:0]   ctl_hold
 );
 
@@ -75,6 +78,7 @@ module icx_sequencer
   // per-tile stage
   logic [TILES-1:0]     stage_valid_q;
   logic [TILES-1:0]     stage_en_q;
+  logic                 output_valid_q;
   logic [1:0]           stage_mode_q [TILES];
   logic [2:0]           stage_src_q [TILES];
 
@@ -113,8 +117,11 @@ module icx_sequencer
   logic                 program_clk;
   logic                 decision_load;
   logic                 decision_clk;
-  logic                 control_enable;
-  logic                 control_clk;
+  logic                 stage_enable;
+  logic                 stage_clk;
+  logic [TILES-1:0]     tile_reset_q;
+  logic [TILES-1:0]     output_enable;
+  logic [TILES-1:0]     output_clk;
 
   // Gate the collection registers, one gate for each tile
   // A tile's collection register changes only while its ctl_hold or the
@@ -130,6 +137,7 @@ module icx_sequencer
     always_ff @(posedge clk) begin
       hold_reset_q <= !rst_n;
     end
+    assign tile_reset_q[k] = hold_reset_q;
 
     assign hold_pending[k] = |hold_in_q[k];
     assign hold_enable[k] = hold_reset_q | (|ctl_hold[HOLD_BITS*k +: HOLD_BITS]) | hold_pending[k];
@@ -313,7 +321,7 @@ module icx_sequencer
       decision_valid_q <= issue;
       decision_en_q <= run_q | (tail_q != '0);
       not_ready_q <= {not_ready_q[HOLD_WINDOW-2:0], ~issue};
-      shadow_q <= {shadow_q[0], |ctl_step_valid};
+      shadow_q <= {shadow_q[0], output_valid_q};
       if (run_q) begin
         tail_q <= 3'(LATENCY);
       end else if (tail_q != '0) begin
@@ -340,13 +348,17 @@ module icx_sequencer
 
   // Per-tile control pipeline
   // Mode and source are forced to zero with the valid low, so that no tile decodes a stale step.
+  // The output valids stand by their tiles, so the sequencer reads its own
+  // copy of their OR, which equals it in every cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid_q <= '0;
       stage_en_q <= '0;
       ctl_step_valid <= '0;
       ctl_en <= '0;
+      output_valid_q <= 1'b0;
     end else begin
+      output_valid_q <= |stage_valid_q;
       for (int k = 0; k < TILES; k++) begin
         stage_valid_q[k] <= decision_valid_q;
         stage_en_q[k] <= decision_en_q;
@@ -356,27 +368,33 @@ module icx_sequencer
     end
   end
 
-  // Gate the step fields
-  // Every field is zero unless its valid is set, so they can change only
-  // while a valid is set in the decision, stage or output register.
-  assign control_enable = !rst_n | decision_valid_q | (|stage_valid_q) | (|ctl_step_valid);
+  // Gate the stage fields and the centre's copy
+  // Every field is zero unless its valid is set, so a stage copy can change
+  // only while the decision or a stage valid is set, and the centre's copy
+  // only while a stage valid or its own valid is set.
+  assign stage_enable = !rst_n | decision_valid_q | (|stage_valid_q) | output_valid_q;
 
-  icx_clock_gate u_control_gate (
+  icx_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (control_enable),
+    .enable      (stage_enable),
     .test_enable (scan_en),
-    .gated_clk   (control_clk)
+    .gated_clk   (stage_clk)
   );
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
-      ctl_step_mode <= '0;
-      ctl_step_src <= '0;
+      centre_step_mode <= MODE_IDLE;
+      centre_step_src <= '0;
       for (int k = 0; k < TILES; k++) begin
         stage_mode_q[k] <= MODE_IDLE;
         stage_src_q[k] <= '0;
       end
     end else begin
+      // The step as the tiles' control inputs see it, for the spine centre
+      centre_step_mode <= stage_mode_q[0];
+      for (int k = 0; k < TILES; k++) begin
+        centre_step_src[3*k +: 3] <= stage_src_q[k];
+      end
       for (int k = 0; k < TILES; k++) begin
         stage_mode_q[k] <= decision_valid_q ? decision_word_q[1:0] : MODE_IDLE;
         if (!decision_valid_q) begin
@@ -386,15 +404,42 @@ module icx_sequencer
         end else begin
           stage_src_q[k] <= decision_word_q[4:2];
         end
+      end
+    end
+  end
+
+  // Gate each tile's output fields
+  // A tile's output copy changes only while its own stage or output valid is
+  // set, so each tile has a gate of its own, and its copy can stand by the
+  // tile's control pins. Every term comes from registers of that tile: the
+  // reset term is the one registered beside the tile's hold gate, open from
+  // the second cycle of a reset of at least 16 cycles.
+  for (genvar k = 0; k < TILES; k++) begin : g_control
+    assign output_enable[k] = tile_reset_q[k] | stage_valid_q[k] | ctl_step_valid[k];
+
+    icx_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk[k])
+    );
+
+    always_ff @(posedge output_clk[k]) begin
+      if (!rst_n) begin
+        ctl_step_mode[2*k +: 2] <= '0;
+        ctl_step_src[3*k +: 3] <= '0;
+      end else begin
         ctl_step_mode[2*k +: 2] <= stage_mode_q[k];
         ctl_step_src[3*k +: 3] <= stage_src_q[k];
       end
     end
   end
 
+  assign centre_step_valid = output_valid_q;
+
   // Status
   assign running = run_q;
   assign holding = run_q & hold_needed;
-  assign pipe_busy = decision_valid_q | (|stage_valid_q) | (|ctl_step_valid) | (|shadow_q);
+  assign pipe_busy = decision_valid_q | (|stage_valid_q) | output_valid_q | (|shadow_q);
 
 endmodule
