@@ -438,8 +438,13 @@ that run does not exist yet.
        global placement (``flow/top/pre_global_place.tcl``); an unheld
        placement put the output copies at the sequencer again, and the
        stage mode copies in the tile row 320 um from their gate
-       (``icx_h1``).
-     - ``runs/top-route-9f50937.rst``
+       (``icx_h1``). The spine centre and the sequencer's busy logic read
+       copies of their own, so that nothing at the centre reads the copies
+       by the tiles. After the tree no control path is among the misses
+       (``icx_h2``); the sequencer's reset to the registers now by the
+       tiles reads up to -190.2 ps on global routing's parasitics. Not yet
+       signed off.
+     - ``runs/top-route-9f50937.rst``, ``runs/top-control-copies.rst``
    * - 42
      - ``synth_keep.tcl`` kept the sixteen ``ctl_step_mode`` registers at
        elaboration, yet the netlist had two: the stage copies

@@ -309,6 +309,26 @@ does not give the figure.
      - 0 after 5 passes (drc passes)
      - 222,565 die
      - top-route-7a16917
+   * - ``icx_h1`` (6c7ed6f)
+     - top
+     - global route; per-tile control gates, copies held by their tiles
+     - -276.5 (global route estimate)
+     - -8,412 (global route estimate)
+     - 
+     - 0 after 4 extra iterations; 233 spine nets over 10%
+     - 
+     - 222,565 die
+     - top-control-copies
+   * - ``icx_h2`` (74f88d7)
+     - top
+     - global route; the spine centre's own copy of the step
+     - -279.8 (global route estimate)
+     - -9,548 (global route estimate)
+     - 
+     - 0 after 3 extra iterations; 145 spine nets over 10%
+     - 
+     - 222,565 die
+     - top-control-copies
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

@@ -33,7 +33,8 @@ flow of 7a16917 (`runs/top-route-7a16917.rst`), which reduces M2 and M3
 in the spine strip before global routing. Routed, slice 3's registers are
 still clocked early against the sequencer's control group (design review
 45), and the control copies stand behind one gate at the sequencer
-(design review 41). RTL freeze is at 2145acf.
+(design review 41). RTL freeze is at 2145acf; the per-tile control gates of c247900 are the
+one change after it, for the worst setup path of `signoff-top-a6801ce`.
 
 ## Targets and results
 
@@ -199,9 +200,15 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 - The sequencer's reset reaches `stage_en_q[0]` to `[2]` through a gate
   that the placer left in the band (-85.5 ps in `signoff-top-a6801ce`;
   its slack in `signoff-top-7a16917` was not read).
-- The per-tile control output registers of the signed-off RTL stand behind
-  the sequencer's one control gate, at the sequencer, about 430 um from the
-  end tiles: -177.5 ps in `signoff-top-7a16917` (design review 41).
+- The per-tile control output registers of the signed-off RTL (2145acf)
+  stand behind the sequencer's one control gate, at the sequencer, about
+  430 um from the end tiles: -177.5 ps in `signoff-top-7a16917` (design
+  review 41). From c247900 the RTL gives each tile's copy a gate of its
+  own and the flow holds the copies by their tiles; judged after the tree
+  and at global routing (`icx_h2`, `runs/top-control-copies.rst`), no
+  control path misses, but the sequencer's reset to those registers reads
+  up to -190.2 ps on global routing's parasitics. That build is not
+  signed off, so HEAD's RTL differs from the signed-off netlists.
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
