@@ -124,4 +124,8 @@ registered reset term (one edge later into reset and out of it, while the
 stage copies hold zeros). Its build, ``icx_h3`` (bench, coverage,
 mutants and the four-state check pass), placed with +0.2 ps, but the tree
 step stopped with signal 11 in the fourth pass of the clock balance on
-3 threads (29 minutes into the step), so it is not judged.
+3 threads (29 minutes into the step); on 4 threads it repeated the first
+three passes figure for figure and then ran 25 minutes in the fourth
+without a line of output before it was stopped. It is not judged; the
+cause was not found (a loop in the clock net that the balance walks
+recursively would give both, and was not checked).
