@@ -126,6 +126,11 @@ mutants and the four-state check pass), placed with +0.2 ps, but the tree
 step stopped with signal 11 in the fourth pass of the clock balance on
 3 threads (29 minutes into the step); on 4 threads it repeated the first
 three passes figure for figure and then ran 25 minutes in the fourth
-without a line of output before it was stopped. It is not judged; the
-cause was not found (a loop in the clock net that the balance walks
-recursively would give both, and was not checked).
+without a line of output before it was stopped. A run that printed each
+insertion showed the cause: the fourth pass set out to insert 32,000,000
+buffers on a split leaf copy of the centre register's tree
+(``clkbuf_4_9_0_u_spine_centre.g_slice[7].slice_clk_split1``), whose
+sinks are untimed, so its margin stayed at the walk's start value of
+1e9 ps. The balance now leaves a branch with no timed sink below it
+(``flow/top/clock_balance.tcl``); no earlier build had such a branch, or
+its tree step would not have ended, so their trees are unchanged by it.
