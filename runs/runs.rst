@@ -329,6 +329,16 @@ does not give the figure.
      - 
      - 222,565 die
      - top-control-copies
+   * - ``icx_h3``
+     - top
+     - global route; the tile-side reset term (not in main's RTL)
+     - -229.5 (global route estimate)
+     - -5,620 (global route estimate)
+     - 
+     - 0 after 5 extra iterations; 198 spine nets over 10%
+     - 
+     - 222,565 die
+     - top-control-copies
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

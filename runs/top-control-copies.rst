@@ -134,3 +134,14 @@ sinks are untimed, so its margin stayed at the walk's start value of
 1e9 ps. The balance now leaves a branch with no timed sink below it
 (``flow/top/clock_balance.tcl``); no earlier build had such a branch, or
 its tree step would not have ended, so their trees are unchanged by it.
+
+With that guard ``icx_h3`` built its tree (465 balance buffers, sink
+margins -19.7 to +10.0 ps, 12,364 hold buffers; the flow's repair ended at
+-22.0 ps on 27 endpoints) and routed globally in 5 extra iterations with
+198 spine nets over 10% (worst ratio 2.65, 18.3% on M1 to M3). On global
+routing's parasitics it reads -229.5 ps, TNS -5.62 ns in the flow's
+metrics (``icx_g2`` -6.87 ns, ``icx_h2`` -9.55 ns), hold -29.8 ps and 45
+slew misses. Of the reset class only one reset term register is left
+(-115.2 ps to a ``hold_reset_q``); the worst is the reset entry register
+to tile 0's ``rst_n``, as in every build. It is the best judged so far and
+is not routed.

@@ -210,9 +210,11 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   up to -190.2 ps on global routing's parasitics. That build is not
   signed off, so HEAD's RTL differs from the signed-off netlists. A
   further step that resets those registers from each tile's registered
-  reset term is not in this RTL; its build (`icx_h3`) stopped the tree
-  step, because the clock balance set out to delay a branch with no timed
-  sink by 32,000,000 buffers, which the balance now skips.
+  reset term is not in this RTL; its build (`icx_h3`) first stopped the
+  tree step, because the clock balance set out to delay a branch with no
+  timed sink by 32,000,000 buffers, which the balance now skips. With
+  that guard it is the best build judged at global routing (TNS -5.62 ns
+  on its parasitics against -6.87 ns for `icx_g2`), and is not routed.
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
