@@ -150,7 +150,7 @@ module icx_sequencer
     );
 
     always_ff @(posedge hold_clk[k]) begin
-      if (!rst_n) begin
+      if (hold_reset_q) begin
         hold_in_q[k] <= '0;
       end else begin
         hold_in_q[k] <= ctl_hold[HOLD_BITS*k +: HOLD_BITS];
@@ -354,16 +354,12 @@ module icx_sequencer
     if (!rst_n) begin
       stage_valid_q <= '0;
       stage_en_q <= '0;
-      ctl_step_valid <= '0;
-      ctl_en <= '0;
       output_valid_q <= 1'b0;
     end else begin
       output_valid_q <= |stage_valid_q;
       for (int k = 0; k < TILES; k++) begin
         stage_valid_q[k] <= decision_valid_q;
         stage_en_q[k] <= decision_en_q;
-        ctl_step_valid[k] <= stage_valid_q[k];
-        ctl_en[k] <= stage_en_q[k];
       end
     end
   end
@@ -408,13 +404,25 @@ module icx_sequencer
     end
   end
 
-  // Gate each tile's output fields
-  // A tile's output copy changes only while its own stage or output valid is
-  // set, so each tile has a gate of its own, and its copy can stand by the
-  // tile's control pins. Every term comes from registers of that tile: the
-  // reset term is the one registered beside the tile's hold gate, open from
-  // the second cycle of a reset of at least 16 cycles.
+  // Each tile's output copy
+  // The copy stands by the tile's control pins, so it is reset by the term
+  // registered beside the tile's hold gate rather than by the sequencer's
+  // reset, from the second cycle of a reset of at least 16 cycles until one
+  // cycle after it; the stage copies hold zeros then, so it loads the same.
+  // Its fields change only while its own stage or output valid is set, so
+  // each tile has a gate of its own, whose every term comes from registers
+  // of that tile.
   for (genvar k = 0; k < TILES; k++) begin : g_control
+    always_ff @(posedge clk) begin
+      if (tile_reset_q[k]) begin
+        ctl_step_valid[k] <= 1'b0;
+        ctl_en[k] <= 1'b0;
+      end else begin
+        ctl_step_valid[k] <= stage_valid_q[k];
+        ctl_en[k] <= stage_en_q[k];
+      end
+    end
+
     assign output_enable[k] = tile_reset_q[k] | stage_valid_q[k] | ctl_step_valid[k];
 
     icx_clock_gate u_output_gate (
@@ -425,7 +433,7 @@ module icx_sequencer
     );
 
     always_ff @(posedge output_clk[k]) begin
-      if (!rst_n) begin
+      if (tile_reset_q[k]) begin
         ctl_step_mode[2*k +: 2] <= '0;
         ctl_step_src[3*k +: 3] <= '0;
       end else begin
