@@ -254,8 +254,15 @@ the first that samples it high:
    * - sequencer, registers, BIST, spill slices
      - r+4
      - q+4
+   * - sequencer registers beside each tile (control outputs, hold
+       collection)
+     - r+5
+     - q+5
 
-The sequencer therefore leaves reset no earlier than the tiles. The register
+The sequencer therefore leaves reset no earlier than the tiles. Its
+registers beside each tile reset from a term registered there, one edge
+after the rest of the sequencer; the stage registers that feed them hold
+zeros at q+4, so they load the same values as they would in reset. The register
 port sees the core in reset from r+1 until q+4. A reset of one cycle would
 clear every stage, so the minimum length of 16 ``clk`` cycles leaves a wide
 margin over the eight-stage pipeline behind the AXI crossing and the
