@@ -73,6 +73,12 @@ proc icx_balance_walk {net} {
         continue
       }
       set pin_margin [icx_balance_walk $out]
+      # A branch with no timed sink below it is left as it is: its margin
+      # stays at the walk's start value, which read as 32,000,000 buffers
+      # on a split leaf copy whose sinks are untimed (icx_h3).
+      if {$pin_margin >= 1e9} {
+        continue
+      }
     } elseif {[string match "clkload*" [$inst getName]]} {
       # The tree builder's dummy loads
       continue
