@@ -442,7 +442,9 @@ that run does not exist yet.
        copies of their own, so that nothing at the centre reads the copies
        by the tiles. After the tree no control path is among the misses
        (``icx_h2``); the sequencer's reset to the registers now by the
-       tiles reads up to -190.2 ps on global routing's parasitics. Not yet
+       tiles read up to -190.2 ps on global routing's parasitics, and they
+       now reset from the tile's registered reset term (``icx_h3``, one
+       reset term register left at -115.2 ps there). Not yet routed or
        signed off.
      - ``runs/top-route-9f50937.rst``, ``runs/top-control-copies.rst``
    * - 42

@@ -331,7 +331,7 @@ does not give the figure.
      - top-control-copies
    * - ``icx_h3``
      - top
-     - global route; the tile-side reset term (not in main's RTL)
+     - global route; the tile-side reset term (967742c)
      - -229.5 (global route estimate)
      - -5,620 (global route estimate)
      - 

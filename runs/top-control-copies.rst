@@ -119,7 +119,7 @@ tile 0's ``rst_n`` (-280 ps). New in ``icx_h2``: the sequencer's reset to the re
 now stand by the tiles (-190.2 ps to ``ctl_step_valid``, -144.0 ps to the
 hold collection registers, -96.1 ps to ``ctl_step_src``).
 
-A further step, not in this RTL, resets those registers from the tile's
+A further step, merged at 967742c, resets those registers from the tile's
 registered reset term (one edge later into reset and out of it, while the
 stage copies hold zeros). Its build, ``icx_h3`` (bench, coverage,
 mutants and the four-state check pass), placed with +0.2 ps, but the tree

@@ -33,8 +33,9 @@ flow of 7a16917 (`runs/top-route-7a16917.rst`), which reduces M2 and M3
 in the spine strip before global routing. Routed, slice 3's registers are
 still clocked early against the sequencer's control group (design review
 45), and the control copies stand behind one gate at the sequencer
-(design review 41). RTL freeze is at 2145acf; the per-tile control gates of c247900 are the
-one change after it, for the worst setup path of `signoff-top-a6801ce`.
+(design review 41). RTL freeze is at 2145acf; the per-tile control gates and their reset
+term (c247900, 967742c) are the one change after it, for the worst setup
+path of `signoff-top-a6801ce`.
 
 ## Targets and results
 
@@ -206,15 +207,15 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   review 41). From c247900 the RTL gives each tile's copy a gate of its
   own and the flow holds the copies by their tiles; judged after the tree
   and at global routing (`icx_h2`, `runs/top-control-copies.rst`), no
-  control path misses, but the sequencer's reset to those registers reads
-  up to -190.2 ps on global routing's parasitics. That build is not
-  signed off, so HEAD's RTL differs from the signed-off netlists. A
-  further step that resets those registers from each tile's registered
-  reset term is not in this RTL; its build (`icx_h3`) first stopped the
-  tree step, because the clock balance set out to delay a branch with no
-  timed sink by 32,000,000 buffers, which the balance now skips. With
-  that guard it is the best build judged at global routing (TNS -5.62 ns
-  on its parasitics against -6.87 ns for `icx_g2`), and is not routed.
+  control path misses, but the sequencer's reset to those registers read
+  up to -190.2 ps on global routing's parasitics. From 967742c those
+  registers reset from each tile's registered reset term. Its build
+  (`icx_h3`) first stopped the tree step, because the clock balance set
+  out to delay a branch with no timed sink by 32,000,000 buffers, which
+  the balance now skips; with that guard it is the best build judged at
+  global routing (TNS -5.62 ns on its parasitics against -6.87 ns for
+  `icx_g2`). It is not routed or signed off, so HEAD's RTL differs from
+  the signed-off netlists.
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
