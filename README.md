@@ -221,12 +221,14 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
   strip.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
-  proved: top 6 (`passes_left_q` moves while stopped and START reloads it),
-  25 and tile 97 (a spill request valid that misses a tile's local reset is
-  dropped by the slice's own reset), 95 (`tail_q` never counts down, which
-  only keeps an enable high), tile 105 (the root gate enable, power only)
-  and tile 108 (the send register loads while ready is low with no visible
-  effect).
+  proved: top 6 (`passes_left_q` moves while stopped and START reloads it;
+  drawn as 25 on the RTL of 967742c), 25 and tile 97 (a spill request
+  valid that misses a tile's local reset is dropped by the slice's own
+  reset; 26 on 967742c), 95 (`tail_q` never counts down, which only keeps
+  an enable high), tile 105 (the root gate enable, power only) and tile
+  108 (the send register loads while ready is low with no visible
+  effect). On the RTL of 967742c the top's coverage is 99.4% of lines and
+  97.7% of branches.
 - `make signoff` as one command from a clean checkout has not been run.
   The steps were run by hand on build folders that began empty: for
   `top-route-a1b4cd3`, 4 h 22 min from the tile's synthesis to the top's
