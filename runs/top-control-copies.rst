@@ -119,6 +119,11 @@ tile 0's ``rst_n`` (-280 ps). New in ``icx_h2``: the sequencer's reset to the re
 now stand by the tiles (-190.2 ps to ``ctl_step_valid``, -144.0 ps to the
 hold collection registers, -96.1 ps to ``ctl_step_src``).
 
+``icx_h2`` was routed in detail on 8 threads (``do-5_2_route`` onwards,
+with its synthesis netlist restored from a synthesis of 74f88d7 that gave
+the same ``1_synth.odb``): 0 violations after 7 passes in 1 h 47 min, peak
+37.8 GB. It is not signed off.
+
 A further step, merged at 967742c, resets those registers from the tile's
 registered reset term (one edge later into reset and out of it, while the
 stage copies hold zeros). Its build, ``icx_h3`` (bench, coverage,
