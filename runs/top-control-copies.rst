@@ -149,4 +149,8 @@ metrics (``icx_g2`` -6.87 ns, ``icx_h2`` -9.55 ns), hold -29.8 ps and 45
 slew misses. Of the reset class only one reset term register is left
 (-115.2 ps to a ``hold_reset_q``); the worst is the reset entry register
 to tile 0's ``rst_n``, as in every build. It is the best judged so far and
-is not routed.
+is not routed. Its global route's demand is in
+``runs/img/icx_grt_congestion_967742c.png`` (438 x 128 bins of 2 um,
+horizontal share mean 0.21, 99th percentile 0.90, 551 bins over 0.8):
+the hot bins are the channels' pin columns and the centre's columns of
+the strip.
