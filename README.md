@@ -33,9 +33,11 @@ flow of 7a16917 (`runs/top-route-7a16917.rst`), which reduces M2 and M3
 in the spine strip before global routing. Routed, slice 3's registers are
 still clocked early against the sequencer's control group (design review
 45), and the control copies stand behind one gate at the sequencer
-(design review 41). RTL freeze is at 2145acf; the per-tile control gates and their reset
-term (c247900, 967742c) are the one change after it, for the worst setup
-path of `signoff-top-a6801ce`.
+(design review 41). RTL freeze is at 2145acf; the per-tile control gates
+and their reset term (c247900, 967742c) are the one change after it, for
+the worst setup path of `signoff-top-a6801ce`. The signed-off figures
+come from RTL 2145acf; HEAD's RTL is judged only up to global routing
+(`runs/top-control-copies.rst`).
 
 ## Targets and results
 
