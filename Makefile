@@ -13,14 +13,14 @@ TOP_VARIANT ?= base
 .PHONY: help lock bench bench-tile mutants mutants-tile model \
         tile-synth tile-place tile-ci top-synth top-place \
         early-tile early-top ci clean tile tile-abstract tile-eco top \
-        signoff-tile signoff-top own-checks signoff bump-sources handoff handoff-compare top-eco
+        signoff-tile signoff-top own-checks signoff bump-sources handoff handoff-compare top-eco top-eco-layers
 
 help:
 	@echo "targets: lock bench bench-tile mutants mutants-tile model"
 	@echo "         tile-synth tile-place tile-ci top-synth top-place"
 	@echo "         early-tile early-top ci"
 	@echo "         tile tile-abstract tile-eco top signoff-tile signoff-top own-checks signoff"
-	@echo "         handoff handoff-compare bump-sources top-eco"
+	@echo "         handoff handoff-compare bump-sources top-eco top-eco-layers"
 
 # Sign-off configuration against the locked limits
 lock:
@@ -161,6 +161,11 @@ tile-eco:
 # ECO on the routed top, to its final report and GDS
 top-eco:
 	bash scripts/top_eco.sh $(TOP_WORK) $(TOP_SIGNOFF)
+
+# Routing-only ECO on the routed top: long low-layer nets on failing paths
+# and pins to M4 to M7, as variant layers
+top-eco-layers:
+	ICX_ECO_KIND=layers bash scripts/top_eco.sh $(TOP_WORK) $(TOP_SIGNOFF)
 
 # Top to GDS on the tile views
 top:

@@ -557,7 +557,12 @@ SRAM views:
   every wire over 100 um, and each pitch then took two buffers and about
   100 ps where one repeater takes about 50 (``icx_d1`` after the tree).
   The taps are left to repair, and hold repair may delay the near loads
-  behind them. Timing repair clones no gates, since a clone of a tap
+  behind them. The repeaters' nets are globally routed with the clock
+  layer range, M4 to M7 (``flow/top/upper_layers.tcl``, from
+  ``pre_global_route.tcl`` to ``post_global_route.tcl``): left to cost,
+  each channel hop ran about 110 um on M2 (46 ohm/um) under the tiles'
+  south edge and took 96 to 143 ps at SS in ``signoff-top-7a16917``.
+  Timing repair clones no gates, since a clone of a tap
   would join the do-not-touch net ahead of it. Design repair's
   own fanout tree ran each net up to the sequencer and back, then along
   the die's south edge in stages of about 55 um, through twelve buffers

@@ -4,19 +4,30 @@
 # Usage: scripts/top_eco.sh [TOP_WORK] [TOP_SIGNOFF]
 # Reads the routed top of variant ICX_ECO_FROM (default base) and the
 # sign-off parasitics of it, and writes variant ICX_ECO_VARIANT (default eco)
-# with flow/top/eco.tcl, then its final report and GDS.
+# with flow/top/eco.tcl, then its final report and GDS. With
+# ICX_ECO_KIND=layers it runs flow/top/eco_layers.tcl instead (variant
+# layers by default), which reroutes long low-layer nets on failing paths
+# and pins on M4 to M7; it reads the flow's final parasitics where the
+# sign-off ones are missing.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${1:-$root/build/flow/icx}")
 signoff_dir=$(realpath -m "${2:-$root/build/signoff/icx}")
 results=$work/results/asap7/icx
 from=${ICX_ECO_FROM:-base}
-variant=${ICX_ECO_VARIANT:-eco}
+kind=${ICX_ECO_KIND:-repair}
+case $kind in
+  repair) script=$root/flow/top/eco.tcl; variant=${ICX_ECO_VARIANT:-eco}
+          needs="$signoff_dir/parasitics/SS.spef $signoff_dir/parasitics/FF.spef" ;;
+  layers) script=$root/flow/top/eco_layers.tcl; variant=${ICX_ECO_VARIANT:-layers}
+          needs=$results/$from/6_final.spef
+          [ -s "$signoff_dir/parasitics/SS.spef" ] && needs=$signoff_dir/parasitics/SS.spef ;;
+  *) echo "top_eco: FAIL unknown ICX_ECO_KIND $kind"; exit 1 ;;
+esac
 log=$work/logs/asap7/icx/$variant/eco.log
 cores=${ORFS_CPUS:-0-7}
 
-for need in "$results/$from/6_1_fill.odb" "$results/$from/6_1_fill.sdc" \
-            "$signoff_dir/parasitics/SS.spef" "$signoff_dir/parasitics/FF.spef"; do
+for need in "$results/$from/6_1_fill.odb" "$results/$from/6_1_fill.sdc" $needs; do
   if [ ! -s "$need" ]; then
     echo "top_eco: FAIL missing $need"
     exit 1
@@ -39,13 +50,15 @@ mkdir -p "$(dirname "$log")"
 # The run target pipes through tee, so the log is checked here.
 echo "top_eco: ECO of $results/$from to $variant on cores $cores"
 ORFS_CPUS=$cores "$root/flow/common/orfs.sh" "$root/flow/top/config.mk" "$work" \
-  FLOW_VARIANT=$variant RUN_SCRIPT="$root/flow/top/eco.tcl" ICX_ECO_FROM=$from \
+  FLOW_VARIANT=$variant RUN_SCRIPT="$script" ICX_ECO_FROM=$from \
   ICX_TOP_SIGNOFF_DIR="$signoff_dir" ICX_ECO_HOLD_MARGIN=${ICX_ECO_HOLD_MARGIN:-2} \
   ICX_ECO_CLOCK_TOLERANCE=${ICX_ECO_CLOCK_TOLERANCE:-15} ICX_ECO_FAR_SINK=${ICX_ECO_FAR_SINK:-150} \
   ICX_ECO_PORT_TOLERANCE=${ICX_ECO_PORT_TOLERANCE:-25} ICX_ECO_CLOCK_SLEW=${ICX_ECO_CLOCK_SLEW:-55} ICX_ECO_MAX_WIRE=${ICX_ECO_MAX_WIRE:-100} \
   ICX_ECO_NEIGHBOUR=${ICX_ECO_NEIGHBOUR:-0.5} \
   ICX_ECO_SETUP_MOVES=${ICX_ECO_SETUP_MOVES:-sizeup,swap,buffer,vt_swap} \
   ICX_ECO_REROUTE_ALL=${ICX_ECO_REROUTE_ALL:-1} ICX_ECO_ROUTE_ROUNDS=${ICX_ECO_ROUTE_ROUNDS:-64} \
+  ICX_ECO_LOW_LENGTH=${ICX_ECO_LOW_LENGTH:-20} ICX_ECO_PATHS=${ICX_ECO_PATHS:-5000} \
+  ICX_ECO_SLACK_MARGIN=${ICX_ECO_SLACK_MARGIN:-20} ICX_ECO_HOLD_GUARD=${ICX_ECO_HOLD_GUARD:-15} \
   ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} ${ICX_ECO_RESUME:+ICX_ECO_RESUME=$ICX_ECO_RESUME} \
   RUN_LOG_NAME_STEM=$(basename "$log" .log) run
 if grep -q '^\[ERROR\|^Error' "$log" || [ ! -s "$results/$variant/6_1_fill.odb" ]; then

@@ -4,45 +4,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set from $::env(ICX_ECO_FROM)
 
-# Detailed routing in rounds
-# Each round ends in a checkpoint, so that a stop in a later pass (DRT-1231,
-# a pin without access point) costs one round: the nets of that pin's cell
-# lose their wires, and the round runs again from the checkpoint.
-proc eco_detailed_route {} {
-  set block [ord::get_db_block]
-  set rounds [split $::env(ICX_ECO_ROUTE_ROUNDS) ,]
-  set round 0
-  set retries 0
-  while {$round < [llength $rounds]} {
-    set end_iter [lindex $rounds $round]
-    utl::info FLW 920 "eco: detailed routing round [expr {$round + 1}], to pass $end_iter"
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $end_iter -verbose 1} message]
-    if {!$failed} {
-      orfs_write_db $::env(RESULTS_DIR)/5_eco_route_[expr {$round + 1}].odb
-      incr round
-      continue
-    }
-    if {![regexp {Pin (\S+)/[^/ ]+ does not have access point} $message -> inst_name] || [incr retries] > 3} {
-      utl::error FLW 921 "eco: detailed routing stopped: $message"
-    }
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 922 "eco: no cell $inst_name after DRT-1231"
-    }
-    set nets 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr nets
-    }
-    utl::warn FLW 923 "eco: DRT-1231 on [$inst getName], $nets of its nets lose their wires, round [expr {$round + 1}] again"
-  }
-}
+source [file join [file dirname $::env(COMMON_FLOW_DIR)] top eco_route.tcl]
 
 # Route, fill and write the variant
 proc eco_finish {from} {

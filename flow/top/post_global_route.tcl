@@ -1,5 +1,8 @@
 # Top after global routing
 
+# The reset distribution's nets are signal nets again (pre_global_route.tcl)
+upper_restore
+
 # Check the spine's routed lengths
 # A detoured spine stops the flow ahead of detailed routing. The database is
 # written first, so that the congestion can be read. With

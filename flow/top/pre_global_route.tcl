@@ -1,5 +1,13 @@
 # Top before global routing
 
+# Reset distribution on the upper layers
+# Left to cost, each channel hop of the reset repeaters ran 110 um on M2
+# under the tiles' south edge (signoff-top-7a16917): 96 to 143 ps a stage
+# at SS, and the worst setup path of the top. The repeater nets take the
+# clock layers, M4 to M7, until post_global_route.tcl.
+source $::env(TOP_FLOW_DIR)/upper_layers.tcl
+upper_mark [upper_reset_nets]
+
 # Keep the spine off the lowest layers in its strip
 # Left to cost, the global router put 66.5% of the spine's guide length on
 # M2 and M3 (top-route-fee504d's placement, 5_spine_route.rpt), the layers

@@ -139,6 +139,7 @@ cores. You can name the sets with `CI_FLOW_CPUS`, `CI_FUNCTION_CPUS` and
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the own checks; with `TOP_VARIANT=eco` the top's ECO too |
 | `make bump-sources` | regenerates the top's bump feed points in `signoff/icx.sources.toml` |
 | `make top-eco` | a scripted ECO on the routed top (clock balance against the tiles' registers and clock-pin moves, slew, capacitance and long-wire repair, setup and hold repair on the sign-off parasitics) to its final report and GDS |
+| `make top-eco-layers` | a routing-only ECO on the routed top (variant `layers`): every net on a setup path within 20 ps at SS, on a pin over the slew limit, or of the reset distribution that runs more than 20 um on M2 and M3 is routed again on M4 to M7, unless that leaves a load's hold slack under 15 ps; no cell changes |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels with a manifest, and the tile's Liberty against flat timing per interface |
 
 The project's own checks cover targets that `signoff` does not measure. Each
