@@ -8,7 +8,8 @@
 # ICX_ECO_KIND=layers it runs flow/top/eco_layers.tcl instead (variant
 # layers by default), which reroutes long low-layer nets on failing paths
 # and pins on M4 to M7; it reads the flow's final parasitics where the
-# sign-off ones are missing.
+# sign-off ones are missing, and extracts its own where both are. Give it
+# the sign-off folder of the same build, or one that does not exist.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${1:-$root/build/flow/icx}")
@@ -20,8 +21,7 @@ case $kind in
   repair) script=$root/flow/top/eco.tcl; variant=${ICX_ECO_VARIANT:-eco}
           needs="$signoff_dir/parasitics/SS.spef $signoff_dir/parasitics/FF.spef" ;;
   layers) script=$root/flow/top/eco_layers.tcl; variant=${ICX_ECO_VARIANT:-layers}
-          needs=$results/$from/6_final.spef
-          [ -s "$signoff_dir/parasitics/SS.spef" ] && needs=$signoff_dir/parasitics/SS.spef ;;
+          needs= ;;
   *) echo "top_eco: FAIL unknown ICX_ECO_KIND $kind"; exit 1 ;;
 esac
 log=$work/logs/asap7/icx/$variant/eco.log

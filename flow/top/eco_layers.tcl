@@ -13,6 +13,9 @@ source [file join [file dirname $::env(COMMON_FLOW_DIR)] top upper_layers.tcl]
 if {[info exists ::env(ICX_ECO_RESUME)]} {
   load_design $::env(ICX_ECO_RESUME) ../$from/6_1_fill.sdc
   eco_detailed_route
+  if {![design_is_routed]} {
+    utl::error FLW 950 "eco layers: nets left unrouted after detailed routing"
+  }
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force [file join [file dirname $::env(RESULTS_DIR)] $from 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
@@ -23,14 +26,18 @@ read_sdc $::env(ICX_SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Slow-corner parasitics of the routed top
-# The sign-off extraction when there is one, else the flow's final report.
+# Parasitics of the routed top
+# The sign-off extraction when there is one, else the flow's final report,
+# else an extraction here with the flow's rules.
 set spef [file join $::env(ICX_TOP_SIGNOFF_DIR) parasitics SS.spef]
 if {![file readable $spef]} {
   set spef [file join [file dirname $::env(RESULTS_DIR)] $from 6_final.spef]
 }
 if {![file readable $spef]} {
-  utl::error FLW 940 "eco layers: no parasitics at $spef"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_extract.spef
+  write_spef $spef
 }
 set fast_spef [file join $::env(ICX_TOP_SIGNOFF_DIR) parasitics FF.spef]
 if {![file readable $fast_spef]} {
@@ -173,5 +180,12 @@ if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "route"} {
 
 # Detailed routing and the variant; the cells and fill stay as they are
 eco_detailed_route
+if {![design_is_routed]} {
+  utl::error FLW 950 "eco layers: nets left unrouted after detailed routing"
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+if {$antennas} {
+  utl::warn FLW 954 "eco layers: $antennas nets break the antenna rules (the kit has no diode cell)"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force [file join [file dirname $::env(RESULTS_DIR)] $from 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
