@@ -16,6 +16,10 @@ if {[info exists ::env(ICX_ECO_RESUME)]} {
   if {![design_is_routed]} {
     utl::error FLW 950 "eco layers: nets left unrouted after detailed routing"
   }
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+  if {$antennas} {
+    utl::warn FLW 954 "eco layers: $antennas nets break the antenna rules (the kit has no diode cell)"
+  }
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force [file join [file dirname $::env(RESULTS_DIR)] $from 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
