@@ -608,3 +608,18 @@ that run does not exist yet.
        (``icx_g2``). Routed and signed off, 17 inbound spine pins miss slew
        at SS against 48, worst 0.387 ns (``signoff-top-7a16917``).
      - ``runs/top-route-9a3347e.rst``, ``runs/top-route-7a16917.rst``
+   * - 54
+     - The plan spaces the reset repeaters one tile pitch apart for about
+       50 ps a stage, which holds on the upper layers only; the flow binds
+       no layer, and each channel hop of ``reset_entry`` ran about 110 um
+       on M2 (46 ohm/um) under the tiles' south edge: 96 to 143 ps a stage
+       at SS, five stages to tile 0, and the top's worst setup path
+       (-202.4 ps in ``signoff-top-7a16917``). The SRF write outputs and
+       inbound spine pins that miss setup or slew sit on nets of the same
+       kind.
+     - serious
+     - Global routing gives the repeater nets the clock layer range, M4 to
+       M7 (``flow/top/upper_layers.tcl``, from 44f737d; no build yet). On
+       a routed top, ``make top-eco-layers`` routes every such net on a
+       failing path or pin again on M4 to M7 with no cell change.
+     - ``runs/top-eco-layers.rst`` (the ECO on ``top-route-967742c``)
