@@ -339,6 +339,16 @@ does not give the figure.
      - 
      - 222,565 die
      - top-control-copies
+   * - ``top-route-967742c``
+     - top
+     - detailed routing of ``icx_h3``; sign-off timing only (partial run ``build/signoff/icx_h3_timing``: slack and electrical open, clocks met)
+     - -34.3 (sign-off)
+     - -304 (sign-off)
+     - -29.4 (sign-off)
+     - 0 after 5 extra iterations; 198 spine nets over 10%
+     - 0 after 4 passes (drc not run)
+     - 222,565 die
+     - top-route-967742c
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

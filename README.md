@@ -11,33 +11,29 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_7a16917.png)
+![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_967742c.png)
 
-The routed top (build `top-route-7a16917`, sign-off run
-`signoff-top-7a16917`), drawn with its fill cells.
+The routed top at RTL 967742c (build `top-route-967742c`, `build/flow/icx`),
+drawn with its fill cells.
 
 The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
 after its scripted ECO (`signoff-tile-842faf1`, and again on the rebuild of
 the tile with its control-input delay chains, `signoff-tile-0cba2aa`, 28
-passed). The top is not signed off. Its whole run `signoff-top-7a16917`
-fails on clocks and is open on slack and electrical: setup -202.4 ps at SS
-on the core reset's entry register to tile 0 and -177.5 ps on the
-sequencer's control copies to the end tiles (174 endpoints, 3.81 ns in
-all), -12.0 ps at TT on the reset path, hold -50.5 ps at SS on scan paths
-from a spill slice into the sequencer and -44.7 ps at FF on 2,480
-endpoints (mostly input ports into the tiles, by up to 31.3 ps), output
-setup -54.3 ps, 17 slow transitions on inbound spine tile pins, and port
-skew 41.3 ps at TT. Clock slew and port skew at SS are met. Every miss is
-a row of `signoff/pending`. The top's figures come from the build of the
-flow of 7a16917 (`runs/top-route-7a16917.rst`), which reduces M2 and M3
-in the spine strip before global routing. Routed, slice 3's registers are
-still clocked early against the sequencer's control group (design review
-45), and the control copies stand behind one gate at the sequencer
-(design review 41). RTL freeze is at 2145acf; the per-tile control gates
-and their reset term (c247900, 967742c) are the one change after it, for
-the worst setup path of `signoff-top-a6801ce`. The signed-off figures
-come from RTL 2145acf; HEAD's RTL is judged only up to global routing
-(`runs/top-control-copies.rst`).
+passed). The top is not signed off. Its last whole run,
+`signoff-top-7a16917` (RTL 2145acf), fails on clocks and is open on slack
+and electrical. The top of HEAD's RTL (967742c: a control gate for each
+tile, design review 41) is routed (`top-route-967742c`) and timed in
+sign-off by a partial run (parasitics, corners, slack, clocks,
+electrical; `build/signoff/icx_h3_timing`): setup -34.3 ps at SS on 30
+endpoints (was -202.4 ps on 174), met at TT; hold -11.7, -13.3 and
+-29.4 ps at SS, TT and FF (3,295 endpoints at FF, mostly input ports into
+the tiles); output setup -55.7 ps; 11 slow transitions on inbound spine
+tile pins; and every clock check met, port skew included. Every miss is a
+row of `signoff/pending`. The worst setup paths run on M2 and M3 (design
+review 54): `make top-eco-layers` routes such nets again on M4 to M7
+(`runs/top-eco-layers.rst`). RTL freeze is at 2145acf; the per-tile
+control gates and their reset term (c247900, 967742c) are the one change
+after it, for the worst setup path of `signoff-top-a6801ce`.
 
 ## Targets and results
 
@@ -47,10 +43,10 @@ come from RTL 2145acf; HEAD's RTL is judged only up to global routing
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-842faf1` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +9.4 ps at SS from the tile views, in the 109.89 um strip | `top-route-fee504d` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | -202.4 ps from the reset entry register to tile 0's `rst_n`, -177.5 ps from the sequencer's control copies to the end tiles (174 endpoints, 3.81 ns in all; open); before: -168.2 ps on 731 endpoints (`signoff-top-a6801ce`). Flat timing, every tile copy flat: -190.4 ps in all, -165.6 ps on the tile control ports, -62.4 ps on the inbound spine, -60.7 ps on the SRF read inputs | `signoff-top-7a16917`, `make flat-timing` on it |
-| Hold, top | met at every corner | -50.5 ps at SS on 11 endpoints, -46.9 ps at TT on 32, -44.7 ps at FF on 2,480 (40.48 ns in all): scan paths from spill slice 3 into the sequencer, and at FF input ports into the tiles by up to 31.3 ps (open); before: -61.5, -57.0 and -54.1 ps on 12, 35 and 1,274 (`signoff-top-a6801ce`) | `signoff-top-7a16917` |
+| Core clock at SS, top | 813.8 ps, met | RTL 967742c: -34.3 ps on 30 endpoints (0.30 ns in all), the reset entry register's run up to the band; no control copy misses; met at TT (open). Last whole run (RTL 2145acf): -202.4 ps on 174 endpoints, reset entry register to tile 0's `rst_n` and the control copies (`signoff-top-7a16917`; flat timing -190.4 ps) | `top-route-967742c` (partial run `build/signoff/icx_h3_timing`), `signoff-top-7a16917` |
+| Hold, top | met at every corner | RTL 967742c: -11.7 ps at SS on 5 endpoints, -13.3 ps at TT on 220, -29.4 ps at FF on 3,295 (52.38 ns in all): scan paths from a spill slice into the register port and the sequencer, and at FF input ports into the tiles (open); before: -50.5, -46.9 and -44.7 ps on 11, 32 and 2,480 (`signoff-top-7a16917`) | `top-route-967742c` (partial run) |
 | Spine routed length at global route | every segment within 10% of its placed estimate | 244 of 13,031 nets over 10%, worst ratio 3.03; 8 extra iterations, no overflow (open). 19.2% of the spine's guide length on M2 and M3 (66.5% with the stock adjustment, 34 nets over 10%, `top-route-9a3347e`) | `top-route-7a16917` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew met at SS, 41.3 ps at TT on `u_reset.entry_q`, late (fail); clock slew met; before: 48.9 ps and 43.4 ps (`signoff-top-a6801ce`) | `signoff-top-7a16917` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | RTL 967742c: every clock check met at every corner, port skew included; before: 41.3 ps at TT on `u_reset.entry_q` (`signoff-top-7a16917`) | `top-route-967742c` (partial run) |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles | exactly s for s = 1 to 4 | `signoff-tile-b086ae4` |
@@ -171,7 +167,8 @@ Make `build/` a link to a folder outside the checkout (for example under
 ## Open items
 
 Every `signoff` miss is a row of `signoff/pending` with its figure and cause
-(top rows from `signoff-top-7a16917`). In short:
+(top rows from the partial run of `top-route-967742c`; the items below
+that name `signoff-top-7a16917` describe that run). In short:
 
 - The balance pass times the clock trunk with the extracted trunk's
   figures (`flow/top/set_rc.tcl`), so the tile pins come where it sets them
@@ -188,11 +185,15 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
   pin 60 to 110 ps late and are no basis for a balance (design review 45).
   The option `ICX_CLOCK_BRANCH_TAPS`, a branch buffer per local tree, cost
   the SRF read ports 22 ps after the tree and is off by default.
-- The core reset's entry register drives the tiles' `rst_n` through five
-  channel repeaters; it is clocked on tile 4's local group at 0.722 ns and
-  reaches tile 0 at 1.367 ns, against tile 0's clock pin at 0.317 ns:
-  -202.4 ps at SS and -12.0 ps at TT in `signoff-top-7a16917` (-134.1 ps
-  before), and its late clock is the port skew miss at TT (41.3 ps).
+- The core reset's entry register drives the tiles' `rst_n` and the
+  sequencer's loads through BUFx12f repeaters one tile pitch apart, whose
+  hops the router laid on M2 and M3 (110 um on M2 under the tiles: 96 to
+  143 ps a stage at SS, design review 54). It was the worst setup path of
+  `signoff-top-7a16917` (-202.4 ps to tile 0's `rst_n`); at RTL 967742c
+  the run up to the band is (-34.3 ps). Global routing now gives these
+  nets the clock layers (from 44f737d, not yet in a build), and
+  `make top-eco-layers` routes them and the other long M2/M3 nets of
+  failing paths again on a routed top (`runs/top-eco-layers.rst`).
 - With M2 and M3 reduced by 0.75 in the spine strip outside the centre's
   columns (`ICX_STRIP_LOW_ADJUSTMENT`, the default from 7a16917), the
   spine keeps 19.2% of its guide length on M2 and M3 (66.5% before), and
@@ -204,21 +205,14 @@ Every `signoff` miss is a row of `signoff/pending` with its figure and cause
 - The sequencer's reset reaches `stage_en_q[0]` to `[2]` through a gate
   that the placer left in the band (-85.5 ps in `signoff-top-a6801ce`;
   its slack in `signoff-top-7a16917` was not read).
-- The per-tile control output registers of the signed-off RTL (2145acf)
-  stand behind the sequencer's one control gate, at the sequencer, about
-  430 um from the end tiles: -177.5 ps in `signoff-top-7a16917` (design
-  review 41). From c247900 the RTL gives each tile's copy a gate of its
-  own and the flow holds the copies by their tiles; judged after the tree
-  and at global routing (`icx_h2`, `runs/top-control-copies.rst`), no
-  control path misses, but the sequencer's reset to those registers read
-  up to -190.2 ps on global routing's parasitics. From 967742c those
-  registers reset from each tile's registered reset term. Its build
-  (`icx_h3`) first stopped the tree step, because the clock balance set
-  out to delay a branch with no timed sink by 32,000,000 buffers, which
-  the balance now skips; with that guard it is the best build judged at
-  global routing (TNS -5.62 ns on its parasitics against -6.87 ns for
-  `icx_g2`). It is not routed or signed off, so HEAD's RTL differs from
-  the signed-off netlists.
+- The per-tile control output registers of RTL 2145acf stand behind the
+  sequencer's one control gate, about 430 um from the end tiles: -177.5 ps
+  in `signoff-top-7a16917` (design review 41). From c247900 each tile's
+  copy has a gate of its own and the flow holds the copies by their
+  tiles; from 967742c those registers reset from each tile's registered
+  reset term. Routed (`top-route-967742c`, 2 h 13 min of detailed routing
+  on 8 threads, 0 violations after 4 passes), no control path misses in
+  sign-off's timing. Its whole sign-off run has not been made.
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
