@@ -349,6 +349,16 @@ does not give the figure.
      - 0 after 4 passes (drc not run)
      - 222,565 die
      - top-route-967742c
+   * - ``top-eco-layers``
+     - top
+     - routing-only ECO on ``top-route-967742c``: 743 long M2/M3 nets of failing paths and pins routed again on M4 to M7; detailed routing not finished
+     - 
+     - 
+     - 
+     - 0 (chosen nets only)
+     - 1,857 after the second pass
+     - 222,565 die
+     - top-eco-layers
    * - ``top-eco-c3d7294``
      - top
      - ECO to detailed routing (stopped in the third pass, DRT-1231)

@@ -213,6 +213,12 @@ that name `signoff-top-7a16917` describe that run). In short:
   reset term. Routed (`top-route-967742c`, 2 h 13 min of detailed routing
   on 8 threads, 0 violations after 4 passes), no control path misses in
   sign-off's timing. Its whole sign-off run has not been made.
+- The routing-only ECO (`make top-eco-layers`) chose 743 nets on the
+  routed top of 967742c (the reset repeater nets, the SRF write outputs
+  and read inputs, 12 spine segments) and routed them globally with 1.6 mm
+  left on M2 and M3 of 47.1 mm; its detailed routing (first pass 1 h on 7
+  threads, 39.8 GB) was not finished in this session, so it has no
+  sign-off figure (`runs/top-eco-layers.rst`).
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
