@@ -351,12 +351,12 @@ does not give the figure.
      - top-route-967742c
    * - ``top-eco-layers``
      - top
-     - routing-only ECO on ``top-route-967742c``: 743 long M2/M3 nets of failing paths and pins routed again on M4 to M7; detailed routing not finished
+     - routing-only ECO on ``top-route-967742c``: 743 long M2/M3 nets of failing paths and pins routed again on M4 to M7; detailed routing stopped in its third pass (DRT-1231)
      - 
      - 
      - 
      - 0 (chosen nets only)
-     - 1,857 after the second pass
+     - 1,811 when the third pass stopped
      - 222,565 die
      - top-eco-layers
    * - ``top-eco-c3d7294``

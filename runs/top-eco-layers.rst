@@ -62,11 +62,15 @@ pass while the base top's final report ran beside it; the ECO was resumed
 from its checkpoint ``5_eco_grt.odb`` (``ICX_ECO_RESUME``) alone.
 
 Resumed on 7 threads: the first pass took 1 h 2 min (6,087 violations,
-peak 39.8 GB), the second 4 min (1,857), and the third had not ended
-after 10 minutes at 1,811 when this record was written. The ECO's
-detailed routing is not finished, so the variant has no final database
-and no sign-off figure; ``5_eco_grt.odb`` stays in the variant's results
-for a resume (``ICX_ECO_KIND=layers ICX_ECO_RESUME=5_eco_grt.odb``).
+peak 39.8 GB), the second 4 min (1,857); the third stopped after 5
+minutes, at 1,811 violations, with DRT-1231 (no access point for the SI
+pin of ``g_slice[0].u_slice.u_collar.group_mismatch_q[4]``). The round's
+recovery, which takes the wires off that cell's nets and runs the round
+again, found no pin name, since the caught error holds only the message
+id; it now reads the pin from the run's log (``flow/top/eco_route.tcl``,
+checked on this log). The variant has no final database and no sign-off
+figure; ``5_eco_grt.odb`` stays in its results for a resume
+(``ICX_ECO_KIND=layers ICX_ECO_RESUME=5_eco_grt.odb``).
 
 Open
 ----

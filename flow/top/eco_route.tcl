@@ -4,6 +4,10 @@
 # Each round ends in a checkpoint, so that a stop in a later pass (DRT-1231,
 # a pin without access point) costs one round: the nets of that pin's cell
 # lose their wires, and the round runs again from the checkpoint.
+proc eco_newer {a b} {
+  return [expr {[file mtime $b] - [file mtime $a]}]
+}
+
 proc eco_detailed_route {} {
   set block [ord::get_db_block]
   set rounds [split $::env(ICX_ECO_ROUTE_ROUNDS) ,]
@@ -19,9 +23,22 @@ proc eco_detailed_route {} {
       incr round
       continue
     }
-    if {![regexp {Pin (\S+)/[^/ ]+ does not have access point} $message -> inst_name] || [incr retries] > 3} {
+    # The caught error holds only the message id (DRT-1231); the pin is
+    # named in the run's log, the newest in the log folder
+    set text $message
+    if {[string match *DRT-1231* $message] && [info exists ::env(LOG_DIR)]} {
+      set logs [lsort -command eco_newer [glob -nocomplain -directory $::env(LOG_DIR) *.log]]
+      if {[llength $logs]} {
+        set channel [open [lindex $logs 0]]
+        set text [read $channel]
+        close $channel
+      }
+    }
+    set found [regexp -all -inline {Pin (\S+)/[^/ ]+ does not have access point} $text]
+    if {![llength $found] || [incr retries] > 3} {
       utl::error FLW 921 "eco: detailed routing stopped: $message"
     }
+    set inst_name [lindex $found end]
     set inst [$block findInst [string map {\\ {}} $inst_name]]
     if {$inst eq "NULL"} {
       utl::error FLW 922 "eco: no cell $inst_name after DRT-1231"

@@ -217,8 +217,9 @@ that name `signoff-top-7a16917` describe that run). In short:
   routed top of 967742c (the reset repeater nets, the SRF write outputs
   and read inputs, 12 spine segments) and routed them globally with 1.6 mm
   left on M2 and M3 of 47.1 mm; its detailed routing (first pass 1 h on 7
-  threads, 39.8 GB) was not finished in this session, so it has no
-  sign-off figure (`runs/top-eco-layers.rst`).
+  threads, 39.8 GB) stopped in its third pass with DRT-1231 at 1,811
+  violations, before the recovery could read the pin (fixed), so it has
+  no sign-off figure (`runs/top-eco-layers.rst`).
 - The scripted ECO on the routed top (`make top-eco`) was last run on the
   c3d7294 top, where detailed routing detoured the nets that cross the
   spine strip (`signoff-top-11a041f`). It has not been run on the 42%
