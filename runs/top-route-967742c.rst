@@ -72,5 +72,6 @@ routing::
 
 The control class of ``signoff-top-7a16917`` is gone: the per-tile gates
 and copies by the tiles (design review 41) hold. The worst setup paths
-are now the reset entry register's runs up to the band (two BUFx12f
-stages of 70 and 76 ps over about 108 um each) and the SRF write outputs.
+are now the reset entry register's run up to the band (two BUFx12f
+stages of 70 and 76 ps over about 108 um each, the first with 94.9 um of
+its wire on M2 and M3) and the SRF write outputs.
