@@ -207,7 +207,7 @@ The microcode SRAM holds 256 steps of 32 bits.
      - broadcast: the source for every destination; conditional: ``base``
    * - [31:26]
      - reserved
-     - written as zero, ignored
+     - written as zero, ignored, read back as stored
 
 A step applies to the words sent at one edge.
 
@@ -308,7 +308,8 @@ space. Reserved bits read as zero.
      - microcode step i at offset 0x400 + 4i
 
 A tile is empty when it holds no word for its cluster in its receive path,
-FIFO, spill store or port register, and no step is in its pipeline.
+FIFO, spill store or port register, and no step is in its pipeline. An idle
+step or a hold cycle does not count as a step here.
 ``ALL_EMPTY`` is the AND of the eight ``TILE_EMPTY`` bits.
 
 Responses
@@ -335,7 +336,8 @@ SLVERR and changes nothing. Every other access gets OKAY.
    * - ``CTRL.STOP``
      - never; it does nothing when the sequencer is stopped
 
-A write to ``CTRL`` with more than one command bit set is refused. A refused
+A write to ``CTRL`` with more than one command bit set is refused. Command
+bits count only when ``s_axi_wstrb[0]`` is set. A refused
 ``CTRL`` command also sets ``IRQ_STATUS.CMD_ERROR``. ``CTRL`` and
 ``IRQ_STATUS`` act only when ``s_axi_wstrb[0]`` is set, and a ``CTRL`` write
 with no command bit set gets OKAY and does nothing. Byte strobes select the
@@ -343,6 +345,8 @@ bytes written in the other RW registers. Address bits [1:0] are ignored. A
 read that gets SLVERR or DECERR returns zero data.
 
 ``STATUS.HOLDING`` is high in a cycle in which the sequencer inserts a hold.
+It is low while the sequencer is stopped, even while a backlog is still
+delivered.
 ``BIST_START`` clears ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_RESULT``.
 
 Any microcode write sets ``UCODE_LOADED``. A BIST run and ``rst_n`` clear it,
@@ -361,7 +365,8 @@ Requests that meet
    * - AXI read and write valid in the same cycle
      - the port serves one access at a time, the write first; once
        ``AWVALID`` is seen the port waits for ``WVALID`` and leaves
-       ``ARVALID`` waiting
+       ``ARVALID`` waiting; a read whose ``ARVALID`` is seen alone at an idle
+       edge is served first, even if ``AWVALID`` rises before its handshake
    * - a second access while one is in progress
      - waits; ``AWREADY`` and ``ARREADY`` stay low until the response of the
        first has been accepted

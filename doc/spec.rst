@@ -82,7 +82,9 @@ All ``ctl_*`` inputs are sampled into registers of the tile at every edge.
      - in
      - 1
      - sampled at edge e: opens the exchange root clock gate from edge e+1;
-       high while the sequencer runs and for ``L`` cycles after
+       high while the sequencer runs and for ``L`` cycles after; at the
+       tile's pins, sampled high from at least two edges before the first
+       sampled ``ctl_step_valid`` until at least L edges after the last
    * - ``ctl_hold``
      - out
      - 9
@@ -90,7 +92,8 @@ All ``ctl_*`` inputs are sampled into registers of the tile at every edge.
    * - ``ctl_empty``
      - out
      - 1
-     - from a register: the tile holds no word and no step
+     - from a register: the tile holds no word and no step; registered from
+       the state after the previous edge, as ``ctl_hold`` is
    * - ``tile_id``
      - in
      - 3
@@ -144,7 +147,8 @@ joins the FIFO behind the reserved entries, even while reads are in flight.
 Without the reservation such a word would go to the store, and under sparse
 traffic one word could stay in the read loop for good (Protocol models,
 Findings). The store is a single-port SRAM, so a write and a read never share
-a cycle, and a store address is free again once its read is issued.
+a cycle, and a store address is free again once its read is issued. The port
+register can take a refilled entry from the edge after its response.
 
 FIFO depth
 ----------
@@ -229,7 +233,10 @@ centre; see Top). Each tile has a port-reset register, loaded with
 the incoming reset or the first stage, and a logic-reset register one stage
 later. Its handshake registers (``clu_send_ready``, ``clu_recv_valid`` and
 the SRF valids) use the port reset, so they clear one edge before the logic
-behind them and are released at the same edge. At the top the ``clk`` side
+behind them and are released at the same edge. Counted from edge a, the
+first at which the tile samples its ``rst_n`` low, and b, the first at which
+it samples it high, its handshake registers clear at a+1 and its logic at
+a+2, and both are released at b+2. At the top the ``clk`` side
 of the register port clears at the third edge after ``rst_n`` is sampled low,
 and the sequencer, registers, BIST and spill slices at the fourth.
 
@@ -293,7 +300,8 @@ every rising edge of ``aclk`` coincides with a rising edge of ``clk``.
 If the ``aclk`` side sees the core in reset before the acknowledge, it
 answers SLVERR, and the access had no effect. If it sees the acknowledge
 first, it gives the normal response. While the core is in reset it holds
-``AWREADY`` and ``ARREADY`` low.
+``AWREADY`` and ``ARREADY`` low. A handshake at the first ``aclk`` edge that
+sees the core in reset still completes, and that access gets SLVERR.
 
 BIST
 ----
@@ -309,8 +317,11 @@ register beside the macro. Each collar reduces the read word in groups of
 run takes 2,566 cycles, two more than the march needs at the microcode SRAM,
 because the controller waits for the registered compare of the last read in
 the spill slices. It starts only with the sequencer stopped
-and every tile empty. ``BIST_START`` clears ``BIST_DONE``, ``BIST_FAIL`` and
-``BIST_RESULT``, and one edge later ``UCODE_LOADED``. ``BIST_FAIL`` is the OR
+and every tile empty. Counted from edge w at which the ``clk`` side takes
+``BIST_START``, ``BIST_BUSY`` is set and ``BIST_DONE``, ``BIST_FAIL``,
+``BIST_RESULT`` and ``UCODE_LOADED`` clear at w+1, ``BIST_BUSY`` clears and
+``BIST_DONE``, ``BIST_FAIL`` and ``BIST_RESULT`` are set at w+2567, and
+``IRQ_STATUS.BIST_DONE`` is set at w+2568. ``BIST_FAIL`` is the OR
 of ``BIST_RESULT``. The march leaves every SRAM all zeros.
 
 Clock gating
