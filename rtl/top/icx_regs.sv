@@ -174,23 +174,27 @@ module icx_regs
         IDLE: begin
           if (accept && ucode_hit && !ucode_refused) begin
             state_q <= UCODE_ACCESS;
-            ucode_enable <= 1'b1;
+            ucode_enable <= !reg_write;
           end else if (accept) begin
             state_q <= ANSWER;
             reg_ack <= 1'b1;
           end
         end
+        // Enable a microcode write only at the edge after the accept, and
+        // drop it if the core is in reset by then, because the aclk side
+        // answers such an access SLVERR without waiting for the acknowledge.
         UCODE_ACCESS: begin
-          ucode_enable <= 1'b0;
-          if (ucode_write) begin
+          if (ucode_write && core_in_reset) begin
             state_q <= ANSWER;
-            reg_ack <= 1'b1;
+            ucode_enable <= 1'b0;
           end else begin
             state_q <= UCODE_DATA;
+            ucode_enable <= ucode_write;
           end
         end
         UCODE_DATA: begin
           state_q <= ANSWER;
+          ucode_enable <= 1'b0;
           reg_ack <= 1'b1;
         end
         ANSWER: begin
@@ -226,7 +230,7 @@ module icx_regs
     end else if (accept) begin
       reg_resp <= register_resp;
       reg_read_data <= reg_write || register_resp != RESP_OKAY ? 32'h0000_0000 : read_word;
-    end else if (state_q == UCODE_DATA) begin
+    end else if (state_q == UCODE_DATA && !ucode_write) begin
       reg_read_data <= ucode_read_data;
     end
   end
@@ -338,7 +342,7 @@ module icx_regs
       ucode_loaded_q <= 1'b0;
     end else if (bist_start) begin
       ucode_loaded_q <= 1'b0;
-    end else if (state_q == UCODE_ACCESS && ucode_write) begin
+    end else if (state_q == UCODE_DATA && ucode_write) begin
       ucode_loaded_q <= 1'b1;
     end
   end
