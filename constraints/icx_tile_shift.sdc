@@ -15,8 +15,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Shift holds scan enable and test mode high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds scan enable and test mode high for the whole mode. The constant
+# goes on the scan flops' SE pins and not on the port, because a constant 1
+# on a clock gate's test enable disables the gate's clock arc in the timer and
+# leaves every register behind the gate without a clock. The port's paths
+# into the gates' test enables are timed at the shift clock instead.
+set scan_flop_enables [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
+set_case_analysis 1 $scan_flop_enables
 set_case_analysis 1 [get_ports scan_mode]
 
 # Boundary
