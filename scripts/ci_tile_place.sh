@@ -57,10 +57,10 @@ fi
 
 # Check the constraints of each mode, the macros and the supplies
 for mode in flow func shift; do
-  # The flow's own SDC leaves every scan enable pin untimed on purpose, and
-  # shift holds the clock gates open, so only func is held to full coverage.
+  # The flow's own SDC leaves every scan enable pin untimed on purpose, so
+  # only func and shift are held to full coverage.
   endpoints=1
-  if [ "$mode" != func ]; then
+  if [ "$mode" = flow ]; then
     endpoints=0
   fi
   echo "ci_tile_place: constraints, $mode"

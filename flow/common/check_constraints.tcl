@@ -20,12 +20,10 @@ set unmatched [regexp -all -line {^\[(WARNING|ERROR) STA-\d+\].*$} $::sdc_messag
 check "constraints match" {$unmatched == 0} "$unmatched warnings while reading [file tail $::env(SDC)]"
 
 # Every endpoint must be constrained and every register clocked
-# In scan shift the clock gates' test enables are held at 1, and OpenSTA
-# then passes no clock edge through them, so the registers behind them show
-# as unclocked. That mode is timed by sign-off, and only its names are
-# checked here.
+# The flow's constraints leave scan enable untimed on purpose, so only their
+# names are checked.
 if {[info exists ::env(CHECK_ENDPOINTS)] && !$::env(CHECK_ENDPOINTS)} {
-  puts "check_constraints: not judged  timing setup (scan enable untimed or clock gates held open in this mode)"
+  puts "check_constraints: not judged  timing setup (scan enable untimed in this mode)"
 } else {
   with_output_to_variable setup_messages {
     check_setup -verbose
