@@ -30,8 +30,9 @@ foreach sram {fakeram_256x128 fakeram7_256x32} {
 # flops' SE pins and not on the port, because a constant 1 on a clock gate's
 # test enable disables the gate's clock arc in the timer and leaves every
 # register behind the gate without a clock. The port's paths into the gates'
-# test enables and the tiles' scan_en pins are timed at the shift clock
-# instead.
+# test enables are timed at the shift clock instead. The tile views have no
+# check at their scan_en pin, so the tiles' own budget for it is not held
+# here.
 set scan_flop_enables [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 set_case_analysis 1 $scan_flop_enables
 set_case_analysis 1 [get_ports scan_mode]

@@ -53,9 +53,9 @@
       "+test=idle",
       "+test=partial +seed=3",
       "+test=patterns +seed=4",
-      "+test=stalls +seed=5",
+      "+test=stalls,spill_cost +seed=5",
       "+test=spill +seed=6",
-      "+test=reset_core +seed=7",
+      "+test=reset_core,reset_ucode +seed=7",
       "+test=reset_axi +seed=8",
       "+test=reset_both +seed=9",
       "+test=regs +seed=10",

@@ -14,6 +14,8 @@ Entries 45 and 46 are faults of the routed top of 9f50937 and of the first
 build of the reset distribution, and 47 to 51 come from a review of the
 changed reset distribution and clock trunk in ``doc/spec.rst`` against the
 requirements, with the reset and trunk timing worked through at SS and FF.
+Entries 55 to 57 are faults of the design as built against the rules of
+``doc/interface.rst`` and ``doc/spec.rst`` and the requirements' modes.
 The last column names the test or run that covers the entry, and says when
 that run does not exist yet.
 
@@ -623,3 +625,44 @@ that run does not exist yet.
        a routed top, ``make top-eco-layers`` routes every such net on a
        failing path or pin again on M4 to M7 with no cell change.
      - ``runs/top-eco-layers.rst`` (the ECO on ``top-route-967742c``)
+   * - 55
+     - A microcode write accepted at the ``clk`` edge that first samples
+       ``rst_n`` low was written to the SRAM at the next edge and
+       acknowledged after it, while the ``aclk`` side, seeing the core in
+       reset before the acknowledge, answered SLVERR: the write got SLVERR
+       and took effect.
+     - serious
+     - The write's SRAM enable is set at the edge after the accept, and only
+       with the core still out of reset; otherwise the access ends without
+       an acknowledge, and the SRAM and ``UCODE_LOADED`` are left alone
+       (``rtl/top/icx_regs.sv``, from e33c08d).
+     - bench run ``reset_ucode``
+   * - 56
+     - Once a cluster is ready again after a stall that spilled, the first
+       hold cycle reaches its tile 13 cycles later, every arrival until
+       then is written to the store, and a refilled word reaches the port
+       register 5 cycles after its read. The port register and FIFO carry
+       the cluster for ``FIFO_DEPTH`` + 1 cycles, so such a stall costs
+       17 - ``FIFO_DEPTH`` cycles more than its length: 3 at a depth of 14,
+       9 at 8. The requirements ask that depth change only how often a
+       stall spills.
+     - minor
+     - Open. Only hold cycles already on their way when the cluster is ready
+       again avoid the gap, and for that a stalled tile would have to hold
+       the exchange as soon as its store takes a word. That stops the
+       exchange at every stall that spills, which the full-load workload
+       of entry 8 (four stores written every cycle at eight words per
+       cycle) rules out. ``doc/spec.rst`` (Hold request) gives the cost.
+     - bench run ``spill_cost``
+   * - 57
+     - The shift constraints held ``scan_en`` at 1 on the port. The constant
+       reached every clock gate's test enable, and the timer then disables
+       the gate's clock arc, so in ``shift`` about 95% of the tile's flops
+       and 92% of the top's had no clock and none of their checks was made.
+     - serious
+     - The constant goes on the SE pins of the edge-triggered registers,
+       found by query, and ``scan_en``'s paths into the gates' test enables
+       are timed at the shift clock (``constraints/icx_tile_shift.sdc``,
+       ``constraints/icx_shift.sdc``, from 5277b05).
+     - the placed tile's constraint check in CI, which holds ``shift`` to
+       full endpoint coverage; ``signoff`` in ``shift`` at both levels

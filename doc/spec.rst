@@ -206,8 +206,23 @@ The sequencer takes the largest request of the eight tiles. It inserts a hold
 cycle whenever that request exceeds the number of not-ready cycles that it
 issued within the last K decisions (holds, idle steps and stopped cycles all
 count). A stall of s cycles with the cluster ready afterwards therefore costs
-about s cycles of exchange. A request that is too large costs throughput
-only, never order or data.
+s cycles of exchange while the FIFO absorbs it, that is for s below
+``FIFO_DEPTH``. A request that is too large costs throughput only, never
+order or data.
+
+A stall that spills costs 17 - ``FIFO_DEPTH`` cycles more, 3 at a depth of
+14. Once the cluster is ready again, the first hold cycle reaches the
+receive register 13 cycles later (the registered ready and request, the
+loop delay K and the tile's own stages). Every arrival until then is
+written to the store, so the first refill read is issued in that cycle, and
+its word reaches the port register 5 cycles later. The port register and
+the FIFO carry the cluster for ``FIFO_DEPTH`` + 1 cycles, so from then until
+the refilled word arrives the exchange holds with nothing presented, and
+those hold cycles remove no word. Only hold cycles already on their way
+when the cluster is ready again would close this gap, and the tile cannot
+ask for them without stopping the exchange at every stall that spills,
+which the full-load workload rules out (``doc/design_review.rst``, entries
+8 and 56).
 
 Sequencer timing
 ----------------
@@ -299,7 +314,10 @@ every rising edge of ``aclk`` coincides with a rising edge of ``clk``.
 
 If the ``aclk`` side sees the core in reset before the acknowledge, it
 answers SLVERR, and the access had no effect. If it sees the acknowledge
-first, it gives the normal response. While the core is in reset it holds
+first, it gives the normal response. A microcode write is written to the
+SRAM at the second edge after the ``clk`` side takes it, and only if the core
+is still out of reset after the first, so a write that gets SLVERR never
+reaches the SRAM. While the core is in reset it holds
 ``AWREADY`` and ``ARREADY`` low. A handshake at the first ``aclk`` edge that
 sees the core in reset still completes, and that access gets SLVERR.
 

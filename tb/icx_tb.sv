@@ -276,6 +276,7 @@ module icx_tb;
   longint ready_low_run;
   longint ready_low_run_max;
   longint last_send_edge;
+  longint write_handshake_edge;
   int gap_limit;
   longint gap_edges[$];
   bit window_on;
@@ -304,6 +305,7 @@ module icx_tb;
     ready_low_run = 0;
     ready_low_run_max = 0;
     last_send_edge = -1000;
+    write_handshake_edge = -1;
     gap_limit = 0;
     window_on = 0;
     window_edges = 0;
@@ -341,6 +343,10 @@ module icx_tb;
       core_in_reset = 0;
       release_edge = e;
     end
+
+    // stamp the clk edge of the last write address or data handshake
+    if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready)) write_handshake_edge = e;
+
     tolerant = (e > reset_edge) && (e <= reset_edge + 2);
     quiet = (e >= reset_edge + 3) && (core_in_reset || e <= release_edge + 8);
     if (e == reset_edge + 3) model.flush();
@@ -1148,6 +1154,107 @@ module icx_tb;
     wait_status(32'h40, 32'h40, 200, "ALL_EMPTY");
   endtask
 
+  // Stall cost of one cluster, with and without spill
+  // A stall that spills costs the hold cycles that reach the tile before its first refilled word reaches the port,
+  // less the words that the port register and FIFO carry meanwhile. The first hold cycle reaches the tile
+  // HOLD_ARRIVAL cycles after the cluster is ready again, and a refilled word reaches the port REFILL_ARRIVAL
+  // cycles after its read.
+  localparam int HOLD_ARRIVAL = 13;
+  localparam int REFILL_ARRIVAL = 5;
+  localparam int SETTLE_CYCLES = 40;
+
+  function automatic int expected_stall_cost(input int length);
+    if (length < FIFO_DEPTH) return length;
+    return length + HOLD_ARRIVAL + REFILL_ARRIVAL - (FIFO_DEPTH + 1);
+  endfunction
+
+  // Stall one cluster for each length and count the exchange cycles lost
+  task automatic stall_cost_sweep(input string traffic, input int victim, output longint longest_cost);
+    int lengths[$];
+    longint edges_mark;
+    longint settle_mark;
+    longint ready_edge;
+    longint lost;
+    int delivered;
+    int expected;
+    string misses;
+
+    for (int length = 1; length < FIFO_DEPTH; length++) lengths.push_back(length);
+    lengths.push_back(FIFO_DEPTH);
+    lengths.push_back(FIFO_DEPTH + 1);
+    lengths.push_back(FIFO_DEPTH + 5);
+    lengths.push_back(40);
+    lengths.push_back(100);
+    report_progress($sformatf("%s, cluster %0d stalls", traffic, victim));
+
+    misses = "";
+    foreach (lengths[i]) begin
+      // start from a settled exchange
+      while (model.overdue(edge_count) != 0 || ready_low_run != 0) ticks(1);
+      ticks(SETTLE_CYCLES);
+
+      edges_mark = ready_low_edges;
+      stall_left[victim] = lengths[i];
+      ticks(lengths[i] + 1);
+      ready_edge = edge_count + 1;
+
+      // wait for the backlog, then for the last hold cycle
+      while (model.overdue(edge_count) != 0) begin
+        if (edge_count - ready_edge > 4 * lengths[i] + 200) begin
+          fail($sformatf("backlog of %0d words left %0d cycles after a %0d-cycle stall of cluster %0d",
+                         model.overdue(edge_count), edge_count - ready_edge, lengths[i], victim));
+        end
+        ticks(1);
+      end
+      delivered = int'(edge_count - ready_edge);
+      do begin
+        settle_mark = ready_low_edges;
+        ticks(SETTLE_CYCLES);
+      end while (ready_low_edges != settle_mark);
+
+      lost = ready_low_edges - edges_mark;
+      expected = expected_stall_cost(lengths[i]);
+      $display("[%0d] %s: %s, stall of cluster %0d for %0d cycles: %0d exchange cycles lost (rule %0d), backlog delivered %0d cycles after",
+               edge_count, test_name, traffic, victim, lengths[i], lost, expected, delivered);
+      if (lost != expected) misses = {misses, $sformatf(" %0d (%0d, expected %0d)", lengths[i], lost, expected)};
+      longest_cost = lost;
+    end
+    if (misses != "") fail($sformatf("stalls of cluster %0d under %s that cost other than the rule:%s", victim, traffic, misses));
+  endtask
+
+  task automatic run_spill_cost();
+    logic [31:0] steps[$];
+    string traffic;
+    longint cost;
+    int victim;
+
+    reset_all();
+    victim = $urandom_range(TILES - 1, 0);
+    for (int phase = 0; phase < 2; phase++) begin
+      // broadcasts from every other cluster, then random permutations with another victim
+      steps.delete();
+      if (phase == 0) begin
+        traffic = "broadcast";
+        for (int source = 0; source < TILES; source++) begin
+          if (source != victim) steps.push_back(bcast_step(source));
+        end
+      end
+      else begin
+        traffic = "random permutation";
+        victim = (victim + $urandom_range(TILES - 1, 1)) % TILES;
+        for (int i = 0; i < 32; i++) steps.push_back(random_perm_step());
+      end
+      load_program(steps, 64 * phase, 0);
+      stream_all();
+      start_program();
+      ticks(30);
+
+      stall_cost_sweep(traffic, victim, cost);
+      if (phase == 0) $display("FIGURE spill_stall_cost_cycles %0d", cost);
+      stop_and_drain();
+    end
+  endtask
+
   // One access, possibly cut by a reset; returns what the port answered
   task automatic access_for_reset(input int kind, input logic [31:0] word, output bit done,
                                   output logic [1:0] resp, output logic [31:0] data);
@@ -1445,6 +1552,158 @@ module icx_tb;
     if (axi && !core) begin
       pending_response_core_reset(1, 12'h100);
       pending_response_core_reset(0, REG_ID);
+    end
+  endtask
+
+  // Offsets of the first low rst_n sample from the clk-side accept
+  localparam int CROSSING_FIRST = -4;
+  localparam int CROSSING_LAST = 8;
+
+  function automatic string signed_text(input int value);
+    if (value < 0) return $sformatf("-%0d", -value);
+    return $sformatf("+%0d", value);
+  endfunction
+
+  // Write a word and return the clk edges from an aclk-aligned start to its handshake
+  task automatic timed_write(input logic [11:0] addr, input logic [31:0] word, output int lead);
+    logic [1:0] resp;
+    bit done;
+    longint start;
+    aclk_tick();
+    start = edge_count;
+    axi_write(addr, word, 4'hF, resp, done);
+    if (!done || resp != RESP_OKAY) fail($sformatf("write of %h to 0x%03h before the reset: %s", word, addr, resp_name(resp)));
+    lead = int'(write_handshake_edge - start);
+  endtask
+
+  // Write the old word, then the new one with rst_n first sampled low at accept + offset
+  // The clk side can see the request from the first clk edge after the AW and W handshake, which is the accept
+  // edge here. An offset before the write's own start is reached by starting the write later, by whole aclk
+  // cycles.
+  task automatic write_across_reset(input logic [11:0] addr, input logic [31:0] old_word, input logic [31:0] new_word,
+                                    input int offset, output logic [1:0] resp, output longint reset_at,
+                                    output longint handshake_at);
+    bit done;
+    int lead;
+    int write_delay;
+    int reset_delay;
+    longint start;
+    longint planned;
+
+    timed_write(addr, old_word, lead);
+    ticks(4);
+    write_delay = 0;
+    reset_delay = lead + offset - 1;
+    if (reset_delay < 0) begin
+      write_delay = (1 - reset_delay) / 2 * 2;
+      reset_delay += write_delay;
+    end
+    aclk_tick();
+    start = edge_count;
+    planned = start + write_delay + lead + 1 + offset;
+
+    fork
+      begin
+        ticks(write_delay);
+        axi_write(addr, new_word, 4'hF, resp, done);
+      end
+      begin
+        ticks(reset_delay);
+        core_reset_left = 16;
+      end
+    join
+
+    // let rst_n reach the unit when the write ended first
+    ticks(2);
+    reset_at = reset_edge;
+    handshake_at = write_handshake_edge;
+    if (reset_at != planned) fail($sformatf("rst_n first sampled low at edge %0d, planned for %0d", reset_at, planned));
+    if (!done) fail($sformatf("write to 0x%03h cut by rst_n got no response", addr));
+    if (resp != RESP_OKAY && resp != RESP_SLVERR) fail($sformatf("write to 0x%03h cut by rst_n answered %s", addr, resp_name(resp)));
+
+    // exactly one response
+    repeat (4) begin
+      aclk_tick();
+      if (s_axi_bvalid) fail($sformatf("second response to the write of 0x%03h across rst_n", addr));
+    end
+
+    while (core_reset_left > 0) ticks(1);
+    wait_first_access_cycle();
+    model.reset_registers();
+
+    // a write held off until after the reset sets UCODE_LOADED again
+    reg_check(REG_STATUS, STATUS_RESET, ~(32'h1 << STATUS_UCODE_LOADED));
+  endtask
+
+  // Microcode and register writes against rst_n at every edge around the accept
+  task automatic run_reset_ucode();
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint reset_at;
+    longint handshake_at;
+    logic [11:0] addr;
+    string target;
+    int okay_count;
+    int refused_count;
+
+    reset_all();
+    quiet_clusters();
+    srf_mode = 0;
+    report_progress("sequencer stopped, BIST idle");
+
+    // a microcode word, then PROG_START, which rst_n clears either way
+    for (int kind = 0; kind < 2; kind++) begin
+      okay_count = 0;
+      refused_count = 0;
+      for (int offset = CROSSING_FIRST; offset <= CROSSING_LAST; offset++) begin
+        if (kind == 0) begin
+          int index;
+          index = $urandom_range(UCODE_DEPTH - 1, 0);
+          addr = REG_UCODE_BASE + 12'(index * 4);
+          target = $sformatf("UCODE[%0d]", index);
+          old_word = {6'h0, 26'($urandom())};
+          do new_word = {6'h0, 26'($urandom())}; while (new_word == old_word);
+        end
+        else begin
+          addr = REG_PROG_START;
+          target = "PROG_START";
+          old_word = 32'($urandom_range(255, 1));
+          do new_word = 32'($urandom_range(255, 1)); while (new_word == old_word);
+        end
+
+        write_across_reset(addr, old_word, new_word, offset, resp, reset_at, handshake_at);
+        reg_read(addr, data);
+        $display("[%0d] %s: %s write, rst_n low at accept %s (edges %0d to %0d, handshake at %0d): %s, reads %h (old %h, new %h)",
+                 edge_count, test_name, target, signed_text(offset), reset_at, release_edge - 1, handshake_at,
+                 resp_name(resp), data, old_word, new_word);
+        if (resp == RESP_OKAY) okay_count++;
+        else refused_count++;
+
+        // judge the word by the response
+        // rst_n clears PROG_START, so only a write held off until the unit has left reset keeps its word.
+        if (kind == 1) begin
+          logic [31:0] expected;
+          expected = (resp == RESP_OKAY && handshake_at > release_edge) ? new_word : 32'h0;
+          if (data != expected) begin
+            fail($sformatf("PROG_START write answered %s with rst_n low at accept %s, reads %h, expected %h",
+                           resp_name(resp), signed_text(offset), data, expected));
+          end
+        end
+        if (kind == 0 && resp == RESP_OKAY && data != new_word) begin
+          fail($sformatf("%s write answered OKAY with rst_n low at accept %s, word reads %h, expected the new %h",
+                         target, signed_text(offset), data, new_word));
+        end
+        if (kind == 0 && resp == RESP_SLVERR && data != old_word) begin
+          fail($sformatf("%s write answered SLVERR with rst_n low at accept %s, word reads %h, expected the old %h",
+                         target, signed_text(offset), data, old_word));
+        end
+      end
+      if (okay_count == 0 || refused_count == 0) begin
+        fail($sformatf("writes across rst_n: %0d OKAY, %0d SLVERR; the sweep missed the crossing", okay_count,
+                       refused_count));
+      end
     end
   endtask
 
@@ -1982,33 +2241,54 @@ module icx_tb;
     reg_check(REG_STATUS, STATUS_RESET);
   endtask
 
-  // Pick the test and finish
-  initial begin
-    int seed;
-    model = new();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    $display("icx_tb: test %s, clk period %0.4f ns", test_name, period_ns);
-    case (test_name)
+  // Run one test by name
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "idle": run_idle();
       "partial": run_partial();
       "patterns": run_patterns();
       "stalls": run_stalls();
       "spill": run_spill();
+      "spill_cost": run_spill_cost();
       "reset_core": run_resets(1, 0);
       "reset_axi": run_resets(0, 1);
       "reset_both": run_resets(1, 1);
+      "reset_ucode": run_reset_ucode();
       "regs": run_regs();
       "bist": begin
         edge_limit = 80000;
         run_bist();
       end
       "srf": run_srf();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    if (model.pending() != 0) fail($sformatf("%0d words never delivered", model.pending()));
-    report_progress("done");
+  endtask
+
+  // Pick the tests and finish
+  // +test takes one name or several separated by commas, run in order in one simulation, each from its own reset.
+  initial begin
+    int seed;
+    string test_list;
+    string tests[$];
+    int first;
+    model = new();
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      $display("icx_tb: test %s, clk period %0.4f ns", test_name, period_ns);
+      run_test(test_name);
+      if (model.pending() != 0) fail($sformatf("%0d words never delivered", model.pending()));
+      report_progress("done");
+    end
     $display("BENCH PASS");
     $finish(0);
   end
