@@ -399,6 +399,36 @@ does not give the figure.
      - 0 after 18 passes (drc passes)
      - 188,543 die, 8,773.8 cells
      - top-eco-3ef14c6
+   * - ``bench-8716c33``
+     - top and tile
+     - RTL bench with ``reset_ucode`` and ``spill_cost`` (fails on 741fb33 at the accept edge)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-8716c33
+   * - ``shift-constraints-5277b05``
+     - tile and top
+     - placed, shift constraints with every register clocked (SI timed on 4,046 of 4,046 and 3,965 of 3,965, against 105 and 224)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - shift-constraints-5277b05
+   * - ``signoff-tile-8716c33``
+     - tile
+     - rebuilt from an empty folder, routed, ECO, whole sign-off run (PASS)
+     - +4.6
+     - 0
+     - +2.1
+     - 0
+     - 0 (drc passes)
+     - 3,259.7 cells
+     - signoff-tile-8716c33
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.
