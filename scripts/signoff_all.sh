@@ -48,16 +48,6 @@ step tile-eco make tile-eco TILE_SIGNOFF=build/flow/icx_tile/extraction || { ech
 step signoff-tile make signoff-tile
 verdict signoff-tile
 step top make top || { echo "signoff_all: stopped"; exit 1; }
-
-# With TOP_VARIANT=eco the top's ECO runs too, on parasitics read the same way
-if [ "${TOP_VARIANT:-base}" = eco ]; then
-  extraction=build/flow/icx/extraction/parasitics
-  mkdir -p $extraction
-  for corner in SS FF; do
-    ln -sfn "$root/build/flow/icx/results/asap7/icx/base/6_final.spef" $extraction/$corner.spef
-  done
-  step top-eco make top-eco TOP_SIGNOFF=build/flow/icx/extraction || { echo "signoff_all: stopped"; exit 1; }
-fi
 step signoff-top make signoff-top
 verdict signoff-top
 step own-checks make own-checks

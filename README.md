@@ -133,7 +133,7 @@ cores. You can name the sets with `CI_FLOW_CPUS`, `CI_FUNCTION_CPUS` and
 | `make tile-abstract` | the routed tile's LEF and one Liberty view per corner, each in a session of its own |
 | `make signoff-tile`, `make signoff-top` | a full `signoff run` of each level |
 | `make own-checks` | the project's own checks below, on the built levels |
-| `make signoff` | both levels from a clean checkout to GDS, both sign-off runs, then the own checks; with `TOP_VARIANT=eco` the top's ECO too |
+| `make signoff` | both levels from a clean checkout to GDS (the tile with its ECO), both sign-off runs, then the own checks |
 | `make bump-sources` | regenerates the top's bump feed points in `signoff/icx.sources.toml` |
 | `make top-eco` | a scripted ECO on the routed top (clock balance against the tiles' registers and clock-pin moves, slew, capacitance and long-wire repair, setup and hold repair on the sign-off parasitics) to its final report and GDS |
 | `make top-eco-layers` | a routing-only ECO on the routed top (variant `layers`): every net on a setup path within 20 ps at SS, on a pin over the slew limit, or of the reset distribution that runs more than 20 um on M2 and M3 is routed again on M4 to M7, unless that leaves a load's hold slack under 15 ps; no cell changes |
