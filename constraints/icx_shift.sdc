@@ -33,8 +33,11 @@ foreach sram {fakeram_256x128 fakeram7_256x32} {
 # test enables are timed at the shift clock instead. The tile views have no
 # check at their scan_en pin, so the tiles' own budget for it is not held
 # here.
+# A netlist from before scan insertion has no SE pin to hold.
 set scan_flop_enables [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-set_case_analysis 1 $scan_flop_enables
+if {[llength $scan_flop_enables] > 0} {
+  set_case_analysis 1 $scan_flop_enables
+}
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads

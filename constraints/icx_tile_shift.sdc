@@ -20,8 +20,11 @@ set_timing_derate -late 1.05 -net_delay
 # on a clock gate's test enable disables the gate's clock arc in the timer and
 # leaves every register behind the gate without a clock. The port's paths
 # into the gates' test enables are timed at the shift clock instead.
+# A netlist from before scan insertion has no SE pin to hold.
 set scan_flop_enables [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
-set_case_analysis 1 $scan_flop_enables
+if {[llength $scan_flop_enables] > 0} {
+  set_case_analysis 1 $scan_flop_enables
+}
 set_case_analysis 1 [get_ports scan_mode]
 
 # Boundary
