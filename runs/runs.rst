@@ -419,7 +419,7 @@ does not give the figure.
      - 
      - 
      - shift-constraints-5277b05
-   * - ``signoff-tile-8716c33``
+   * - ``signoff-tile-3d3f93b``
      - tile
      - rebuilt from an empty folder, routed, ECO, whole sign-off run (PASS)
      - +4.6
@@ -428,7 +428,7 @@ does not give the figure.
      - 0
      - 0 (drc passes)
      - 3,259.7 cells
-     - signoff-tile-8716c33
+     - signoff-tile-3d3f93b
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.

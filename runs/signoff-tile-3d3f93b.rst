@@ -1,4 +1,4 @@
-Tile rebuilt and signed off, 8716c33
+Tile rebuilt and signed off, 3d3f93b
 ====================================
 
 The tile was built from an empty build folder with the tile flow of 741fb33
@@ -11,9 +11,12 @@ tile build. The ECO read the same figures as in ``signoff-tile-842faf1``::
    [INFO FLW-0704] eco: u_srf_rd.u_gate.u_cell is ICGx1_ASAP7_75t_SL, enable setup 15.0 ps
    [INFO FLW-0705] eco: 101 hold buffers at scan inputs under 4 ps at FF
 
-Whole run at 8716c33, with the shift constraints of 5277b05 and the tests
-``reset_ucode`` and ``spill_cost`` (``signoff run signoff/icx_tile.toml -j 4
---record``, 31 minutes on 4 cores, ``build/signoff/icx_tile``)::
+Whole run at 3d3f93b, with the shift constraints that clock every register
+and the tests ``reset_ucode`` and ``spill_cost`` (``signoff run
+signoff/icx_tile.toml -j 4 --record``, 31 minutes on 4 cores,
+``build/signoff/icx_tile``). A first whole run at 8716c33, before the shift
+constraints' guard for netlists without scan flops, gave the same verdict
+and figures::
 
    SIGNOFF PASS icx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 

@@ -17,8 +17,8 @@ The routed top at RTL 967742c (build `top-route-967742c`, `build/flow/icx`),
 drawn with its fill cells.
 
 The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
-after its scripted ECO, rebuilt from an empty build folder at 8716c33 and
-timed in `shift` with every register clocked (`signoff-tile-8716c33`, 27
+after its scripted ECO, rebuilt from an empty build folder at 3d3f93b and
+timed in `shift` with every register clocked (`signoff-tile-3d3f93b`, 27
 passed). The top is not signed off. Its last whole run,
 `signoff-top-7a16917` (RTL 2145acf), fails on clocks and is open on slack
 and electrical. The top of HEAD's RTL (967742c: a control gate for each
@@ -39,9 +39,9 @@ after it, for the worst setup path of `signoff-top-a6801ce`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 813.8 ps, met | met, +4.6 ps; SIGNOFF PASS after the routed-tile ECO | `signoff-tile-8716c33` |
-| Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-8716c33` |
-| Scan shift timing, tile | `shift` closed with full scan and clock gating | met at every corner with all 4,046 registers clocked (scan inputs timed on 105 of them before 5277b05) | `signoff-tile-8716c33`, `shift-constraints-5277b05` |
+| Core clock at SS, tile | 813.8 ps, met | met, +4.6 ps; SIGNOFF PASS after the routed-tile ECO | `signoff-tile-3d3f93b` |
+| Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-3d3f93b` |
+| Scan shift timing, tile | `shift` closed with full scan and clock gating | met at every corner with all 4,046 registers clocked (scan inputs timed on 105 of them before 5277b05) | `signoff-tile-3d3f93b`, `shift-constraints-5277b05` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +9.4 ps at SS from the tile views, in the 109.89 um strip | `top-route-fee504d` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
 | Core clock at SS, top | 813.8 ps, met | RTL 967742c: -34.3 ps on 30 endpoints (0.30 ns in all), the reset entry register's run up to the band; no control copy misses; met at TT (open). Last whole run (RTL 2145acf): -202.4 ps on 174 endpoints, reset entry register to tile 0's `rst_n` and the control copies (`signoff-top-7a16917`; flat timing -190.4 ps) | `top-route-967742c` (partial run `build/signoff/icx_h3_timing`), `signoff-top-7a16917` |
@@ -54,7 +54,7 @@ after it, for the worst setup path of `signoff-top-a6801ce`.
 | SRF lane | exactly one register per tile | asserted in every bench run, and traced in the netlist by `check_targets.sh` | `signoff-tile-b086ae4` |
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
-| Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.289% (VSS) | `signoff-tile-8716c33` |
+| Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.289% (VSS) | `signoff-tile-3d3f93b` |
 | Static drop, top | 2.0% at full load | 1.50% VDD, 1.76% VSS | `signoff-top-7a16917` |
 | Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.110% VDD at `u_tile2`, 1.973% VSS at `u_tile7`; top alone 1.754% and 2.083% against its 2.5% share | `make own-checks` on the 7a16917 top (`runs/img/ir_top_*_7a16917.png`) |
 | Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the 7a16917 top and the tile of `top-route-a1b4cd3` |
