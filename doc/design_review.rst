@@ -621,10 +621,13 @@ that run does not exist yet.
        kind.
      - serious
      - Global routing gives the repeater nets the clock layer range, M4 to
-       M7 (``flow/top/upper_layers.tcl``, from 44f737d; no build yet). On
-       a routed top, ``make top-eco-layers`` routes every such net on a
-       failing path or pin again on M4 to M7 with no cell change.
-     - ``runs/top-eco-layers.rst`` (the ECO on ``top-route-967742c``)
+       M7 (``flow/top/upper_layers.tcl``, from 44f737d). In
+       ``top-route-254a3a1`` the run up to the band takes 52 ps a stage,
+       and the reset entry register's paths are no longer the worst; they
+       still miss by up to 35.2 ps through the register file's access
+       decode.
+     - ``runs/top-route-254a3a1.rst``; ``runs/top-eco-layers.rst`` (the
+       routing-only ECO on ``top-route-967742c``)
    * - 55
      - A microcode write accepted at the ``clk`` edge that first samples
        ``rst_n`` low was written to the SRAM at the next edge and

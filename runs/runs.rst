@@ -429,6 +429,16 @@ does not give the figure.
      - 0 (drc passes)
      - 3,259.7 cells
      - signoff-tile-3d3f93b
+   * - ``top-route-254a3a1``
+     - top
+     - rebuilt from an empty folder, routed, whole sign-off run (``signoff-top-c5145ab``, FAIL: clocks (port skew, no pending row yet); slack and electrical open)
+     - -67.0 (global route, flow's view), -55.4 (sign-off, SS)
+     - -4,030 (global route), -620.9 (sign-off, SS)
+     - -36.0 (sign-off, FF)
+     - 0
+     - 0 after 5 passes (drc passes)
+     - 
+     - top-route-254a3a1
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.

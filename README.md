@@ -11,29 +11,30 @@ also passes its cluster's SRF lane, 256 bits each way, through one register.
 The top holds the spine, the sequencer, the spill SRAMs, a March C- BIST
 controller and an AXI4-Lite register port.
 
-![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_967742c.png)
+![Top after routing: tiles along the south, the spine strip above them with its repeaters, spill SRAMs at the north edge](runs/img/icx_final_254a3a1.png)
 
-The routed top at RTL 967742c (build `top-route-967742c`, `build/flow/icx`),
+The routed top at RTL e33c08d (build `top-route-254a3a1`, `build/flow/icx`),
 drawn with its fill cells.
 
 The tile is signed off: `signoff` gives SIGNOFF PASS on the routed tile
 after its scripted ECO, rebuilt from an empty build folder at 3d3f93b and
 timed in `shift` with every register clocked (`signoff-tile-3d3f93b`, 27
-passed). The top is not signed off. Its last whole run,
-`signoff-top-7a16917` (RTL 2145acf), fails on clocks and is open on slack
-and electrical. The top of HEAD's RTL (967742c: a control gate for each
-tile, design review 41) is routed (`top-route-967742c`) and timed in
-sign-off by a partial run (parasitics, corners, slack, clocks,
-electrical; `build/signoff/icx_h3_timing`): setup -34.3 ps at SS on 30
-endpoints (was -202.4 ps on 174), met at TT; hold -11.7, -13.3 and
--29.4 ps at SS, TT and FF (3,295 endpoints at FF, mostly input ports into
-the tiles); output setup -55.7 ps; 11 slow transitions on inbound spine
-tile pins; and every clock check met, port skew included. Every miss is a
-row of `signoff/pending`. The worst setup paths run on M2 and M3 (design
-review 54): `make top-eco-layers` routes such nets again on M4 to M7
-(`runs/top-eco-layers.rst`). RTL freeze is at 2145acf; the per-tile
-control gates and their reset term (c247900, 967742c) are the one change
-after it, for the worst setup path of `signoff-top-a6801ce`.
+passed). The top is not signed off. Its whole run on the layout of this
+RTL, `signoff-top-c5145ab` (build `top-route-254a3a1`, both levels laid out
+again from empty build folders), gives SIGNOFF FAIL on one new miss, the
+port skew of the reset entry register (44.9 ps at SS against 40.7 ps),
+which `signoff/pending` now lists with the rest: setup -55.4 ps at SS on 84
+endpoints (the stage copies at the decision to tile 0's control copies),
+hold -22.9, -21.1 and -36.0 ps at SS, TT and FF (3,031 endpoints at FF,
+mostly input ports into the tiles), output setup -36.0 ps on 60 SRF write
+outputs, and 13 slow transitions on inbound spine tile pins. Every other
+group passes, `shift` now with every register clocked. The reset repeater
+nets run on M4 to M7 from this build on (design review 54), and the reset
+entry register's path up to the band, the worst of `top-route-967742c`, is
+no longer the worst. RTL freeze is at 2145acf. The changes after it are
+the per-tile control gates and their reset term (c247900, 967742c), for the
+worst setup path of `signoff-top-a6801ce`, and the microcode write that a
+core reset overtakes (e33c08d, design review 55).
 
 ## Targets and results
 
@@ -42,12 +43,13 @@ after it, for the worst setup path of `signoff-top-a6801ce`.
 | Core clock at SS, tile | 813.8 ps, met | met, +4.6 ps; SIGNOFF PASS after the routed-tile ECO | `signoff-tile-3d3f93b` |
 | Hold, tile | met at every corner | met, +2.1 ps at FF | `signoff-tile-3d3f93b` |
 | Scan shift timing, tile | `shift` closed with full scan and clock gating | met at every corner with all 4,046 registers clocked (scan inputs timed on 105 of them before 5277b05) | `signoff-tile-3d3f93b`, `shift-constraints-5277b05` |
+| Scan shift timing, top | `shift` closed with full scan and clock gating | every register clocked (3,965 scan inputs timed, 224 before 5277b05); setup met, least +1.51 ns from `scan_en` to a gate's test enable; hold misses on the same paths as in `func` (open) | `signoff-top-c5145ab`, `shift-constraints-5277b05` |
 | Spine, placed top | two cycles through the centre register | outbound least slack +266.5 ps, inbound +9.4 ps at SS from the tile views, in the 109.89 um strip | `top-route-fee504d` |
 | Placed timing at SS | within about 5% of the period at each level | top -2.11 ps (TNS -13.0 ps) with setup repair at placement; tile within the bound since `tile-place-7aea36b` | `top-route-66c11f9` |
-| Core clock at SS, top | 813.8 ps, met | RTL 967742c: -34.3 ps on 30 endpoints (0.30 ns in all), the reset entry register's run up to the band; no control copy misses; met at TT (open). Last whole run (RTL 2145acf): -202.4 ps on 174 endpoints, reset entry register to tile 0's `rst_n` and the control copies (`signoff-top-7a16917`; flat timing -190.4 ps) | `top-route-967742c` (partial run `build/signoff/icx_h3_timing`), `signoff-top-7a16917` |
-| Hold, top | met at every corner | RTL 967742c: -11.7 ps at SS on 5 endpoints, -13.3 ps at TT on 220, -29.4 ps at FF on 3,295 (52.38 ns in all): scan paths from a spill slice into the register port and the sequencer, and at FF input ports into the tiles (open); before: -50.5, -46.9 and -44.7 ps on 11, 32 and 2,480 (`signoff-top-7a16917`) | `top-route-967742c` (partial run) |
-| Spine routed length at global route | every segment within 10% of its placed estimate | 244 of 13,031 nets over 10%, worst ratio 3.03; 8 extra iterations, no overflow (open). 19.2% of the spine's guide length on M2 and M3 (66.5% with the stock adjustment, 34 nets over 10%, `top-route-9a3347e`) | `top-route-7a16917` |
-| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | RTL 967742c: every clock check met at every corner, port skew included; before: 41.3 ps at TT on `u_reset.entry_q` (`signoff-top-7a16917`) | `top-route-967742c` (partial run) |
+| Core clock at SS, top | 813.8 ps, met | -55.4 ps on 84 endpoints (0.62 ns in all): the stage copies at the decision to tile 0's control copies over about 430 um, launched 95 ps after the capture; also SRF read inputs into the tiles (-20.3 ps), the reset entry register through the access decode to the register file's gates (-35.2 ps) and the spine centre (-16.4 ps) (open). Before: -34.3 ps on 30 (`top-route-967742c`, partial run), -202.4 ps on 174 (`signoff-top-7a16917`) | `signoff-top-c5145ab` |
+| Hold, top | met at every corner | -22.9 ps at SS on 6 endpoints, -21.1 ps at TT on 188, -36.0 ps at FF on 3,031 (48.74 ns in all): scan paths from spill slices into the sequencer and BIST, and at FF input ports into the tiles and the register port's held request (open); the same in `shift`. Before: -11.7, -13.3 and -29.4 ps (`top-route-967742c`, partial run) | `signoff-top-c5145ab` |
+| Spine routed length at global route | every segment within 10% of its placed estimate | 212 of 13,031 nets over 10%, worst ratio 2.63; no overflow (open). 18.4% of the spine's guide length on M1 to M3 (66.5% with the stock adjustment, `top-route-9a3347e`) | `top-route-254a3a1` |
+| Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew 44.9 ps at SS, 47.2 ps at TT and 47.1 ps at FF on `u_reset.entry_q`, 1 of 7 port registers (open); clock slew met. Before: met (`top-route-967742c`, partial run), 41.3 ps at TT (`signoff-top-7a16917`) | `signoff-top-c5145ab` |
 | Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles, at any FIFO depth | s for s = 1 to 13; s + 3 for a stall that spills (s = 14 to 100), 17 - `FIFO_DEPTH` in general, so depth changes the cost (open, design review 56) | `bench-8716c33` |
@@ -55,13 +57,13 @@ after it, for the worst setup path of `signoff-top-a6801ce`.
 | Tile size | planned 20,000 cells, FIFO 8 to 14 | 12,763 cells synthesized at FIFO 14 (plan corrected) | `signoff-tile-b086ae4` |
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.289% (VSS) | `signoff-tile-3d3f93b` |
-| Static drop, top | 2.0% at full load | 1.50% VDD, 1.76% VSS | `signoff-top-7a16917` |
+| Static drop, top | 2.0% at full load | 1.50% VDD, 1.65% VSS | `signoff-top-c5145ab` |
 | Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.110% VDD at `u_tile2`, 1.973% VSS at `u_tile7`; top alone 1.754% and 2.083% against its 2.5% share | `make own-checks` on the 7a16917 top (`runs/img/ir_top_*_7a16917.png`) |
-| Flops behind clock gates | at least 92% | tile 94.91%; top 92.08% of its own 3,938 flops, 94.60% with the tile copies | `make own-checks` on the 7a16917 top and the tile of `top-route-a1b4cd3` |
-| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.75% with the tile copies | as above |
+| Flops behind clock gates | at least 92% | tile 94.91%; top 92.11% of its own 3,965 flops, 94.60% with the tile copies | own checks on `top-route-254a3a1` and the tile of `signoff-tile-3d3f93b` (`build/own_checks/metrics-*.log`) |
+| SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.76% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
 | Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | as above |
-| Idle and partial-load power | at most 15% and 40% of full load | 7.2% and 29.2% of 239.15 mW of standard cells, each tile copy with its own activity | `make own-checks` on the 7a16917 top (`build/own_checks/power-ratio.log`) |
+| Idle and partial-load power | at most 15% and 40% of full load | 7.2% and 29.4% of 239.65 mW of standard cells, each tile copy with its own activity | own checks on `top-route-254a3a1` (`build/own_checks/power-ratio.log`) |
 | Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
 
@@ -139,6 +141,14 @@ cores. You can name the sets with `CI_FLOW_CPUS`, `CI_FUNCTION_CPUS` and
 | `make top-eco-layers` | a routing-only ECO on the routed top (variant `layers`): every net on a setup path within 20 ps at SS, on a pin over the slew limit, or of the reset distribution that runs more than 20 um on M2 and M3 is routed again on M4 to M7, unless that leaves a load's hold slack under 15 ps; no cell changes |
 | `make handoff`, `make handoff-compare` | the hand-off views of both levels with a manifest, and the tile's Liberty against flat timing per interface |
 
+The build runs the tile's ECO only. The two top ECOs stay in the tree as
+make targets outside the build and CI, and the top of `top-route-254a3a1`
+uses neither. `make top-eco` last ran at 3ef14c6, on the routed top of
+c3d7294 (`runs/top-eco-3ef14c6.rst`). `make top-eco-layers` belongs to
+c08ac99 and the routed top of 967742c, where its detailed routing did not
+finish (`runs/top-eco-layers.rst`). Check out that commit to run either on
+its own build.
+
 The project's own checks cover targets that `signoff` does not measure. Each
 one is seen to fail on a planted fault (run records and the scripts' own
 `--plant` options).
@@ -167,75 +177,46 @@ Make `build/` a link to a folder outside the checkout (for example under
 
 ## Open items
 
-Every `signoff` miss is a row of `signoff/pending` with its figure and cause
-(top rows from the partial run of `top-route-967742c`; the items below
-that name `signoff-top-7a16917` describe that run). In short:
+Every `signoff` miss is a row of `signoff/pending` with its figure and cause,
+from `signoff-top-c5145ab` on `top-route-254a3a1`. In short:
 
-- The balance pass times the clock trunk with the extracted trunk's
-  figures (`flow/top/set_rc.tcl`), so the tile pins come where it sets them
-  within about 25 ps, but the local trees at the root still come 35 to
-  73 ps late routed: slice 3's registers are clocked early against the
-  sequencer's control group, which is the hold miss from the slices into
-  the sequencer (-50.5 ps at SS). The port budgets count from the top
-  registers' mean arrival, so at FF 2,480 endpoints, mostly input ports
-  into the tiles, miss hold by up to 31.3 ps, and the SRF write outputs
-  miss setup by up to 54.3 ps. The control group's 31 ps sits in one
-  stage: its chain's first buffer hangs on the multi-branch net of the
-  trunk's middle buffer. A tap buffer at the trunk node for each local
-  group is the next step; the global route's parasitics put every clock
-  pin 60 to 110 ps late and are no basis for a balance (design review 45).
-  The option `ICX_CLOCK_BRANCH_TAPS`, a branch buffer per local tree, cost
-  the SRF read ports 22 ps after the tree and is off by default.
-- The core reset's entry register drives the tiles' `rst_n` and the
-  sequencer's loads through BUFx12f repeaters one tile pitch apart, whose
-  hops the router laid on M2 and M3 (110 um on M2 under the tiles: 96 to
-  143 ps a stage at SS, design review 54). It was the worst setup path of
-  `signoff-top-7a16917` (-202.4 ps to tile 0's `rst_n`); at RTL 967742c
-  the run up to the band is (-34.3 ps). Global routing now gives these
-  nets the clock layers (from 44f737d, not yet in a build), and
-  `make top-eco-layers` routes them and the other long M2/M3 nets of
-  failing paths again on a routed top (`runs/top-eco-layers.rst`).
-- With M2 and M3 reduced by 0.75 in the spine strip outside the centre's
-  columns (`ICX_STRIP_LOW_ADJUSTMENT`, the default from 7a16917), the
-  spine keeps 19.2% of its guide length on M2 and M3 (66.5% before), and
-  the slow inbound spine pins fell from 48 to 17 (worst 0.387 ns, design
-  review 53). Global routing detours 244 spine nets by more than 10%
-  (worst ratio 3.03) at the strip's lowest rows, where every trunk drops
-  to the tiles' north pins. The check stops the flow by default, and the
+- The stage copies of the step at the decision drive each tile's control
+  copies over about 430 um through eight repeaters (0.74 ns at SS), and the
+  control clock group launches them 95 ps after tile 0's hold group
+  captures: -55.4 ps to tile 0's `ctl_step_src[2]`. The SRF read inputs
+  into the tiles (-20.3 ps), the SRF write outputs (-36.0 ps) and the
+  register file's gates behind the reset entry register and the access
+  decode (-35.2 ps) are the other setup classes.
+- The reset entry register comes 45 ps after the mean of the port
+  registers on the core clock (40.7 ps allowed): it hangs on tile 4's local
+  group behind the balance pass's BUFx4 chain, which the routed wires make
+  later than the balance read it (design review 45 covers the root-group
+  stage).
+- At FF, 3,031 endpoints miss hold by up to 36.0 ps, mostly input ports
+  into the tiles (SRF write data, cluster send data, `scan_in`), whose
+  budgets count from the top registers' mean arrival with no hold margin in
+  the flow; at SS and TT, scan paths from spill slices into the sequencer.
+- Global routing detours 212 spine nets by more than 10% (worst ratio
+  2.63), and 13 inbound spine tile pins miss slew at SS (worst 0.400 ns,
+  design review 53). The spine check stops the flow by default, and the
   routed builds ran with `ICX_SPINE_ROUTE_STOP=0`.
-- The sequencer's reset reaches `stage_en_q[0]` to `[2]` through a gate
-  that the placer left in the band (-85.5 ps in `signoff-top-a6801ce`;
-  its slack in `signoff-top-7a16917` was not read).
-- The per-tile control output registers of RTL 2145acf stand behind the
-  sequencer's one control gate, about 430 um from the end tiles: -177.5 ps
-  in `signoff-top-7a16917` (design review 41). From c247900 each tile's
-  copy has a gate of its own and the flow holds the copies by their
-  tiles; from 967742c those registers reset from each tile's registered
-  reset term. Routed (`top-route-967742c`, 2 h 13 min of detailed routing
-  on 8 threads, 0 violations after 4 passes), no control path misses in
-  sign-off's timing. Its whole sign-off run has not been made.
-- The routing-only ECO (`make top-eco-layers`) chose 743 nets on the
-  routed top of 967742c (the reset repeater nets, the SRF write outputs
-  and read inputs, 12 spine segments) and routed them globally with 1.6 mm
-  left on M2 and M3 of 47.1 mm; its detailed routing (first pass 1 h on 7
-  threads, 39.8 GB) stopped in its third pass with DRT-1231 at 1,811
-  violations, before the recovery could read the pin (fixed), so it has
-  no sign-off figure (`runs/top-eco-layers.rst`).
-- The scripted ECO on the routed top (`make top-eco`) was last run on the
-  c3d7294 top, where detailed routing detoured the nets that cross the
-  spine strip (`signoff-top-11a041f`). It has not been run on the 42%
-  strip.
+- A stall that spills costs 17 - `FIFO_DEPTH` cycles more than its length
+  (3 at 14), so the FIFO depth changes the cost of such stalls, not only
+  how often they spill (design review 56). Holding the exchange while the
+  store holds words would close the gap but stop the exchange at every
+  stall that spills, which the full-load workload rules out.
+- In the top's `shift` mode the tile views carry no check at `scan_en`, so
+  the path from the port to the tiles' `scan_en` is not held to the tile's
+  own budget.
 - Mutant survivors that no test kills, each reviewed from the RTL, not
-  proved: top 6 (`passes_left_q` moves while stopped and START reloads it;
-  drawn as 25 on the RTL of 967742c), 25 and tile 97 (a spill request
-  valid that misses a tile's local reset is dropped by the slice's own
-  reset; 26 on 967742c), 95 (`tail_q` never counts down, which only keeps
-  an enable high), tile 105 (the root gate enable, power only) and tile
-  108 (the send register loads while ready is low with no visible
-  effect). On the RTL of 967742c the top's coverage is 99.4% of lines and
-  97.7% of branches.
+  proved: top 25 (`passes_left_q` moves while stopped and START reloads
+  it), top 26 and tile 97 (a spill request valid that misses a tile's local
+  reset is dropped by the slice's own reset), top 95 (`tail_q` never counts
+  down, which only keeps an enable high), tile 105
+  (the root gate enable, power only) and tile 108 (the send register loads
+  while ready is low with no visible effect).
 - `make signoff` as one command from a clean checkout has not been run.
-  The steps were run by hand on build folders that began empty: for
-  `top-route-a1b4cd3`, 4 h 22 min from the tile's synthesis to the top's
-  verdict; for `top-route-9a3347e`, the top from its tree to GDS took about
-  2 h 30 min on 8 threads, and its sign-off an hour on 11.
+  Its steps were run by hand for this build, from empty build folders: the
+  tile in 46 minutes with its ECO, the top from synthesis to GDS in 3 h 45
+  min (6 threads to the tree, 8 from global routing), and the top's
+  sign-off in about 75 minutes on 14 cores.
