@@ -57,8 +57,11 @@ Sign-off
 --------
 
 Whole run at c5145ab (``signoff run signoff/icx.toml -D variant=base -j 14
---record``, ``build/signoff/icx``, on 14 cores), judged against the pending
-rows of the 967742c build::
+--record``, ``build/signoff/icx``, 88 minutes on 14 cores), judged against
+the pending rows of the 967742c build::
+
+   SIGNOFF FAIL icx (not signed off): 26 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 
    FAIL  clocks       13 of 16 items passed
            fail port_skew/func/SS/clk: 0.0449 ns (at most 0.04069), u_reset.entry_q$_DFF_P_/CLK at 0.6681, mean 0.6232; 1 of 7 port registers over
@@ -69,7 +72,10 @@ rows of the 967742c build::
 
 Every other group passes: lock, size, design, equiv, structure, crossings,
 bench, coverage, gatesim, rtl, parasitics, corners, placement, power,
-mutants, grid, macros, ir, exceptions, constrained, drc, sdc and lvs. The
+mutants, grid, macros, ir, exceptions, constrained, drc, sdc, lvs, routing,
+levels and goals. Coverage is 99.4% of lines and 98.0% of branches, mutants
+28 of 30 and 19 of 20 in control, power 332 mW at TT in the full-load
+window. The
 port skew was met on the 967742c build and had no pending row, so the run
 fails; ``signoff/pending`` now has a row for it, and the other rows carry
 this run's figures.

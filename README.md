@@ -64,8 +64,8 @@ core reset overtakes (e33c08d, design review 55).
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
 | Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | as above |
 | Idle and partial-load power | at most 15% and 40% of full load | 7.2% and 29.4% of 239.65 mW of standard cells, each tile copy with its own activity | own checks on `top-route-254a3a1` (`build/own_checks/power-ratio.log`) |
-| Coverage | 90% of lines and branches | top 99.4% and 97.6%, tile 100% and 100% | `mutants_l5c`, `signoff-tile-b086ae4` |
-| Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `mutants_l5c`, `signoff-tile-b086ae4` |
+| Coverage | 90% of lines and branches | top 99.4% and 98.0%, tile 100% and 100% | `signoff-top-c5145ab`, `signoff-tile-3d3f93b` |
+| Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `signoff-top-c5145ab`, `signoff-tile-3d3f93b` |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 Figures that rest on the SRAMs' single typical Liberty view are estimates.
@@ -89,7 +89,7 @@ fails on five paths that meet in the tile's Liberty view and miss flat
 (record `handoff-c3d7294`). A run of `make signoff` and `make handoff` from
 a clean checkout with an empty build link has not been run as one command;
 the steps of `make signoff` were run by hand for `signoff-top-0e07dda`,
-`signoff-top-cb7cab7`, `signoff-top-f91830d`, `signoff-top-a6801ce` and `signoff-top-7a16917` (see Open items), and
+`signoff-top-cb7cab7`, `signoff-top-f91830d`, `signoff-top-a6801ce`, `signoff-top-7a16917` and `signoff-top-c5145ab` (see Open items), and
 `make handoff` was not run on these builds.
 
 ## Tools
@@ -217,6 +217,6 @@ from `signoff-top-c5145ab` on `top-route-254a3a1`. In short:
   while ready is low with no visible effect).
 - `make signoff` as one command from a clean checkout has not been run.
   Its steps were run by hand for this build, from empty build folders: the
-  tile in 46 minutes with its ECO, the top from synthesis to GDS in 3 h 45
+  tile in 46 minutes with its ECO, the top from synthesis to GDS in about 3 h 45
   min (6 threads to the tree, 8 from global routing), and the top's
-  sign-off in about 75 minutes on 14 cores.
+  sign-off in 88 minutes on 14 cores.
