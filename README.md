@@ -50,7 +50,7 @@ core reset overtakes (e33c08d, design review 55).
 | Hold, top | met at every corner | -22.9 ps at SS on 6 endpoints, -21.1 ps at TT on 188, -36.0 ps at FF on 3,031 (48.74 ns in all): scan paths from spill slices into the sequencer and BIST, and at FF input ports into the tiles and the register port's held request (open); the same in `shift`. Before: -11.7, -13.3 and -29.4 ps (`top-route-967742c`, partial run) | `signoff-top-c5145ab` |
 | Spine routed length at global route | every segment within 10% of its placed estimate | 212 of 13,031 nets over 10%, worst ratio 2.63; no overflow (open). 18.4% of the spine's guide length on M1 to M3 (66.5% with the stock adjustment, `top-route-9a3347e`) | `top-route-254a3a1` |
 | Top clock | port skew 40.7 ps, clock slew 60 ps at TT | port skew 44.9 ps at SS, 47.2 ps at TT and 47.1 ps at FF on `u_reset.entry_q`, 1 of 7 port registers (open); clock slew met. Before: met (`top-route-967742c`, partial run), 41.3 ps at TT (`signoff-top-7a16917`) | `signoff-top-c5145ab` |
-| Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-tile-b086ae4` |
+| Throughput | 8 words per cycle | 8.0 (`bench_words_per_cycle`) | `signoff-top-c5145ab` |
 | Exchange latency without spill | fixed, at most 6 cycles | 5 cycles, asserted on every word that finds its path empty | `signoff-tile-b086ae4` |
 | Cost of a stall of s cycles | about s cycles, at any FIFO depth | s for s = 1 to 13; s + 3 for a stall that spills (s = 14 to 100), 17 - `FIFO_DEPTH` in general, so depth changes the cost (open, design review 56) | `bench-8716c33` |
 | SRF lane | exactly one register per tile | asserted in every bench run, and traced in the netlist by `check_targets.sh` | `signoff-tile-b086ae4` |
