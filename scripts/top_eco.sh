@@ -59,7 +59,7 @@ ORFS_CPUS=$cores "$root/flow/common/orfs.sh" "$root/flow/top/config.mk" "$work" 
   ICX_ECO_REROUTE_ALL=${ICX_ECO_REROUTE_ALL:-1} ICX_ECO_ROUTE_ROUNDS=${ICX_ECO_ROUTE_ROUNDS:-64} \
   ICX_ECO_LOW_LENGTH=${ICX_ECO_LOW_LENGTH:-20} ICX_ECO_PATHS=${ICX_ECO_PATHS:-5000} \
   ICX_ECO_SLACK_MARGIN=${ICX_ECO_SLACK_MARGIN:-20} ICX_ECO_HOLD_GUARD=${ICX_ECO_HOLD_GUARD:-15} \
-  ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} ${ICX_ECO_RESUME:+ICX_ECO_RESUME=$ICX_ECO_RESUME} \
+  ${ICX_ECO_STEPS:+ICX_ECO_STEPS=$ICX_ECO_STEPS} ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} ${ICX_ECO_RESUME:+ICX_ECO_RESUME=$ICX_ECO_RESUME} \
   RUN_LOG_NAME_STEM=$(basename "$log" .log) run
 if grep -q '^\[ERROR\|^Error' "$log" || [ ! -s "$results/$variant/6_1_fill.odb" ]; then
   grep '^\[ERROR\|^Error' "$log" || true

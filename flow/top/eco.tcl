@@ -1,8 +1,19 @@
 # Top ECO on the routed database
 
 # Only the new and resized cells move, and every touched net is routed again.
+# ICX_ECO_STEPS lists the steps to run, from trim, far, port, slow, design,
+# setup, hold and scan (default all of them, in that order).
 source $::env(SCRIPTS_DIR)/load.tcl
 set from $::env(ICX_ECO_FROM)
+set ::eco_steps [split [expr {[info exists ::env(ICX_ECO_STEPS)] ? $::env(ICX_ECO_STEPS) : "trim,far,port,slow,design,setup,hold,scan"}] ,]
+foreach step $::eco_steps {
+  if {$step ni {trim far port slow design setup hold scan}} {
+    utl::error FLW 929 "eco: unknown step $step in ICX_ECO_STEPS"
+  }
+}
+proc eco_step {name} {
+  return [expr {$name in $::eco_steps}]
+}
 
 source [file join [file dirname $::env(COMMON_FLOW_DIR)] top eco_route.tcl]
 
@@ -122,163 +133,165 @@ proc eco_local_root {iterm} {
   return ""
 }
 
-set tile_insertion [eco_tile_insertion $::env(ICX_TILE_SLOW_LIB)]
-set tile_arrivals {}
-foreach index {0 1 2 3 4 5 6 7} {
-  lappend tile_arrivals [eco_arrival u_tile$index/clk slow]
-}
-set target [expr {[tcl::mathop::+ {*}$tile_arrivals] / 8.0 + $tile_insertion}]
-utl::info FLW 902 [format "eco: tile registers at %.1f ps at SS" $target]
-set sums [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-  set root [eco_local_root $iterm]
-  if {$root eq ""} continue
-  set value [get_property $pin arrival_max_rise]
-  if {$value eq "" || $value eq "INF"} continue
-  dict lappend sums [$root getName] [expr {double($value)}]
-}
-# A late local tree loses balance buffers from the chain at its root
-# The chain is the run of single-load clock_balance buffers right above the
-# tree's root buffer. Each buffer's delay is the chain's delay at SS over its
-# length; the buffers nearest the root go, as many as the lateness takes,
-# rounded to the nearest.
-proc eco_shorten_chain {root_name late} {
-  set block [ord::get_db_block]
-  set root [$block findInst $root_name]
-  set chain {}
-  set input [$root findITerm A]
-  while {1} {
-    set net [$input getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} break
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} break
-    lappend chain $driver
-    set input [$driver findITerm A]
+if {[eco_step trim]} {
+  set tile_insertion [eco_tile_insertion $::env(ICX_TILE_SLOW_LIB)]
+  set tile_arrivals {}
+  foreach index {0 1 2 3 4 5 6 7} {
+    lappend tile_arrivals [eco_arrival u_tile$index/clk slow]
   }
-  if {[llength $chain] == 0} {
-    return 0
+  set target [expr {[tcl::mathop::+ {*}$tile_arrivals] / 8.0 + $tile_insertion}]
+  utl::info FLW 902 [format "eco: tile registers at %.1f ps at SS" $target]
+  set sums [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set root [eco_local_root $iterm]
+    if {$root eq ""} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF"} continue
+    dict lappend sums [$root getName] [expr {double($value)}]
   }
-  set top [lindex $chain end]
-  set chain_delay [expr {[eco_arrival $root_name/A slow] - [eco_arrival [$top getName]/A slow]}]
-  set step [expr {$chain_delay / [llength $chain]}]
-  set count [expr {min([llength $chain], int(round($late / $step)))}]
-  utl::info FLW 926 [format "eco: %s, chain of %d balance buffers, %.1f ps each at SS" \
-    $root_name [llength $chain] $step]
-  for {set i 0} {$i < $count} {incr i} {
-    # The buffer nearest the root: its load goes to its input net
-    set buffer [lindex $chain $i]
-    set in_net [[$buffer findITerm A] getNet]
-    set out_net [[$buffer findITerm Y] getNet]
-    foreach load [$out_net getITerms] {
-      if {[$load isOutputSignal]} continue
-      $load disconnect
-      $load connect $in_net
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm Y] disconnect
-    odb::dbNet_destroy $out_net
-    odb::dbInst_destroy $buffer
-  }
-  return $count
-}
-
-set trim_cell BUFx4_ASAP7_75t_L
-set trim_step 25.0
-set tolerance $::env(ICX_ECO_CLOCK_TOLERANCE)
-set trimmed 0
-set shortened 0
-dict for {name values} $sums {
-  set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  if {$arrival - $target > $tolerance} {
-    set removed [eco_shorten_chain $name [expr {$arrival - $target}]]
-    utl::info FLW 925 [format "eco: %s, %d registers at %.1f ps, %d balance buffers removed" \
-      $name [llength $values] $arrival $removed]
-    incr shortened $removed
-    continue
-  }
-  set buffers [expr {int(floor(($target - $arrival - $tolerance) / $trim_step)) + 1}]
-  set buffers [expr {$target - $arrival > $tolerance ? max(1, $buffers) : 0}]
-  utl::info FLW 903 [format "eco: %s, %d registers at %.1f ps, %d trim buffers" $name [llength $values] $arrival $buffers]
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set pins [get_pins $name/A]
-  for {set i 0} {$i < $buffers} {incr i} {
-    set buffer [insert_buffer -buffer_cell $trim_cell -load_pins $pins -buffer_name eco_trim \
-      -net_name eco_trim_net -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]]
-    set pins [get_pins "[get_full_name $buffer]/A"]
-    incr trimmed
-  }
-}
-# The aclk registers to the same target, at each chain below the aclk port
-# They exchange data with the register port's clk side in the control tree.
-# The balance pass gave the port two chains; each tree below one is judged
-# by the mean arrival of its own register clock pins.
-proc eco_first_load {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc eco_tree_sinks {root} {
-  set sinks {}
-  set nets [list [[$root findITerm Y] getNet]]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB)} $master]} {
-          lappend next [[$inst findITerm Y] getNet]
-        } elseif {[regexp {^ICG} $master]} {
-          lappend next [[$inst findITerm GCLK] getNet]
-        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend sinks "[$inst getName]/CLK"
+  # A late local tree loses balance buffers from the chain at its root
+  # The chain is the run of single-load clock_balance buffers right above the
+  # tree's root buffer. Each buffer's delay is the chain's delay at SS over its
+  # length; the buffers nearest the root go, as many as the lateness takes,
+  # rounded to the nearest.
+  proc eco_shorten_chain {root_name late} {
+    set block [ord::get_db_block]
+    set root [$block findInst $root_name]
+    set chain {}
+    set input [$root findITerm A]
+    while {1} {
+      set net [$input getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} break
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
         }
       }
+      if {$driver eq "" || ![string match clock_balance_* [$driver getName]]} break
+      lappend chain $driver
+      set input [$driver findITerm A]
     }
-    set nets [lsearch -all -inline -not $next NULL]
+    if {[llength $chain] == 0} {
+      return 0
+    }
+    set top [lindex $chain end]
+    set chain_delay [expr {[eco_arrival $root_name/A slow] - [eco_arrival [$top getName]/A slow]}]
+    set step [expr {$chain_delay / [llength $chain]}]
+    set count [expr {min([llength $chain], int(round($late / $step)))}]
+    utl::info FLW 926 [format "eco: %s, chain of %d balance buffers, %.1f ps each at SS" \
+      $root_name [llength $chain] $step]
+    for {set i 0} {$i < $count} {incr i} {
+      # The buffer nearest the root: its load goes to its input net
+      set buffer [lindex $chain $i]
+      set in_net [[$buffer findITerm A] getNet]
+      set out_net [[$buffer findITerm Y] getNet]
+      foreach load [$out_net getITerms] {
+        if {[$load isOutputSignal]} continue
+        $load disconnect
+        $load connect $in_net
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbNet_destroy $out_net
+      odb::dbInst_destroy $buffer
+    }
+    return $count
   }
-  return $sinks
-}
 
-foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  set root [$iterm getInst]
-  while {$root ne "" && [string match clock_balance_* [$root getName]]} {
-    set root [eco_first_load [[$root findITerm Y] getNet]]
+  set trim_cell BUFx4_ASAP7_75t_L
+  set trim_step 25.0
+  set tolerance $::env(ICX_ECO_CLOCK_TOLERANCE)
+  set trimmed 0
+  set shortened 0
+  dict for {name values} $sums {
+    set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$arrival - $target > $tolerance} {
+      set removed [eco_shorten_chain $name [expr {$arrival - $target}]]
+      utl::info FLW 925 [format "eco: %s, %d registers at %.1f ps, %d balance buffers removed" \
+        $name [llength $values] $arrival $removed]
+      incr shortened $removed
+      continue
+    }
+    set buffers [expr {int(floor(($target - $arrival - $tolerance) / $trim_step)) + 1}]
+    set buffers [expr {$target - $arrival > $tolerance ? max(1, $buffers) : 0}]
+    utl::info FLW 903 [format "eco: %s, %d registers at %.1f ps, %d trim buffers" $name [llength $values] $arrival $buffers]
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set pins [get_pins $name/A]
+    for {set i 0} {$i < $buffers} {incr i} {
+      set buffer [insert_buffer -buffer_cell $trim_cell -load_pins $pins -buffer_name eco_trim \
+        -net_name eco_trim_net -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]]
+      set pins [get_pins "[get_full_name $buffer]/A"]
+      incr trimmed
+    }
   }
-  if {$root eq ""} {
-    utl::error FLW 928 "eco: no tree root below the aclk port"
+  # The aclk registers to the same target, at each chain below the aclk port
+  # They exchange data with the register port's clk side in the control tree.
+  # The balance pass gave the port two chains; each tree below one is judged
+  # by the mean arrival of its own register clock pins.
+  proc eco_first_load {net} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
   }
-  set values {}
-  foreach name [eco_tree_sinks $root] {
-    set value [get_property [get_pins $name] arrival_max_rise]
-    if {$value eq "" || $value eq "INF"} continue
-    lappend values [expr {double($value)}]
+
+  proc eco_tree_sinks {root} {
+    set sinks {}
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(BUF|HB)} $master]} {
+            lappend next [[$inst findITerm Y] getNet]
+          } elseif {[regexp {^ICG} $master]} {
+            lappend next [[$inst findITerm GCLK] getNet]
+          } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks "[$inst getName]/CLK"
+          }
+        }
+      }
+      set nets [lsearch -all -inline -not $next NULL]
+    }
+    return $sinks
   }
-  if {[llength $values] == 0} continue
-  set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set removed 0
-  if {$arrival - $target > $tolerance} {
-    set removed [eco_shorten_chain [$root getName] [expr {$arrival - $target}]]
-    incr shortened $removed
+
+  foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set root [$iterm getInst]
+    while {$root ne "" && [string match clock_balance_* [$root getName]]} {
+      set root [eco_first_load [[$root findITerm Y] getNet]]
+    }
+    if {$root eq ""} {
+      utl::error FLW 928 "eco: no tree root below the aclk port"
+    }
+    set values {}
+    foreach name [eco_tree_sinks $root] {
+      set value [get_property [get_pins $name] arrival_max_rise]
+      if {$value eq "" || $value eq "INF"} continue
+      lappend values [expr {double($value)}]
+    }
+    if {[llength $values] == 0} continue
+    set arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set removed 0
+    if {$arrival - $target > $tolerance} {
+      set removed [eco_shorten_chain [$root getName] [expr {$arrival - $target}]]
+      incr shortened $removed
+    }
+    utl::info FLW 925 [format "eco: aclk tree below %s, %d registers at %.1f ps, %d balance buffers removed" \
+      [$root getName] [llength $values] $arrival $removed]
   }
-  utl::info FLW 925 [format "eco: aclk tree below %s, %d registers at %.1f ps, %d balance buffers removed" \
-    [$root getName] [llength $values] $arrival $removed]
+  utl::info FLW 904 "eco: $trimmed trim buffers, $shortened balance buffers removed"
 }
-utl::info FLW 904 "eco: $trimmed trim buffers, $shortened balance buffers removed"
 
 # 2. Clock sinks
 # The driving cell and the clock port that a clock pin is reached from
@@ -383,7 +396,7 @@ proc eco_gates {iterm} {
 # Leaves: clock nets driven by a buffer that clock registers, with their clock
 set far_limit $::env(ICX_ECO_FAR_SINK)
 set leaves {}
-foreach iterm $clock_sinks {
+foreach iterm [expr {[eco_step far] || [eco_step slow] ? $clock_sinks : {}}] {
   set driver [eco_driver $iterm]
   if {$driver eq "" || ![eco_is_buffer [$driver getInst]]} continue
   set net [$iterm getNet]
@@ -415,7 +428,7 @@ proc eco_nearest_leaf {iterm leaves within} {
 # Far sinks to the nearest short leaf of their clock
 set moved_far 0
 set emptied {}
-foreach iterm $clock_sinks {
+foreach iterm [expr {[eco_step far] ? $clock_sinks : {}}] {
   set hop [eco_longest_hop $iterm]
   if {$hop <= $far_limit} continue
   set driver [eco_driver $iterm]
@@ -489,7 +502,7 @@ proc eco_port_registers {} {
 }
 
 set port_groups [dict create]
-foreach iterm [eco_port_registers] {
+foreach iterm [expr {[eco_step port] ? [eco_port_registers] : {}}] {
   set value [get_property [get_pins [eco_pin_name $iterm]] arrival_max_rise]
   if {$value eq "" || $value eq "INF"} continue
   dict lappend port_groups [eco_clock_port $iterm] [list $iterm [expr {double($value)}]]
@@ -522,7 +535,7 @@ utl::info FLW 915 "eco: $moved_port port registers moved up their tree"
 # legalizer, so the pin moves instead.
 set slew_limit $::env(ICX_ECO_CLOCK_SLEW)
 set moved_slow 0
-foreach iterm $clock_sinks {
+foreach iterm [expr {[eco_step slow] ? $clock_sinks : {}}] {
   set pin [get_pins [eco_pin_name $iterm]]
   set slew [get_property $pin slew_max_rise]
   if {$slew eq "" || $slew eq "INF" || $slew <= $slew_limit} continue
@@ -550,16 +563,26 @@ if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "clock"} {
 
 # 3. Design repair
 # Long wires are split as well, since the placement buffering of the
-# control nets left hops of 150 um and more on the routed top.
-repair_design -max_wire_length $::env(ICX_ECO_MAX_WIRE) -verbose
+# control nets left hops of 150 um and more on the routed top. An
+# ICX_ECO_MAX_WIRE of 0 splits no wire for its length.
+if {[eco_step design]} {
+  if {$::env(ICX_ECO_MAX_WIRE) > 0} {
+    repair_design -max_wire_length $::env(ICX_ECO_MAX_WIRE) -verbose
+  } else {
+    repair_design -verbose
+  }
+}
 
 # 4. Repair setup, then hold
 # Setup repair resizes and buffers: removing buffers crashed in the resizer
 # on this database (UnbufferMove, signal 11).
 report_worst_slack -max
-repair_timing -setup -sequence $::env(ICX_ECO_SETUP_MOVES) -skip_last_gasp -verbose
-
-repair_timing -hold -hold_margin $::env(ICX_ECO_HOLD_MARGIN) -max_buffer_percent 20 -verbose
+if {[eco_step setup]} {
+  repair_timing -setup -sequence $::env(ICX_ECO_SETUP_MOVES) -skip_last_gasp -verbose
+}
+if {[eco_step hold]} {
+  repair_timing -hold -hold_margin $::env(ICX_ECO_HOLD_MARGIN) -max_buffer_percent 20 -verbose
+}
 
 # Buffer the scan inputs that hold repair left
 # A scan input shares its driver with the next flop's functional path, and
@@ -568,7 +591,7 @@ repair_timing -hold -hold_margin $::env(ICX_ECO_HOLD_MARGIN) -max_buffer_percent
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_step 12.0
 set scan_buffers 0
-foreach pin [get_pins -hierarchical */SI] {
+foreach pin [expr {[eco_step scan] ? [get_pins -hierarchical */SI] : {}}] {
   set slack [get_property $pin slack_min]
   if {$slack eq "" || $slack eq "INF" || $slack >= $::env(ICX_ECO_HOLD_MARGIN)} continue
   set count [expr {min(12, int(ceil(($::env(ICX_ECO_HOLD_MARGIN) - $slack) / $hold_step)))}]
