@@ -44,14 +44,17 @@ read_sdc $::env(ICX_SDC_FILE)
 # first routed ECO left HB1xp67 buffers on 400 um wires and -2,085 ps. The
 # sign-off parasitics then replace the estimate on every net they name,
 # and each net that the repair changes is estimated again.
-estimate_parasitics -placement
-foreach {corner tag} {slow SS fast FF} {
-  set spef [file join $::env(ICX_TOP_SIGNOFF_DIR) parasitics $tag.spef]
-  if {![file readable $spef]} {
-    utl::error FLW 901 "eco: no sign-off parasitics $spef"
+proc eco_read_parasitics {} {
+  estimate_parasitics -placement
+  foreach {corner tag} {slow SS fast FF} {
+    set spef [file join $::env(ICX_TOP_SIGNOFF_DIR) parasitics $tag.spef]
+    if {![file readable $spef]} {
+      utl::error FLW 901 "eco: no sign-off parasitics $spef"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
 }
+eco_read_parasitics
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -554,6 +557,13 @@ foreach iterm [expr {[eco_step slow] ? $clock_sinks : {}}] {
 }
 utl::info FLW 917 "eco: $moved_slow slow clock pins moved"
 
+# Parasitics again after the clock edits
+# A pin moved by odb leaves the estimator's state inconsistent, and the
+# resizer then stops (EST-0104), so the estimate and the sign-off parasitics
+# are read again.
+if {[eco_step trim] || [eco_step far] || [eco_step port] || [eco_step slow]} {
+  eco_read_parasitics
+}
 report_worst_slack -max
 report_worst_slack -min
 if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "clock"} {
