@@ -33,10 +33,20 @@ if {[info exists ::env(ICX_ECO_RESUME)]} {
   eco_finish $from
   exit
 }
-load_design ../$from/6_1_fill.odb ../$from/6_1_fill.sdc
+# The constraints come after the parasitics, as sign-off reads them
+# at_mean_arrival picks each input's reference register from the arrivals
+# when the constraints are read. The routed database's own SDC keeps the
+# flow's pick for clk, u_spine_centre.g_slice[7].slice_q[3], whose routed
+# arrival at FF lies 18 ps after the register that sign-off picks
+# (signoff-top-c5145ab): hold repair against it leaves the inputs short.
+# The database is loaded with constraints that set nothing.
+file mkdir $::env(RESULTS_DIR)
+set channel [open $::env(RESULTS_DIR)/eco_none.sdc w]
+puts $channel "# Nothing: eco.tcl reads the constraints after the parasitics"
+close $channel
+load_design ../$from/6_1_fill.odb eco_none.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
-read_sdc $::env(ICX_SDC_FILE)
 
 # Estimate every net, then annotate the routed ones
 # Without an estimate the resizer times the nets that it creates or splits
@@ -55,6 +65,7 @@ proc eco_read_parasitics {} {
   }
 }
 eco_read_parasitics
+read_sdc $::env(ICX_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -557,13 +568,11 @@ foreach iterm [expr {[eco_step slow] ? $clock_sinks : {}}] {
 }
 utl::info FLW 917 "eco: $moved_slow slow clock pins moved"
 
-# Parasitics again after the clock edits
-# A pin moved by odb leaves the estimator's state inconsistent, and the
-# resizer then stops (EST-0104), so the estimate and the sign-off parasitics
-# are read again.
-if {[eco_step trim] || [eco_step far] || [eco_step port] || [eco_step slow]} {
-  eco_read_parasitics
-}
+# Parasitics again after the constraints and the clock edits
+# Output loads set after the parasitics are timed wrongly until these are
+# read again, and a pin moved by odb leaves the estimator's state
+# inconsistent, so that the resizer stops (EST-0104).
+eco_read_parasitics
 report_worst_slack -max
 report_worst_slack -min
 if {[info exists ::env(ICX_ECO_STOP)] && $::env(ICX_ECO_STOP) eq "clock"} {
