@@ -10,6 +10,10 @@
 # and pins on M4 to M7; it reads the flow's final parasitics where the
 # sign-off ones are missing, and extracts its own where both are. Give it
 # the sign-off folder of the same build, or one that does not exist.
+# The defaults are those of the ECO that the README names: the port
+# registers' clock move, slew repair without wire splitting, setup repair
+# by sizing only, hold repair to 5 ps, and only the touched nets routed
+# again (ICX_ECO_STEPS and the rest override them).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$(realpath -m "${1:-$root/build/flow/icx}")
@@ -51,18 +55,22 @@ mkdir -p "$(dirname "$log")"
 echo "top_eco: ECO of $results/$from to $variant on cores $cores"
 ORFS_CPUS=$cores "$root/flow/common/orfs.sh" "$root/flow/top/config.mk" "$work" \
   FLOW_VARIANT=$variant RUN_SCRIPT="$script" ICX_ECO_FROM=$from \
-  ICX_TOP_SIGNOFF_DIR="$signoff_dir" ICX_ECO_HOLD_MARGIN=${ICX_ECO_HOLD_MARGIN:-2} \
+  ICX_TOP_SIGNOFF_DIR="$signoff_dir" ICX_ECO_HOLD_MARGIN=${ICX_ECO_HOLD_MARGIN:-5} \
   ICX_ECO_CLOCK_TOLERANCE=${ICX_ECO_CLOCK_TOLERANCE:-15} ICX_ECO_FAR_SINK=${ICX_ECO_FAR_SINK:-150} \
-  ICX_ECO_PORT_TOLERANCE=${ICX_ECO_PORT_TOLERANCE:-25} ICX_ECO_CLOCK_SLEW=${ICX_ECO_CLOCK_SLEW:-55} ICX_ECO_MAX_WIRE=${ICX_ECO_MAX_WIRE:-100} \
+  ICX_ECO_PORT_TOLERANCE=${ICX_ECO_PORT_TOLERANCE:-25} ICX_ECO_CLOCK_SLEW=${ICX_ECO_CLOCK_SLEW:-55} ICX_ECO_MAX_WIRE=${ICX_ECO_MAX_WIRE:-0} \
   ICX_ECO_NEIGHBOUR=${ICX_ECO_NEIGHBOUR:-0.5} \
-  ICX_ECO_SETUP_MOVES=${ICX_ECO_SETUP_MOVES:-sizeup,swap,buffer,vt_swap} \
-  ICX_ECO_REROUTE_ALL=${ICX_ECO_REROUTE_ALL:-1} ICX_ECO_ROUTE_ROUNDS=${ICX_ECO_ROUTE_ROUNDS:-64} \
+  ICX_ECO_SETUP_MOVES=${ICX_ECO_SETUP_MOVES:-sizeup,swap,vt_swap} \
+  ICX_ECO_REROUTE_ALL=${ICX_ECO_REROUTE_ALL:-0} ICX_ECO_ROUTE_ROUNDS=${ICX_ECO_ROUTE_ROUNDS:-64} \
   ICX_ECO_LOW_LENGTH=${ICX_ECO_LOW_LENGTH:-20} ICX_ECO_PATHS=${ICX_ECO_PATHS:-5000} \
   ICX_ECO_SLACK_MARGIN=${ICX_ECO_SLACK_MARGIN:-20} ICX_ECO_HOLD_GUARD=${ICX_ECO_HOLD_GUARD:-15} \
-  ${ICX_ECO_STEPS:+ICX_ECO_STEPS=$ICX_ECO_STEPS} ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} ${ICX_ECO_RESUME:+ICX_ECO_RESUME=$ICX_ECO_RESUME} \
+  ICX_ECO_STEPS=${ICX_ECO_STEPS:-port,design,setup,hold,scan} ${ICX_ECO_STOP:+ICX_ECO_STOP=$ICX_ECO_STOP} ${ICX_ECO_RESUME:+ICX_ECO_RESUME=$ICX_ECO_RESUME} \
+  ${ICX_ECO_UNROUTE:+ICX_ECO_UNROUTE=$(realpath "$ICX_ECO_UNROUTE")} \
   RUN_LOG_NAME_STEM=$(basename "$log" .log) run
-if grep -q '^\[ERROR\|^Error' "$log" || [ ! -s "$results/$variant/6_1_fill.odb" ]; then
-  grep '^\[ERROR\|^Error' "$log" || true
+# A DRT-1231 stop that the routing rounds caught and routed again is no
+# failure; one that they could not mend ends in FLW-0921 or FLW-0922.
+errors=$(grep '^\[ERROR\|^Error' "$log" | grep -v 'DRT-1231' || true)
+if [ -n "$errors" ] || [ ! -s "$results/$variant/6_1_fill.odb" ]; then
+  echo "$errors"
   echo "top_eco: FAIL the ECO run, see $log"
   exit 1
 fi
