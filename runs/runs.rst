@@ -439,6 +439,16 @@ does not give the figure.
      - 0 after 5 passes (drc passes)
      - 
      - top-route-254a3a1
+   * - ``top-eco-e720663``
+     - top
+     - ECO on ``top-route-254a3a1``: hold, sizing, port-register move, touched nets routed again; whole sign-off run (``signoff-top-e720663``, FAIL: clocks (stale port-skew row); slack and electrical open)
+     - -21.2 (ECO's view after repair), -17.9 (sign-off, SS)
+     - -278.2 (sign-off, SS, setup and output setup)
+     - -12.9 (ECO's view), -12.0 (sign-off, FF)
+     - 
+     - 0 after 5 passes (drc passes)
+     - 9,494.0 cells
+     - top-eco-e720663
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.

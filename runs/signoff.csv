@@ -5,18 +5,18 @@ icx,bench_stall_cost_cycles,1
 icx,bench_window_end_ns,790.394
 icx,bench_window_start_ns,627.594
 icx,bench_words_per_cycle,8
-icx,cell_area_um2,8928.3
+icx,cell_area_um2,9494.03
 icx,core_area_um2,220130
 icx,die_area_um2,222565
 icx,excepted_endpoints,0
 icx,exceptions,4
-icx,hold_slack_ns,-0.036036
+icx,hold_slack_ns,-0.012044
 icx,period_ns,0.8138
-icx,power_mw,332.028
-icx,setup_slack_ns,-0.055417
+icx,power_mw,334.963
+icx,setup_slack_ns,-0.017945
 icx,synth_cells,11768
 icx,timed_endpoints,58029
-icx,wire_length_um,3.09364e+06
+icx,wire_length_um,3.09917e+06
 icx_tile,bench_spill_stall_cost_cycles,103
 icx_tile,bench_spill_write_duty,0.492
 icx_tile,bench_stall_cost_cycles,1
