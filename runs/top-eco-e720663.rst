@@ -193,8 +193,10 @@ Own checks on the eco variant
 ``make metrics-top targets TOP_VARIANT=eco``: flops behind a clock gate
 92.11% (3,652 of 3,965), SLVT 0% of the top's 65,422 cells and 4.60% with
 the tile copies, targets tile 11 of 11 and top 24 of 24 (PASS).
-``make flat-timing`` on this run's netlists and parasitics (FAIL, as on the
-base top):
+``make power-ratio`` on this run's netlist and parasitics: idle 7.5% and
+partial load 29.4% of 242.61 mW of standard cells at full load (PASS; 7.2%
+and 29.4% of 239.65 mW before the ECO). ``make flat-timing`` on this run's
+netlists and parasitics (FAIL, as on the base top):
 
 .. list-table::
    :header-rows: 1

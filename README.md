@@ -70,7 +70,7 @@ microcode write that a core reset overtakes (e33c08d, design review 55).
 | SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.60% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
 | Scan shift, routed netlists | every chain | top 36 of 36 chains, tile 4 of 4 | `make own-checks` on `top-route-254a3a1` (the top's placed netlist) and the tile of `signoff-tile-3d3f93b` |
-| Idle and partial-load power | at most 15% and 40% of full load | 7.2% and 29.4% of 239.65 mW of standard cells, each tile copy with its own activity | own checks on `top-route-254a3a1` before its ECO (`build/own_checks/power-ratio.log`) |
+| Idle and partial-load power | at most 15% and 40% of full load | 7.5% and 29.4% of 242.61 mW of standard cells, each tile copy with its own activity (7.2% and 29.4% of 239.65 mW before the ECO) | `make power-ratio` on `signoff-top-e720663`'s netlist and parasitics (`runs/top-eco-e720663.rst`) |
 | Coverage | 90% of lines and branches | top 99.4% and 98.0%, tile 100% and 100% | `signoff-top-e720663`, `signoff-tile-3d3f93b` |
 | Mutants | 85% of 30, 70% of 20 in control | top 28/30 (2 more proved equivalent) and 19/20, tile 30/30 and 17/20 | `signoff-top-e720663`, `signoff-tile-3d3f93b` |
 
@@ -233,5 +233,5 @@ short:
   sign-off in 88 minutes on 14 cores, the top's ECO (8 minutes of repair
   on 8 threads, then 56 minutes of detailed routing on 14, after a first
   routing stopped on DRT-1231) and the eco variant's sign-off in 63
-  minutes on 11 cores. The ECO's power ratios and IR maps are not yet run
-  on the eco variant.
+  minutes on 11 cores. The IR maps of the own checks are not yet run on
+  the eco variant.
