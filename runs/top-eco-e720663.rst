@@ -195,7 +195,10 @@ Own checks on the eco variant
 the tile copies, targets tile 11 of 11 and top 24 of 24 (PASS).
 ``make power-ratio`` on this run's netlist and parasitics: idle 7.5% and
 partial load 29.4% of 242.61 mW of standard cells at full load (PASS; 7.2%
-and 29.4% of 239.65 mW before the ECO). ``make flat-timing`` on this run's
+and 29.4% of 239.65 mW before the ECO). ``make ir-maps`` at 1.25 times
+full load: top and tile 2.125% VDD at ``u_tile2`` and 1.986% VSS at
+``u_tile7`` against 3%, top alone 1.768% and 1.955% against 2.5% (PASS;
+``runs/img/ir_top_*_eco_e720663.png``). ``make flat-timing`` on this run's
 netlists and parasitics (FAIL, as on the base top):
 
 .. list-table::

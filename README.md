@@ -65,7 +65,7 @@ microcode write that a core reset overtakes (e33c08d, design review 55).
 | Tile outline | 2:1, 52% starting utilization | 95.58 x 47.79 um, 74% routed with 5,973 hold buffers | `signoff-tile-b086ae4` |
 | Static drop, tile | 0.4% at full load (its share of 3% at 1.25 times) | 0.289% (VSS) | `signoff-tile-3d3f93b` |
 | Static drop, top | 2.0% at full load | 1.51% VDD, 1.66% VSS | `signoff-top-e720663` |
-| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.114% VDD at `u_tile2`, 1.962% VSS at `u_tile7`; top alone 1.764% and 1.946% against its 2.5% share | `make own-checks` on the 254a3a1 top before its ECO (`runs/img/ir_top_*_254a3a1.png`) |
+| Combined drop at 1.25 times full load | 3% per rail, tile and top | 2.125% VDD at `u_tile2`, 1.986% VSS at `u_tile7`; top alone 1.768% and 1.955% against its 2.5% share (before the ECO: 2.114% and 1.962%) | `make ir-maps` on the `eco` variant of the 254a3a1 top (`runs/img/ir_top_*_eco_e720663.png`) |
 | Flops behind clock gates | at least 92% | tile 94.91%; top 92.11% of its own 3,965 flops, 94.60% with the tile copies | own checks on the `eco` variant of `top-route-254a3a1` (`runs/top-eco-e720663.rst`) and the tile of `signoff-tile-3d3f93b` |
 | SLVT share | at most 28% per level | tile 6.33%, top 0% of its own cells, 4.60% with the tile copies | as above |
 | Floorplan and structural targets | outline, pins, channels, SRAM places, layers, SRF stage, latency constants | tile 11 of 11, top 24 of 24 | as above |
@@ -233,5 +233,4 @@ short:
   sign-off in 88 minutes on 14 cores, the top's ECO (8 minutes of repair
   on 8 threads, then 56 minutes of detailed routing on 14, after a first
   routing stopped on DRT-1231) and the eco variant's sign-off in 63
-  minutes on 11 cores. The IR maps of the own checks are not yet run on
-  the eco variant.
+  minutes on 11 cores.
