@@ -231,6 +231,6 @@ netlists and parasitics (FAIL, as on the base top):
 
 Flat timing reads the input ports into the tiles against the mean clock
 arrival of every register of the flat netlist, the tiles' own included
-(``at_mean_arrival`` of the SDC helper); there the hold buffers on
+(``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``); there the hold buffers on
 ``srf_wr_in_*`` that sign-off's views asked for cost setup (base top: +3.9
 ps at SS and +0.8 ps of hold at FF on that group).
