@@ -40,7 +40,8 @@ that run does not exist yet.
        reset.
      - bench runs ``spill`` (spill, program end with words queued, drain in
        order) and ``stalls``; the receive pipeline model; the four-state reset
-       simulation (not built yet)
+       simulation, whose case ``bist`` holds the BIST's root gate closed at
+       power-up and checks that reset still leaves it idle
    * - 2
      - An SRF valid flop gated by its own valid is never clocked again after
        one beat, so the cluster takes the same beat every cycle, and it is X
@@ -49,7 +50,7 @@ that run does not exist yet.
      - Ungated, reset valid flops; only the 256 data bits are gated, from a
        gate ahead of the exchange root gate.
      - bench run ``srf`` (single beats and gaps with the exchange stopped);
-       the four-state reset simulation (not built yet)
+       the four-state reset simulation
    * - 3
      - After a stall that the FIFO absorbs, one word arrives and one leaves
        every cycle, so the backlog persists and every later word takes more

@@ -5,16 +5,21 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/fourstate
-plant=0
-cases="both core axi pulse"
+plant=""
+cases="both core axi pulse bist"
+usage="usage: $0 [--out DIR] [--cases 'both core axi pulse bist'] [--plant bvalid|bist-gate]"
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
-    --plant) plant=1; shift ;;
+    --plant) plant=${2:-}; shift 2 || { echo "$usage"; exit 2; } ;;
     --cases) cases=$2; shift 2 ;;
-    *) echo "usage: $0 [--out DIR] [--cases 'both core axi pulse'] [--plant]"; exit 2 ;;
+    *) echo "$usage"; exit 2 ;;
   esac
 done
+case $plant in
+  ""|bvalid|bist-gate) ;;
+  *) echo "$usage"; exit 2 ;;
+esac
 
 fail() {
   echo "fourstate: FAIL $*"
@@ -43,12 +48,22 @@ sed 's/state_q <= reg_write ? WRITE_RESPONSE : READ_RESPONSE;/state_q <= state_t
 changed=$(diff $port "$port_copy" | grep -c '^>' || true)
 [ "$changed" -eq 1 ] || fail "expected one line to change in the copy of $port, got $changed"
 
-# Plant a fault on request: drop the reset of s_axi_bvalid
-if [ $plant -eq 1 ]; then
+# Plant a fault on request
+# bvalid drops the reset of s_axi_bvalid; bist-gate drops the reset value of
+# the BIST root gate's enable, so that the gate stays as it powered up.
+bist=rtl/top/icx_bist.sv
+bist_copy=$bist
+if [ "$plant" = bvalid ]; then
   sed -i '0,/^      s_axi_bvalid <= 1'"'"'b0;$/{/^      s_axi_bvalid <= 1'"'"'b0;$/d}' "$port_copy"
   changed=$(diff $port "$port_copy" | grep -c '^[<>]' || true)
   [ "$changed" -eq 3 ] || fail "could not plant the fault in $port_copy"
   echo "fourstate: planted fault, the reset of s_axi_bvalid is removed in $port_copy"
+elif [ "$plant" = bist-gate ]; then
+  bist_copy=$out/rtl/icx_bist.sv
+  sed '0,/^      gate_enable_q <= 1'"'"'b1;$/s//      ;/' $bist > "$bist_copy"
+  changed=$(diff $bist "$bist_copy" | grep -c '^>' || true)
+  [ "$changed" -eq 1 ] || fail "could not plant the fault in $bist_copy"
+  echo "fourstate: planted fault, the reset of gate_enable_q is removed in $bist_copy"
 fi
 
 # Compile the design files, SRAM models, clock gate model and bench
@@ -57,6 +72,8 @@ sources=""
 for file in $files; do
   if [ "$file" = "$port" ]; then
     sources="$sources $port_copy"
+  elif [ "$file" = "$bist" ]; then
+    sources="$sources $bist_copy"
   else
     sources="$sources $file"
   fi

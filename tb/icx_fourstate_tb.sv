@@ -146,6 +146,9 @@ module icx_fourstate_tb;
     read_responses = 0;
   end
 
+  logic [31:0] read_data;
+  logic [1:0]  read_resp;
+
   always @(posedge aclk) begin
     if (s_axi_arvalid && s_axi_arready) begin
       s_axi_arvalid <= 1'b0;
@@ -153,7 +156,33 @@ module icx_fourstate_tb;
     end
     if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
       read_responses++;
+      read_data <= s_axi_rdata;
+      read_resp <= s_axi_rresp;
       $display("fourstate: edge %0d: read response %b, data %h", clk_edge, s_axi_rresp, s_axi_rdata);
+    end
+  end
+
+  // Close a write's address and data once the port takes each
+  int write_responses;
+  int write_edge;
+  logic [1:0] write_resp;
+
+  initial begin
+    write_responses = 0;
+    write_edge = -1;
+  end
+
+  always @(posedge aclk) begin
+    if (s_axi_awvalid && s_axi_awready) begin
+      s_axi_awvalid <= 1'b0;
+    end
+    if (s_axi_wvalid && s_axi_wready) begin
+      s_axi_wvalid <= 1'b0;
+    end
+    if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+      write_responses++;
+      write_edge <= clk_edge;
+      write_resp <= s_axi_bresp;
     end
   end
 
@@ -179,6 +208,12 @@ module icx_fourstate_tb;
     if (failures <= REPORT_LIMIT) begin
       $display("fourstate: edge %0d: %s is %s", clk_edge, name, value);
     end
+  endtask
+
+  // Report a wrong register word, response, irq or length, always printed
+  task automatic mismatch(input string name, input string value);
+    failures++;
+    $display("fourstate: edge %0d: %s is %s", clk_edge, name, value);
   endtask
 
   always @(negedge clk) begin
@@ -270,11 +305,91 @@ module icx_fourstate_tb;
     s_axi_arvalid = 1'b1;
   endtask
 
+  // Read a register and wait for its response
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    int answered;
+    answered = read_responses;
+    @(negedge clk);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    while (read_responses == answered) @(posedge aclk);
+    @(negedge clk);
+    if (read_resp !== 2'b00) begin
+      mismatch($sformatf("response to the read of 0x%03h", address), $sformatf("%b", read_resp));
+    end
+    data = read_data;
+  endtask
+
+  // Write a register and wait for its response
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    int answered;
+    answered = write_responses;
+    @(negedge clk);
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    while (write_responses == answered) @(posedge aclk);
+    @(negedge clk);
+    if (write_resp !== 2'b00) begin
+      mismatch($sformatf("response to the write of %h to 0x%03h", data, address), $sformatf("%b", write_resp));
+    end
+  endtask
+
+  // Check a register's whole word
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    $display("fourstate: edge %0d: %s reads %h", clk_edge, what, data);
+    if (data !== expected) begin
+      mismatch(what, $sformatf("%h, expected %h", data, expected));
+    end
+  endtask
+
+  // Run BIST with irq on BIST_DONE alone and return the edges from the CTRL write's response to irq
+  localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_FF40;
+  localparam logic [31:0] STATUS_AFTER_BIST = 32'h0000_FF48;
+  localparam int BIST_LIMIT = 4000;
+
+  task automatic run_bist(output int length, input string what);
+    int start;
+    write_register(REG_IRQ_STATUS, 32'h7);
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    if (irq !== 1'b0) mismatch($sformatf("irq before %s", what), $sformatf("%b", irq));
+    write_register(REG_CTRL, 32'h4);
+    start = write_edge;
+    while (irq !== 1'b1 && clk_edge < start + BIST_LIMIT) @(posedge clk);
+    length = clk_edge - start;
+    $display("fourstate: edge %0d: irq after %s, %0d edges after the CTRL write's response", clk_edge, what, length);
+    if (irq !== 1'b1) mismatch($sformatf("irq within %0d edges of %s", BIST_LIMIT, what), $sformatf("%b", irq));
+    expect_register(REG_STATUS, STATUS_AFTER_BIST, $sformatf("STATUS after %s", what));
+    expect_register(REG_BIST_RESULT, 32'h0, $sformatf("BIST_RESULT after %s", what));
+    write_register(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Hold the BIST with its root gate closed on the last drain cycle of a run
+  // A flop may power up in any state; this one is the state whose finish flag
+  // reaches STATUS at once if the BIST's reset does not act. The other BIST
+  // registers start unknown, as in every case. The state is held
+  // until the BIST's own reset, a register of the reset block, is known low,
+  // since the unknown reset before it would give the gated clock an X edge.
+  task automatic preset_bist();
+    force dut.u_bist.gate_enable_q = 1'b0;
+    force dut.u_bist.state_q = dut.u_bist.DRAIN;
+    force dut.u_bist.drain_q = 3'd0;
+    wait (dut.u_bist.rst_n === 1'b0);
+    @(negedge clk);
+    release dut.u_bist.gate_enable_q;
+    release dut.u_bist.state_q;
+    release dut.u_bist.drain_q;
+  endtask
+
   task automatic run(input int cycles, input string label);
     for (int cycle = 1; cycle <= cycles; cycle++) begin
       @(posedge clk);
       if (cycle % 100 == 0) begin
-        $display("fourstate: %s, %0d cycles, edge %0d, %0d unknown", label, cycle, clk_edge, failures);
+        $display("fourstate: %s, %0d cycles, edge %0d, %0d failed checks", label, cycle, clk_edge, failures);
         $fflush();
       end
     end
@@ -331,6 +446,28 @@ module icx_fourstate_tb;
       s_axi_arvalid = 1'b0;
       hold_axi_reset(AXI_RESET_CYCLES);
       run(CHECK_CYCLES, "aresetn released");
+    end else if (test_case == "bist") begin
+      int first_length;
+      int second_length;
+      fork
+        hold_core_reset(CORE_RESET_CYCLES);
+        hold_axi_reset(AXI_RESET_CYCLES);
+        begin
+          preset_bist();
+          $display("fourstate: BIST held to edge %0d with its root gate closed, in DRAIN with the drain count at 0",
+                   clk_edge);
+        end
+      join
+      $display("fourstate: both resets released at edge %0d", clk_edge);
+      run(20, "both released");
+      expect_register(REG_STATUS, STATUS_AFTER_RESET, "STATUS after reset");
+      expect_register(REG_BIST_RESULT, 32'h0, "BIST_RESULT after reset");
+      if (irq !== 1'b0) mismatch("irq after reset", $sformatf("%b", irq));
+      run_bist(first_length, "the first BIST run");
+      run_bist(second_length, "the second BIST run");
+      if (first_length != second_length) begin
+        mismatch("length of the first BIST run", $sformatf("%0d edges, the second %0d", first_length, second_length));
+      end
     end else begin
       $display("fourstate: FAIL unknown case %s", test_case);
       $fatal(1);
@@ -339,10 +476,11 @@ module icx_fourstate_tb;
     $display("fourstate: checks from edge %0d (handshake ports), %0d (core), %0d (register port); %0d reads taken, %0d answered",
              core_reset_edge + 2, core_clear_edge, axi_clear_edge, reads_taken, read_responses);
     if (failures > 0) begin
-      $display("fourstate: case %s FAIL, %0d unknown samples in %0d", test_case, failures, samples);
+      $display("fourstate: case %s FAIL, %0d failed checks in %0d samples", test_case, failures, samples);
       $fatal(1);
     end
-    $display("fourstate: case %s PASS, %0d samples without an unknown control output", test_case, samples);
+    $display("fourstate: case %s PASS, %0d samples without an unknown control output or a failed check", test_case,
+             samples);
     $finish;
   end
 

@@ -163,7 +163,7 @@ one is seen to fail on a planted fault (run records and the scripts' own
 
 | Check | Script | What it measures |
 |---|---|---|
-| Four-state reset | `scripts/fourstate_check.sh` | no control output is unknown after each reset alone and both, in Icarus |
+| Four-state reset | `scripts/fourstate_check.sh` | no control output is unknown after each reset alone and both, in Icarus; case `bist` powers the BIST up with its root gate closed on the last drain cycle and checks `STATUS`, `BIST_RESULT`, `irq` and the length of two BIST runs at the ports |
 | Scan shift | `scripts/scan_shift.sh` | traces every chain of a netlist and shifts a pattern through it |
 | Targets | `scripts/check_targets.sh` | outline, utilization, pin sides, channels, SRAM places, layers, the SRF stage, latency constants |
 | Gate and SLVT shares | `scripts/gate_share.tcl` | flops behind clock gates and SLVT cells at each level |
