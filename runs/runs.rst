@@ -449,6 +449,16 @@ does not give the figure.
      - 0 after 5 passes (drc passes)
      - 9,494.0 cells
      - top-eco-e720663
+   * - ``fourstate-b5410ec``
+     - top
+     - four-state reset simulation with case ``bist`` (fails with the BIST root gate's reset value removed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fourstate-b5410ec
 
 RTL freeze is declared at 2145acf. Later RTL changes need a reason from a
 report, a review or a failing test.
